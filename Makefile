@@ -1,0 +1,44 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/alf_est.toml
+
+.PHONY: all cases model-test lint bench mutants early ci signoff clean
+
+all: bench
+
+# REFERENCE MODEL AND CASES
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+# RTL CHECKS
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Itb/models \
+	  $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))") \
+	  tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v --top-module alf_est
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_mutants
+
+# PHYSICAL FLOW
+include flow/flow.mk
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED_ODB) --out build/signoff_early
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash .ci/run
+
+# FULL SIGN-OFF
+signoff:
+	$(SIGNOFF) run $(CONFIG) --out build/signoff_full
+
+clean:
+	rm -rf build/*

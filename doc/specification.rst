@@ -1,0 +1,438 @@
+ALF estimator specification
+===========================
+
+``alf_est`` is the adaptive loop filter estimator of one encoder core of the
+transcoder. It sits between the SAO stage on its west and the ALF filter stage
+on its east. Every 4x4 luma block enters on the west, leaves on the east a
+fixed 8 cycles after each beat is accepted, and is classified on the way. In
+parallel the block's sample statistics are added into per-class accumulators.
+At the end of a picture the solver turns the accumulators into the filter set
+that the filter stage uses on the next picture.
+
+The block is one flat hard macro on ASAP7 at 1.0 GHz, with nine SRAM macros
+and about 51,000 standard cells. The ports and registers, and what the host and
+the neighbouring stages see at them, are specified in the interface
+description. This document specifies the function bit for bit, the units, the
+memories, clocking and the floorplan. The Python model in ``model/`` follows
+it exactly and is the reference for every check of the testbench.
+
+VVC figures used here are taken from ITU-T H.266 (Versatile video coding),
+clause 8.8.5 (adaptive loop filter process): the luma classification, the
+transpose tables, the 7x7 diamond and the clipping table.
+
+Block format
+------------
+
+A block is 12 beats of 128 bits. Beats 0 to 9 carry rows 0 to 9 of the
+reconstructed 10x10 window around the 4x4 block, ten 10-bit samples each in
+bits 99:0, sample 0 in the low bits. Window position (y, x) holds picture
+sample (Y0 - 3 + y, X0 - 3 + x), where (Y0, X0) is the block's top-left
+sample, so the block itself is window rows and columns 3 to 6. Beats 10 and 11
+carry the original 4x4 samples, two rows of four each in bits 79:0: beat 10
+holds rows 0 and 1, beat 11 rows 2 and 3, row-major, sample 0 in the low bits.
+Unused bits are zero and are ignored.
+
+``in_last`` marks beat 11 of every block. ``in_pic_start`` is sampled with
+beat 0 and marks the first block of a picture. ``in_pic_end`` is sampled with
+beat 11 and marks the last block of a picture. A block may carry both.
+
+Framing
+~~~~~~~
+
+The beat count starts at 0 after reset and counts accepted beats. A beat whose
+``in_last`` does not match the count (``in_last`` on a count other than 11,
+or a count of 11 without ``in_last``) is a framing error. The error sets the
+sticky ``FRAME_ERROR`` status bit, the next beat is taken as beat 0, and
+statistics gathering stops until the next block that carries
+``in_pic_start``. Blocks are forwarded east in every case. A block that ends
+in a framing error carries class 0 and transpose 0 on its ``out_last`` beat.
+
+Gathering
+~~~~~~~~~
+
+A picture is gathered from the block that carries ``in_pic_start`` up to and
+including the block that carries ``in_pic_end``. Gathering is armed by
+``in_pic_start`` and disarmed by the block with ``in_pic_end``, by a framing
+error and by a core reset. A picture starts when beat 0 of its first block is
+accepted, so a picture whose first block ends in a framing error has started
+and is dropped. A block
+that arrives while gathering is disarmed is classified and forwarded, but its
+statistics are dropped, and an ``in_pic_end`` on it starts no solve. A block
+with ``in_pic_start`` that arrives while a picture is being gathered drops the
+unfinished picture and starts a new one.
+
+Forward path
+------------
+
+Every accepted beat leaves on the east port exactly 8 ``core_clk`` cycles after
+the edge that accepted it, with ``out_data``, ``out_last``, ``out_pic_start``
+and ``out_pic_end`` equal to the inputs. In cycles without an accepted beat
+``out_valid``, ``out_last``, ``out_pic_start`` and ``out_pic_end`` are 0 and
+``out_data`` holds its last value. ``out_class`` and
+``out_transpose`` carry the block's class and transpose index on the beat
+with ``out_last`` and are 0 on every other beat. The east port has no ready
+signal. The delay line is not reset. While ``in_ready`` is 0 it fills with
+empty beats, so after a reset of 10 cycles the east port is idle and every
+beat accepted before the reset still leaves 8 cycles after it was accepted.
+
+Classification
+--------------
+
+The classifier works on the 10x10 window ``w`` row by row as rows arrive. The
+four Laplacians at window position (y, x) are
+
+* ``V(y, x) = |2 w(y,x) - w(y-1,x) - w(y+1,x)|``
+* ``H(y, x) = |2 w(y,x) - w(y,x-1) - w(y,x+1)|``
+* ``D0(y, x) = |2 w(y,x) - w(y-1,x-1) - w(y+1,x+1)|``
+* ``D1(y, x) = |2 w(y,x) - w(y-1,x+1) - w(y+1,x-1)|``
+
+Each sum ``sumV``, ``sumH``, ``sumD0`` and ``sumD1`` adds its Laplacian over
+the 32 positions (a, b) and (a+1, b+1) for a and b in {1, 3, 5, 7}. Every
+sum is below 2^17.
+
+* ``hv1 = max(sumV, sumH)``, ``hv0 = min(sumV, sumH)``, ``dirHV = 1`` if
+  ``sumV > sumH`` else 3
+* ``d1 = max(sumD0, sumD1)``, ``d0 = min(sumD0, sumD1)``, ``dirD = 0`` if
+  ``sumD0 > sumD1`` else 2
+* if ``d1 * hv0 > hv1 * d0`` (exact 34-bit products): ``hvd1 = d1``,
+  ``hvd0 = d0``, ``main = dirD``, ``second = dirHV``; otherwise
+  ``hvd1 = hv1``, ``hvd0 = hv0``, ``main = dirHV``, ``second = dirD``
+* ``strength = 2`` if ``2 hvd1 > 9 hvd0``, else 1 if ``hvd1 > 2 hvd0``,
+  else 0
+* ``activity = min(15, (sumV + sumH) >> 7)``, which is the VVC
+  ``(sum * 64) >> (3 + BitDepth)`` at 10 bits
+* ``class = varTab[activity]``, plus ``5 * (2 * (main & 1) + strength)`` when
+  ``strength`` is not 0, with ``varTab = {0,1,2,2,2,2,2,3,3,3,3,3,3,3,3,4}``
+* ``transpose = transposeTable[2 * main + (second >> 1)]`` with
+  ``transposeTable = {0,1,0,2,2,3,1,3}``
+
+Note that VVC reference software forms the direction products in 32 bits. We
+use exact products, so a block at the extreme of the range may classify
+differently from that software.
+
+Differences and target
+----------------------
+
+The 12 coefficients of the 7x7 diamond pair the positions (dy, dx) and
+(-dy, -dx) around the current sample:
+
+== ======= == ======= == ======= == =======
+k  (dy,dx) k  (dy,dx) k  (dy,dx) k  (dy,dx)
+== ======= == ======= == ======= == =======
+0  (3,0)   3  (2,-1)  6  (1,0)   9  (0,3)
+1  (2,1)   4  (1,2)   7  (1,-1)  10 (0,2)
+2  (2,0)   5  (1,1)   8  (1,-2)  11 (0,1)
+== ======= == ======= == ======= == =======
+
+The transpose index permutes them. Position k is served by coefficient
+``idx[t][k]``:
+
+* t = 0: 0 1 2 3 4 5 6 7 8 9 10 11
+* t = 1: 9 4 10 8 1 5 11 7 3 0 2 6
+* t = 2: 0 3 2 1 8 7 6 5 4 9 10 11
+* t = 3: 9 8 10 4 3 7 11 5 1 0 2 6
+
+For each of the 16 samples (sample s at block row s >> 2 and column s & 3,
+window position (3 + (s >> 2), 3 + (s & 3))) with current value ``c``, the
+difference of coefficient j is
+
+``d[j] = clip(p - c, C[j]) + clip(q - c, C[j])``
+
+where p and q are the two window samples at the position k with
+``idx[t][k] = j`` and ``clip(v, C) = min(C, max(-C, v))``. ``C[j]`` is the
+clipping value of coefficient j's clip index (0 to 3), from the VVC luma
+table at 10 bits: 1024, 128, 32 and 8. Every ``d[j]`` lies in [-2046, 2046].
+The target is ``e = org - c`` in [-1023, 1023].
+
+Products and statistics
+-----------------------
+
+Each sample gives 90 products and the target energy. Product n is
+
+* n = 0 to 77: ``d[j] * d[k]`` over the upper triangle, ordered j = 0 with
+  k = 0 to 11, then j = 1 with k = 1 to 11, and so on
+  (``n = 12j - j(j-1)/2 + (k - j)``)
+* n = 78 + j: ``d[j] * e``
+* statistic 90: ``e * e``
+
+A block sum is the sum over the block's 16 samples (27 bits signed, 24 bits
+for the energy). The per-class statistic t of a picture is the sum of the
+block sums of every gathered block of that class, held in 48 bits. The
+magnitude of a product is below 2^22 and of a block sum below 2^26, so no sum
+over any set of blocks overflows 48 bits while a picture has fewer than
+2^21 blocks (8K pictures have 2,073,600). Longer pictures are outside the
+specification and wrap.
+
+Lanes
+~~~~~
+
+LANES multiply-accumulate lanes form the 90 products. P = ceil(90 / LANES) is
+the number of phases per sample, and lane i in phase p forms product
+``LANES * p + i`` (lanes past product 89 in the last phase form nothing). A
+sample is presented for P cycles, so a block takes 16 P cycles: 80 at 18 lanes
+(200 Msample/s at 1.0 GHz). LANES is 18.
+
+Statistics memory
+-----------------
+
+Two banks of four ``fakeram_256x128`` hold the 48-bit statistics of two
+pictures. The 91 statistics of a class form 12 groups of eight (group g holds
+statistics 8g to 8g+7, and slots past 90 are zero). A group is packed into
+three 128-bit rows as one 384-bit word, slot s in bits 48s+47:48s of
+``{row2, row1, row0}``. SRAM ``m_k`` of a bank holds groups k, k+4 and k+8 of
+every class, group k + 4i of class c at rows ``9c + 3i`` to ``9c + 3i + 2``.
+Rows 225 to 255 are free for the solver.
+
+A 25-bit touched mask per bank replaces clearing. The first update of a class
+in a picture writes the block sums without reading. The mask is cleared when a
+picture starts gathering into the bank. Reads are registered at the SRAM pins
+before any add, and writes come from a register.
+
+Picture N gathers into one bank while the solver works on picture N-1 in the
+other. When the last update of a picture has been written, the bank closes and
+passes to the solver, and the next picture gathers into the other bank. If the
+solver still holds that bank, the first update of the new picture waits and the
+input stalls.
+
+Solver
+------
+
+The solver runs once for each gathered picture. All arithmetic below is
+exact integer arithmetic. ``>>`` is an arithmetic shift right (floor), and
+``sat32(v)`` clamps v to [-2^31, 2^31 - 1]. The RTL must hold every
+intermediate wide enough to be exact.
+
+Prefix sums and exponent
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The solver first replaces the closed bank's class statistics by prefix sums
+over classes, ``P[c][t] = sum of S[c'][t] for c' <= c``, where an untouched
+class counts as zero. Each prefix sum fits 48 bits under the picture size
+limit above. The sum of statistic t over a contiguous class range [a, b] is
+``P[b][t] - P[a-1][t]`` (``P[-1] = 0``).
+
+The shared exponent of the picture is ``s = max(0, bitlen(m) - 31)``, where m
+is the largest of the 13 totals ``P[24][t]`` for the 12 diagonal statistics
+``d[j] d[j]`` and the energy, and ``bitlen(0) = 0``. By the Cauchy-Schwarz
+inequality no statistic of any class range exceeds m in magnitude, so every
+shifted value fits 32 bits signed.
+
+Solving one class range
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For a range [a, b] the solver forms ``R[j][k] = (sum of product n(j,k)) >> s``
+for ``j <= k`` (``R[k][j] = R[j][k]``), ``r[j] = (sum of 78 + j) >> s`` and
+``E = (sum of 90) >> s``. It then factors R as ``L D L^T`` column by column,
+with L in Q16 (16 fractional bits) and D in statistic units:
+
+.. code-block:: text
+
+   for j in 0..11:
+     W[k]    = sat32((L[j][k] * D[k]) >> 16)                 for k < j
+     D[j]    = sat32(R[j][j] - ((sum over k<j of L[j][k] * W[k]) >> 16))
+     if D[j] > 0:
+       e[j]     = bitlen(D[j])
+       recip[j] = floor(2^(30 + e[j]) / D[j])                 # in (2^30, 2^31]
+     else:
+       recip[j] = 0                                           # bad pivot
+     for i in j+1..11:
+       U       = sat32(R[i][j] - ((sum over k<j of L[i][k] * W[k]) >> 16))
+       L[i][j] = sat32((U * recip[j]) >> (14 + e[j]))  if D[j] > 0 else 0
+
+Forward and back substitution follow, and a pivot that is not positive zeroes
+its coefficient while the rest of the solve goes on:
+
+.. code-block:: text
+
+   for i in 0..11:    z[i] = sat32(r[i] - ((sum over k<i of L[i][k] * z[k]) >> 16))
+   for i in 0..11:    w[i] = sat32((z[i] * recip[i]) >> (14 + e[i]))  if D[i] > 0 else 0
+   for i in 11..0:    c[i] = sat32(w[i] - ((sum over k>i of L[k][i] * c[k]) >> 16))  if D[i] > 0 else 0
+
+The coefficient is c rounded half away from zero to 7 fractional bits and
+clamped: ``f[i] = clamp(sign(c[i]) * ((|c[i]| + 256) >> 9), -128, 127)``.
+
+The distortion of the range with these coefficients is
+
+``dist = (E << 14) - ((sum of f[j] r[j]) << 8) + sum over j, k of f[j] f[k] R[j][k]``
+
+which is the squared error of the filtered target scaled by 2^14 and by
+2^-s. It lies within 2^55 in magnitude.
+
+A near-singular system can give a filter that is worse than none, since the
+factorization truncates and the coefficients are clamped. When ``dist``
+exceeds ``E << 14``, the distortion with every coefficient 0, the range takes
+zero coefficients and ``dist = E << 14``.
+
+Greedy merge
+~~~~~~~~~~~~
+
+Groups are contiguous class ranges. The solver starts from 25 groups of one
+class each, solves every group and every adjacent pair, and keeps each
+group's distortion and each pair's merged distortion. A merge step joins the
+adjacent pair with the smallest ``dist(pair) - dist(left) - dist(right)``
+(ties to the lowest pair), which re-solves only the pairs that the new group
+forms with its neighbours. The step count runs from 25 groups to 1.
+
+The cost of a grouping with G groups is
+``sum of dist + ((G * LAMBDA) << 14) >> s``, with the picture's ``LAMBDA``
+setting in squared sample error per filter. The grouping with the lowest cost
+is kept, ties to the one with more groups. Its coefficients become the
+picture's filter set: class c gets the 12 coefficients of the group that
+holds it. The picture distortion ``Dpic`` is the sum of dist over that
+grouping, and the distortion ratio is
+``ratio = min(2^32 - 1, floor(4 max(Dpic, 0) / Etot))`` with
+``Etot = P[24][90] >> s``, or 0 when ``Etot`` is 0. A ratio of 65,536 means
+that the filter leaves the error as it was.
+
+Clip-index trial
+~~~~~~~~~~~~~~~~
+
+The difference generator uses one clip index per coefficient for a whole
+picture, latched when the picture starts. The current clip set is C. With
+``TRIAL_EN`` set, each solved picture can start one trial: a copy T of C with
+one index changed, first used by the next picture to start.
+
+* Trial order: positions 0 to 23, coefficient ``q >> 1`` of position q,
+  index plus 1 at even q and minus 1 at odd q. A new trial takes the first
+  position from the order pointer on whose change stays in 0 to 3, and the
+  pointer moves past it, wrapping after 23.
+* A picture that starts while a trial waits gathers with T and makes the
+  trial active. Any other picture gathers with C.
+* When a picture gathered with T is solved, T replaces C if the picture's
+  ratio is lower than the reference ratio, and the reference becomes that
+  ratio. Otherwise C stays. Either way the trial ends.
+* When a picture gathered with C is solved, its ratio becomes the reference.
+* After these steps, a solved picture whose ``TRIAL_EN`` is set starts a new
+  trial when none is waiting or active.
+* A picture that starts with ``TRIAL_EN`` clear gathers with the ``CLIP``
+  setting, which becomes C, and cancels any waiting or active trial. The
+  first picture after a core reset also takes C from ``CLIP``.
+* A trial whose picture is dropped before its end is cancelled.
+
+A core reset invalidates the reference and returns the order pointer to
+position 0, and no trial starts until the reference is valid. A picture
+gathered with a trial that was cancelled before its solve changes neither C
+nor the reference.
+
+A range whose energy sum is exactly 0 has ``r = 0`` by the same inequality,
+so its coefficients and its distortion are 0. The solver may take that result
+without a solve.
+
+Publication
+~~~~~~~~~~~
+
+The solver builds the filter set in one half of ``u_solve_mem`` and publishes
+it at the end of the solve by swapping the halves, together with a count of
+published pictures, the group count, the exponent, the clip set that the
+picture used and the ratio. Publication is atomic in the core clock domain.
+
+Cycle budget
+~~~~~~~~~~~~
+
+A picture takes at most 25 single solves, 24 pair solves and two pair solves
+for each of 23 later merge steps, 95 solves in all, plus the prefix pass and
+the copies of the filter set. The solver takes at most 150,000 cycles per
+picture, measured by the testbench and recorded with the run. With the
+picture-end hold, a 2160p24 picture at 18 lanes is 518,400 blocks of 80 cycles
+in 41.67 ms, which leaves 194,667 cycles for the solve, the host's read of the
+set and the settings snapshot.
+
+A picture with non-zero target energy is never published sooner than 200
+cycles after its last beat is accepted, so a core reset asserted within that
+time always drops it.
+
+Picture-end hold
+----------------
+
+When ``HOLD_EN`` is set for a picture, ``in_ready`` stays 0 after the picture's
+last beat until its filter set is published and the host has written
+``RELEASE`` after the publication, or while the configuration domain is in
+reset. The filter stage filters the next picture with the new set, and the set
+reaches it only through the register port, so the hold covers the host's read.
+With ``HOLD_EN`` clear the next picture flows on while the solver works.
+
+Settings
+--------
+
+The settings live in configuration-domain registers. The core takes a
+snapshot of all of them through one crossing of the held set when a picture
+starts, and the picture uses that snapshot throughout, including its solve and
+its hold. While the configuration domain is in reset the core takes the reset
+defaults, which it also holds as constants, and never waits for that domain.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at 1.0 GHz and ``cfg_clk`` at 250 MHz. They are
+asynchronous. Every crossing is a two-flop synchronizer or data held under
+one. Timing is closed at SS (0.63 V, 100 C) with 5% OCV on cells and nets, and
+hold also at FF.
+
+Each domain has its own active-low reset pin. The pin is taken through a
+two-flop synchronizer in its domain, for assertion as well as release, and the
+synchronized reset is used as a synchronous reset. ASAP7 scan flops have no
+asynchronous reset. The port handshake output of the domain (``in_ready`` or
+``reg_ack``) is a register that falls at the first edge after the synchronized
+reset is seen, and the logic behind it is reset from the next edge on, so no
+port accepts a transfer while the logic behind it is in reset. On release the
+logic leaves reset at least one cycle before the handshake output can rise.
+``test_mode`` bypasses both synchronizers. A reset must last at least 10
+cycles of its clock with the clock running.
+
+Only control state is reset: valids, counters, state machines, touched masks
+and handshakes. Data registers are not.
+
+A core reset alone drops the picture being gathered, both banks and any solve,
+clears the publication count and the clip trial state, and disarms gathering
+until the next ``in_pic_start``. The forward path keeps running. A block cut by
+the reset carries class 0 and transpose 0. The host's accesses still complete.
+A configuration reset alone returns the settings to their defaults and leaves
+the data path running at full rate.
+
+Modes
+-----
+
+``func`` holds ``scan_en`` and ``test_mode`` at 0. ``shift`` holds both at 1
+and runs both clocks at 100 MHz. Capture uses the ``func`` constraints. Full
+scan uses 16 chains of near equal length, stitched by location after global
+placement. Chains 0 to 14 hold ``core_clk`` flops. Chain 15 holds the
+``cfg_clk`` flops, then core flops after a lockup latch. The SRAMs are not
+scanned, and their chip enables are held off while ``scan_en`` is 1.
+
+Units
+-----
+
+========================= ================ ==================================================
+Unit                      Module           Work
+========================= ================ ==================================================
+Input buffer              ``alf_in_buf``   beat count, framing, gathering flag, two block buffers of 1,160 bits, ``in_ready``
+Forward path              ``alf_fwd``      8-stage delay line west to east, class and transpose on beat 11
+Classifier                ``alf_classify`` Laplacians row by row, class and transpose
+Difference generator      ``alf_diff``     one sample every P cycles: 12 clipped differences and the target
+MAC lanes                 ``alf_lane``     operand select, 12x12 multiply in two stages, one-cycle accumulate
+Block sums                ``alf_blocksum`` energy squarer, hold register of the 91 block sums
+Statistics update         ``alf_stats``    read-add-write of the class accumulators, touched masks, bank ownership
+Solver                    ``alf_solver``   prefix sums, merge, LDL^T, coefficients, clip trial, publication
+Register port             ``alf_regs``     settings, status, result reads, crossings
+Wrappers                  ``sram_256x128``, ``sram_256x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+========================= ================ ==================================================
+
+The difference generator's output register is replicated for each group of
+six lanes, and each copy is placed with its group.
+
+Memories
+--------
+
+========================= ================== ===============================================
+Instances                 Macro              Contents
+========================= ================== ===============================================
+``u_stats_b0_m0`` .. m3   ``fakeram_256x128`` accumulator bank 0
+``u_stats_b1_m0`` .. m3   ``fakeram_256x128`` accumulator bank 1
+``u_solve_mem``           ``fakeram_256x64``  solver working matrix, distortions, two filter sets
+========================= ================== ===============================================
+
+The macros sit behind the wrappers ``sram_256x128`` and ``sram_256x64``. The
+kit's simulation model ORs a write into the old word, so the project keeps its
+own model for simulation. A read returns the word at the rising edge after the
+access, and a read in a cycle that writes the same address returns the old
+word.

@@ -1,0 +1,308 @@
+Verification
+============
+
+The top-level testbench ``tb/alf_est_tb.sv`` drives ``alf_est`` at its ports
+alone and checks every output against the reference model in ``model/``. Each
+run plays one case from ``tests/cases/NAME/``, written by
+``model/gen_cases.py``, and is chosen with ``+test=NAME``. The bench is built
+by Verilator with ``--binary --timing`` and run from the project root once for
+each plusargs entry of the bench in ``design.json``. A run passes when its
+last line is ``BENCH PASS``. Any error, a watchdog of 400,000 core cycles
+without a beat, a set or a reset, or a case file that is missing or has no
+terminator ends it with ``BENCH FAIL``.
+
+Bench structure
+---------------
+
+``core_clk`` runs at ``+period_ns`` (1.0 ns) and ``cfg_clk`` at 4.0 ns. The
+first ``cfg_clk`` edge comes at 1.37 ns, so the two clocks drift against each
+other and never share an edge. Both resets are asserted from time zero.
+``cfg_rst_n`` is released after 12 ``cfg_clk`` cycles and ``core_rst_n`` after
+100 ``core_clk`` cycles, so the configuration domain is running when it sees
+the first core reset.
+
+We drive every input and sample every output at the falling edge of the
+port's clock. A monitor for each clock samples first and then wakes the thread
+that drives that port, so each check sees the inputs that the last rising edge
+took. The bench has these threads:
+
+* The source plays ``script.hex`` in order on the west port.
+* The host does the script's register writes. Otherwise it polls
+  ``STATUS``, one of the settings and ``COUNT``, and reads every new filter
+  set by the count, set and count protocol, followed by a write of
+  ``RELEASE``.
+* The monitors of the west, east and register ports.
+* The drivers of the two reset pins.
+
+While ``in_valid`` is 0, ``in_data``, ``in_last``, ``in_pic_start`` and
+``in_pic_end`` carry random values, and so do ``reg_write``, ``reg_addr``
+and ``reg_wdata`` while ``reg_req`` is 0. Resets rise and fall at a random
+point of the clock period, at least 2% of the period away from either edge.
+``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+
+Run options
+-----------
+
+====================== ======== ============================================================
+Plusarg                Default  Effect
+====================== ======== ============================================================
+``+test=NAME``         workload case directory ``tests/cases/NAME/``
+``+seed=N``            1        seed of the bench's own random numbers (idle data, gaps,
+                                reset phases)
+``+gap=N``             0        percent chance of an idle cycle before each beat, repeated
+``+host_delay=N``      0        up to N idle ``cfg_clk`` cycles between the phases of an
+                                access and between accesses
+``+early_release=N``   0        1 lets the host write ``RELEASE`` before a held set is
+                                published
+``+period_ns=X``       1.0      ``core_clk`` period, appended by the sign-off run
+====================== ======== ============================================================
+
+Case files
+----------
+
+The model's generator writes three ``$readmemh`` files per case, which may
+begin with one comment line. ``script.hex`` holds one 144-bit operation per
+line, the opcode in bits 143:136 and its payload below.
+
+======= ============ =============================================== ==========================================================
+Opcode  Operation    Payload                                         Source
+======= ============ =============================================== ==========================================================
+0x00    ``BEAT``     data 127:0, ``last`` 128, ``pic_start`` 129,     offers the beat and waits until it is accepted
+                     ``pic_end`` 130
+0x01    ``WRITE``    address 47:32, data 31:0                        hands the write to the host and waits until ``reg_ack``
+                                                                     has fallen
+0x02    ``CORE_RST`` cycles 15:0 (at least 10), delay 23:16          idles for the delay, then holds ``core_rst_n`` low for the
+                                                                     given core cycles, and goes on after the release
+0x03    ``CFG_RST``  cycles 15:0 (at least 10), delay 23:16,         starts the configuration reset after the delay in core
+                     wait 24                                         cycles and goes on at once, or after the release with wait
+0x04    ``WAIT``     core cycles 31:0                                idles
+0x05    ``DRAIN``                                                    waits until the host has taken every set that is certain
+                                                                     so far
+0xFF    ``END``                                                      waits for every required set and an idle east port
+======= ============ =============================================== ==========================================================
+
+``blocks.hex`` has one 16-bit line for every ``out_last`` beat: class in bits
+4:0, transpose in 6:5 and, in bit 8, a flag that allows class 0 and transpose
+0 instead, because the block's last beat was accepted within 12 cycles before
+a core reset. It ends with ``FFFF``.
+
+``sets.hex`` has 80 words for every publication, in order. The header holds
+the epoch (core resets before the publication) in bits 30:16, ``COUNT`` in
+15:0, and in bit 31 a flag that the host may miss the set. ``COUNT``,
+``INFO``, ``PCLIP``, ``RATIO`` and the 75 ``FILTER`` words follow. It ends
+with ``FFFFFFFF``.
+
+A ``DRAIN`` counts as certain every set of an earlier epoch and one set for
+every gathered picture end since the last core reset, as the bench follows the
+framing and gathering rules of the specification.
+
+Checks
+------
+
+West and east ports:
+
+* Every beat accepted at core edge k is on the east port at edge k + 8 with
+  equal ``out_data``, ``out_last``, ``out_pic_start`` and ``out_pic_end``.
+* At any other edge ``out_valid``, ``out_last``, ``out_pic_start`` and
+  ``out_pic_end`` are 0 and ``out_data`` keeps its last value.
+* ``out_class`` and ``out_transpose`` are 0 except on ``out_last`` beats,
+  where they match ``blocks.hex`` in order, and every line of it is used.
+* With ``HOLD_EN`` set for a picture, no beat is accepted after its last beat
+  until the host has read its set and written ``RELEASE``, unless a reset ends
+  the hold. Before ``RELEASE`` the host finds ``WAIT_RELEASE`` at 1. With
+  ``+early_release=1`` the host also writes ``RELEASE`` while the set is
+  still unpublished, and a beat accepted after that is an error when the next
+  ``COUNT`` read shows the old count.
+
+Register port:
+
+* ``reg_ack`` rises only while ``reg_req`` is 1 and falls only after
+  ``reg_req`` has fallen or the configuration reset has begun.
+* ``reg_rdata`` is 0 while ``reg_ack`` is 0 and on every write, and does not
+  change while ``reg_ack`` stays 1.
+* Configuration registers answer within 4 ``cfg_clk`` cycles and results
+  within 64, and ``reg_ack`` falls within 4 cycles of ``reg_req``.
+* After power-up the bench reads ``ID``, the reset values of ``CTRL``,
+  ``LAMBDA`` and ``CLIP``, 0 from seven unused addresses, ``STATUS`` with
+  ``CORE_RESET`` alone and ``COUNT`` with bit 31 alone. Writes to ``ID``, an
+  unused address and ``COUNT`` change nothing.
+* Every setting that the script writes is read back, and the host compares one
+  setting with the bench's copy on every poll. A configuration reset returns
+  the copy to the defaults.
+* ``CORE_RESET`` must be set once the configuration domain has had 20 cycles
+  to see a core reset, and ``FRAME_ERROR`` likewise after a framing error.
+  Neither may be 1 when no such event has come since the host cleared it.
+* A result read made entirely inside a core reset returns 0 in bits 30:0.
+
+Filter sets:
+
+* A set is taken only when both ``COUNT`` reads agree with bit 31 at 0. It
+  must equal the ``sets.hex`` entry of the same epoch and count.
+* A set skipped by the host must be flagged as one that it may miss, and a
+  count with no entry, or a ``COUNT`` that falls without a core reset, is an
+  error. Every set without the flag must be read by the end of the run.
+
+Resets
+~~~~~~
+
+The reset pin passes two synchronizer flops before the handshake register
+sees it, and the logic's own reset is one flop later. With the pin falling
+before edge f + 1 and rising before edge r + 1 of its clock, the logic is in
+reset at edges f + 4 to r + 3, and no transfer may complete there. The bench
+therefore requires ``in_ready`` to be 0 after ``core_clk`` edges f + 3 to
+r + 2, and ``reg_ack`` to be 0 after ``cfg_clk`` edges f + 3 to r + 3. During
+a core reset the source offers the next beat of the script from edge f + 4 on
+whenever one follows, and it must be accepted within 8 edges of the release.
+The host raises a request that meets a configuration reset from edge f + 4 on
+and holds it through the release, and the access must complete within its
+limit after edge r + 4. Nothing is offered at edges f + 1 to f + 3, where the
+outcome is free.
+
+Figures
+-------
+
+The workload run prints three figures at the bench's period:
+
+* ``throughput_msps``, samples per microsecond from the end of the eighth
+  block of each picture to its last block, the lowest over the pictures
+  (199.07 is needed for 2160p24 luma).
+* ``picture_gap_cycles``, the longest time from the acceptance of a picture's
+  last beat to the next edge with ``in_ready`` at 1 (at most 194,000).
+* ``solve_cycles``, the longest time from the end of a picture to the host's
+  first ``COUNT`` read that shows its set. It bounds the solve from above and
+  must not exceed 150,000.
+
+Every run prints ``cycles``, the core cycles it took.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 27 27 26
+
+   * - Run
+     - Drives
+     - Checks besides the common ones
+     - Design-review case
+   * - ``+test=workload``
+     - Three pictures of about 100 blocks at full rate, every class in use,
+       defaults, fast host.
+     - The three figures. Sets of fully loaded solves.
+     - Set published late in the next picture, hold that ends before the host
+       has the set, cycles per block at 18 lanes.
+   * - ``+test=stalls +seed=2 +gap=30 +host_delay=3 +early_release=1``
+     - Short and one-block pictures, picture ends back to back, a group
+       without the hold, random input gaps, slow host.
+     - ``RELEASE`` before the publication is ignored.
+     - Set published late in the next picture.
+   * - ``+test=hold_off +seed=3 +gap=10``
+     - ``HOLD_EN`` and ``TRIAL_EN`` clear, pictures that end while the solver
+       is busy with the one before.
+     - The last set of each group, read after a ``DRAIN``.
+     -
+   * - ``+test=clip_trial +seed=4``
+     - Five pictures with trials, one kept and one rejected at least,
+       coefficients at the clamp.
+     - ``INFO`` trial bits and ``PCLIP`` of every set.
+     -
+   * - ``+test=core_reset +seed=5 +gap=5``
+     - Core resets after beats 0, 5 and 10 of a block with the source resuming,
+       during a solve and between blocks, each followed by a write. Non-default
+       settings over a reset.
+     - No set for a cut picture, ``COUNT`` back to 0, ``CORE_RESET``, class 0
+       on cut blocks.
+     - Core reset misframing the stream, core reset between blocks taken for a
+       picture start, settings after a core reset.
+   * - ``+test=cfg_reset +seed=6 +host_delay=2``
+     - A configuration reset while the host polls, one of 8,000 cycles over
+       three picture ends at full rate, writes right after.
+     - Defaults read back after the reset, writes right after it taking
+       effect, sets of the reset period allowed to be missed.
+     - Configuration reset during publication, settings after a configuration
+       reset.
+   * - ``+test=framing +seed=7 +gap=20``
+     - Early and missing ``in_last``, flags off their beats, a misframed
+       picture start.
+     - ``FRAME_ERROR`` and its clearing, class 0 on misframed blocks, no set
+       for broken pictures.
+     - Core reset misframing the stream.
+   * - ``+test=settings +seed=8 +host_delay=5 +early_release=1``
+     - ``LAMBDA``, ``CLIP`` and ``CTRL`` written before picture starts and in
+       mid-picture.
+     - Group counts under other ``LAMBDA`` values, snapshots at picture
+       starts.
+     - Settings changed around a picture start.
+   * - ``+test=host_race +seed=9 +host_delay=1``
+     - Twelve short pictures without the hold, so publications fall inside the
+       host's reads.
+     - Only consistent sets are taken, and each one matches its count.
+     - Host read of a set racing its publication.
+   * - ``+test=reset_phase +seed=10 +gap=15``
+     - Fourteen resets of each domain at varied delays and phases, traffic and
+       register accesses offered throughout.
+     - The reset windows above, accesses offered across every release.
+     - Handshake taking a transfer on the reset edge, ``in_ready`` gated
+       asynchronously.
+   * - ``+test=reset_phase +seed=11 +gap=40 +host_delay=3``
+     - The same script with other phases, gaps and host timing.
+     - As above.
+     - As above.
+
+Limits
+------
+
+* The scan ports are held in functional mode. Scan shift is covered by its
+  own simulation.
+* ``in_ready`` at 0 while both block buffers are full is seen only through
+  the throughput figure.
+* Simulation has no metastability, so a reset pin that changes close to an
+  edge is seen at that edge. The bench keeps its own changes 2% of the period
+  away from both edges.
+* ``WAIT_RELEASE`` is checked only at 1, while a published set holds the
+  input.
+* The bench does not bound how soon the input flows again after a picture
+  end while the configuration domain is in reset, since the solve time is
+  not known to it. A core that waits for that domain is caught only when the
+  source stalls past the watchdog.
+
+Results
+-------
+
+The ten runs on the first integrated RTL, built by Verilator 5.046 with
+``--binary --timing``:
+
+=============== ====== =========== ==============
+Run             Result Core cycles Processor time
+=============== ====== =========== ==============
+``workload``    pass   384,142     12.3 s
+``stalls``      pass   445,130     13.7 s
+``hold_off``    pass   177,308     5.5 s
+``clip_trial``  pass   233,878     7.2 s
+``core_reset``  pass   179,486     6.4 s
+``cfg_reset``   pass   229,210     7.3 s
+``framing``     fail   211,366     6.5 s
+``settings``    pass   414,922     12.7 s
+``host_race``   pass   256,720     8.3 s
+``reset_phase`` pass   480,806     14.2 s
+=============== ====== =========== ==============
+
+Every block's class and transpose and every filter set that the host read
+matched the model. The workload gave 200.00 Msample/s, a longest picture gap
+of 121,260 cycles and a longest solve of 118,380 cycles.
+
+``framing`` fails because ``FRAME_ERROR`` is never set after two framing
+errors two core cycles apart (a count of 11 without ``in_last``, then
+``in_last`` on count 0):
+
+.. code-block:: text
+
+   ERROR at 81559.370 ns: STATUS FRAME_ERROR is 0 after a framing error
+
+With other seeds the two errors meet ``cfg_clk`` at another phase and the bit
+is set, so the crossing of framing errors into the configuration domain loses
+events that come close together.
+
+The runs take 94 s of processor time in all, well over the 40 s aimed at.
+Solves dominate. A picture of one or two blocks still takes 20,000 to 40,000
+cycles to solve, and the workload's full pictures take 118,000.

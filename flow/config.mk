@@ -1,0 +1,53 @@
+export PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+
+export DESIGN_NAME = alf_est
+export DESIGN_NICKNAME = alf_est
+export PLATFORM = asap7
+
+# SOURCES
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))"))
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/alf_est.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# LIBRARIES AND CORNERS
+# The first flavour gives the flops, clock buffers, ties and taps.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# The stock adder map and ABC's own pass inside synth give slow multipliers
+# at this size, so both are left out and the final ABC run maps for delay.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+# Register arrays such as the block buffers are flops by design.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# FLOORPLAN
+# Utilization counts the synthesized cells and the nine macros over the core.
+export FLOORPLAN_UTILIZATION = 54
+export FLOORPLAN_ASPECT = 1.6
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
+# Rows reach the macro edges. The pin strips are kept by soft blockages instead.
+export MACRO_ROWS_HALO_X = 0
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/check_grid.tcl
+
+# PLACEMENT
+# Pin constraints live only in the placer's session, so they are given to the
+# pin placement step itself.
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+export PLACE_DENSITY = 0.62
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,32 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SYNTHESIZED AREA
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# CORE OUTLINE
+# The height is a whole number of 2.16 um steps (8 rows, 45 M4 tracks) and the
+# width of 0.432 um steps (8 sites, 9 M5 tracks), so that macros flush with the
+# core edges keep their pins on the routing tracks.
+set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
+set aspect $::env(FLOORPLAN_ASPECT)
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set height [expr {2.16 * round(sqrt($core_area / $aspect) / 2.16)}]
+set width [expr {0.432 * round($core_area / $height / 0.432)}]
+set margin 2.16
+
+set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
+
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]

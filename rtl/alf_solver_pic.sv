@@ -1,0 +1,429 @@
+// Picture controller: settings snapshot, clip-index trial, pictures in flight, bank order and picture-end hold.
+module alf_solver_pic (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  // Front
+  input  logic        pic_start_req,
+  input  logic        pic_end_req,
+  input  logic        frame_error,
+  output logic        pic_clip_valid,
+  output logic [23:0] pic_clip,
+  input  logic        pic_clip_take,
+  output logic        hold_release,
+
+  // Settings and host
+  output logic        snap_req,
+  input  logic        snap_valid,
+  input  logic [1:0]  snap_ctrl,
+  input  logic [31:0] snap_lambda,
+  input  logic [23:0] snap_clip,
+  input  logic        release_pulse,
+  input  logic        cfg_in_reset,
+  output logic        wait_release,
+
+  // Banks
+  input  logic [1:0]  bank_closed,
+  output logic [1:0]  bank_release,
+
+  // Solve
+  output logic        solve_start,
+  output logic        solve_bank,
+  output logic [31:0] solve_lambda,
+  output logic [23:0] solve_clip,
+  output logic        solve_trial,
+  input  logic [31:0] ratio,
+  output logic        kept,
+  input  logic        publish
+);
+
+  localparam int DEPTH = 3;
+
+  // PICTURES IN FLIGHT
+  // A picture gets its entry when its snapshot arrives. The oldest entry is
+  // the one solved, and only the newest can still be gathering.
+  logic [DEPTH-1:0]        entry_valid;
+  logic [DEPTH-1:0][1:0]   entry_ctrl;
+  logic [DEPTH-1:0][31:0]  entry_lambda;
+  logic [DEPTH-1:0][23:0]  entry_clip;
+  logic [DEPTH-1:0]        entry_trial;
+  logic [1:0]              head;
+  logic [1:0]              tail;          // next free entry
+  logic [1:0]              newest;
+  logic [1:0]              count;
+  logic                    open;          // newest entry still gathering
+
+  assign newest = (tail == 2'd0) ? 2'(DEPTH - 1) : tail - 2'd1;
+
+  // TRIAL STATE
+  typedef enum logic [1:0] {
+    TRIAL_NONE,
+    TRIAL_WAITING,
+    TRIAL_ACTIVE
+  } trial_t;
+
+  trial_t      trial_state;
+  logic [23:0] current_clip;
+  logic        current_valid;
+  logic [23:0] trial_clip;
+  logic [4:0]  trial_pointer;
+  logic [31:0] reference;
+  logic        reference_valid;
+
+  // START DECISION
+  logic        snap_trial_en;
+  logic [23:0] start_current;
+  logic [23:0] start_clip;
+  logic        start_with_trial;
+  trial_t      start_state;
+
+  assign snap_trial_en = snap_ctrl[1];
+
+  always_comb begin
+    start_current = current_valid ? current_clip : snap_clip;
+    start_clip = start_current;
+    start_with_trial = 1'b0;
+    start_state = trial_state;
+    if (!snap_trial_en) begin
+      start_current = snap_clip;
+      start_clip = snap_clip;
+      start_state = TRIAL_NONE;
+    end else if (trial_state == TRIAL_WAITING) begin
+      start_clip = trial_clip;
+      start_with_trial = 1'b1;
+      start_state = TRIAL_ACTIVE;
+    end
+  end
+
+  // SNAPSHOT REQUESTS
+  // One request is out at a time. A start that arrives while one is out, or
+  // while every entry is taken, waits. A start that is dropped before its
+  // snapshot arrives still makes its trial decision, then cancels it.
+  logic snap_out;
+  logic snap_got;           // snapshot data held by the register port
+  logic snap_dead;
+  logic start_waiting;
+  logic pending;            // a started picture has no entry yet
+  logic closed_early;       // and its last block has been taken
+  logic room;
+  logic snap_arrive;
+  logic drop_open;
+  logic drop_pending;
+  logic snap_send;
+
+  assign room = count < 2'(DEPTH);
+  assign snap_arrive = snap_got && !publish;
+  assign drop_open = (pic_start_req || frame_error) && open;
+  assign drop_pending = (pic_start_req || frame_error) && pending;
+  assign snap_send = !snap_out && start_waiting && room;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snap_req <= 1'b0;
+    end else begin
+      snap_req <= snap_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snap_out <= 1'b0;
+      snap_got <= 1'b0;
+      snap_dead <= 1'b0;
+      start_waiting <= 1'b0;
+      pending <= 1'b0;
+      closed_early <= 1'b0;
+    end else begin
+      if (snap_valid && snap_out) begin
+        snap_got <= 1'b1;
+      end
+      if (snap_send) begin
+        snap_out <= 1'b1;
+        snap_dead <= 1'b0;
+        start_waiting <= 1'b0;
+      end
+      if (snap_arrive) begin
+        snap_out <= 1'b0;
+        snap_got <= 1'b0;
+        if (!snap_dead) begin
+          pending <= 1'b0;
+        end
+      end
+      if (drop_pending) begin
+        pending <= 1'b0;
+        if (snap_out) begin
+          snap_dead <= 1'b1;
+        end
+        start_waiting <= 1'b0;
+      end
+      if (pic_start_req) begin
+        pending <= 1'b1;
+        closed_early <= 1'b0;
+        start_waiting <= 1'b1;
+      end
+      if (pic_end_req && pending) begin
+        closed_early <= 1'b1;
+      end
+    end
+  end
+
+  // ENTRIES
+  logic push;
+  logic pop;
+  logic close_open;
+  logic solving;
+  logic head_closed;
+
+  assign push = snap_arrive && !snap_dead && pending && !drop_pending;
+  assign close_open = pic_end_req && open;
+  assign head_closed = entry_valid[head] && !(open && head == newest);
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic gclk_entry;
+    logic load_entry;
+
+    assign load_entry = push && tail == 2'(e);
+
+    clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (load_entry),
+      .test_enable (scan_en),
+      .gclk        (gclk_entry)
+    );
+
+    logic [1:0]  ctrl;
+    logic [31:0] lambda;
+    logic [23:0] clip;
+    logic        trial;
+
+    always_ff @(posedge gclk_entry) begin
+      ctrl <= snap_ctrl;
+      lambda <= snap_lambda;
+      clip <= start_clip;
+      trial <= start_with_trial;
+    end
+
+    assign entry_ctrl[e] = ctrl;
+    assign entry_lambda[e] = lambda;
+    assign entry_clip[e] = clip;
+    assign entry_trial[e] = trial;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+      open <= 1'b0;
+    end else begin
+      if (push) begin
+        entry_valid[tail] <= 1'b1;
+        tail <= (tail == 2'(DEPTH - 1)) ? 2'd0 : tail + 2'd1;
+        open <= !closed_early && !pic_end_req;
+      end else if (drop_open) begin
+        entry_valid[newest] <= 1'b0;
+        tail <= newest;
+        open <= 1'b0;
+      end else if (close_open) begin
+        open <= 1'b0;
+      end
+      if (pop) begin
+        entry_valid[head] <= 1'b0;
+        head <= (head == 2'(DEPTH - 1)) ? 2'd0 : head + 2'd1;
+      end
+      count <= count + 2'(push) - 2'(drop_open && !push) - 2'(pop);
+    end
+  end
+
+  // The front waits at the first block for the clip set.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pic_clip_valid <= 1'b0;
+    end else if (push) begin
+      pic_clip_valid <= 1'b1;
+    end else if (pic_clip_take || drop_open) begin
+      pic_clip_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      pic_clip <= start_clip;
+    end
+  end
+
+  // TRIAL UPDATES
+  // The start decision, a drop and the end of a solve change the trial
+  // state. A snapshot that arrives with a publication is taken one cycle
+  // later, so the solve is always applied first.
+  logic        solved_trial;
+  logic        solved_trial_en;
+  logic [23:0] solved_clip;
+  logic        trial_begin;
+  logic [4:0]  found_position;
+  logic [23:0] found_clip;
+  logic        dropped_trial;
+
+  assign solved_trial = entry_trial[head];
+  assign solved_trial_en = entry_ctrl[head][1];
+  assign solved_clip = entry_clip[head];
+  assign kept = solved_trial && trial_state == TRIAL_ACTIVE && ratio < reference;
+
+  // Search of the trial order from the pointer, over the clip set that the
+  // solve leaves current. A step up fails only at index 3, where the step
+  // down of the same coefficient follows, and a step down fails only at 0,
+  // so the first valid position is at most two places on.
+  logic [23:0] next_current;
+
+  assign next_current = kept ? solved_clip : current_clip;
+
+  always_comb begin
+    found_position = trial_pointer;
+    found_clip = next_current;
+    for (int step = 2; step >= 0; step--) begin
+      logic [4:0] position;
+      logic [3:0] coefficient;
+      logic [1:0] index;
+      logic       upward;
+      position = (trial_pointer + 5'(step) >= 5'd24) ? trial_pointer + 5'(step) - 5'd24 : trial_pointer + 5'(step);
+      coefficient = position[4:1];
+      index = next_current[2 * coefficient +: 2];
+      upward = !position[0];
+      if ((upward && index != 2'd3) || (!upward && index != 2'd0)) begin
+        found_position = position;
+        found_clip = next_current;
+        found_clip[2 * coefficient +: 2] = upward ? index + 2'd1 : index - 2'd1;
+      end
+    end
+  end
+
+  trial_t state_after;
+  logic   reference_after;
+
+  assign state_after = (solved_trial && trial_state == TRIAL_ACTIVE) ? TRIAL_NONE : trial_state;
+  assign reference_after = solved_trial ? reference_valid : 1'b1;
+  assign trial_begin = publish && solved_trial_en && state_after == TRIAL_NONE && reference_after;
+  assign dropped_trial = (drop_open && entry_trial[newest])
+                         || (snap_arrive && (snap_dead || drop_pending) && start_with_trial);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      trial_state <= TRIAL_NONE;
+      current_valid <= 1'b0;
+      reference_valid <= 1'b0;
+      trial_pointer <= '0;
+    end else begin
+      if (snap_arrive) begin
+        current_valid <= 1'b1;
+        current_clip <= start_current;
+        trial_state <= start_state;
+      end
+      if (dropped_trial) begin
+        trial_state <= TRIAL_NONE;
+      end
+      if (publish) begin
+        trial_state <= trial_begin ? TRIAL_WAITING : state_after;
+        reference_valid <= reference_after;
+        if (kept) begin
+          current_clip <= solved_clip;
+        end
+        if (kept || !solved_trial) begin
+          reference <= ratio;
+        end
+      end
+      if (trial_begin) begin
+        trial_clip <= found_clip;
+        trial_pointer <= (found_position == 5'd23) ? 5'd0 : found_position + 5'd1;
+      end
+    end
+  end
+
+  // BANKS
+  // Banks close in picture order, so the first bank to close is solved first.
+  logic [1:0] closed_seen;
+  logic       first_bank;
+  logic       bank_queued;
+  logic       second_bank;
+  logic       second_queued;
+  logic       rise0;
+  logic       rise1;
+
+  assign rise0 = bank_closed[0] && !closed_seen[0];
+  assign rise1 = bank_closed[1] && !closed_seen[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closed_seen <= '0;
+      bank_queued <= 1'b0;
+      second_queued <= 1'b0;
+    end else begin
+      closed_seen <= bank_closed;
+      if (pop) begin
+        bank_queued <= second_queued || rise0 || rise1;
+        first_bank <= second_queued ? second_bank : rise1;
+        second_queued <= 1'b0;
+      end else if (rise0 || rise1) begin
+        if (bank_queued) begin
+          second_queued <= 1'b1;
+          second_bank <= rise1;
+        end else begin
+          bank_queued <= 1'b1;
+          first_bank <= rise1;
+        end
+      end
+    end
+  end
+
+  // SOLVE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      solving <= 1'b0;
+    end else if (solve_start) begin
+      solving <= 1'b1;
+    end else if (publish) begin
+      solving <= 1'b0;
+    end
+  end
+
+  assign solve_start = !solving && head_closed && bank_queued;
+  assign solve_bank = first_bank;
+  assign solve_lambda = entry_lambda[head];
+  assign solve_clip = entry_clip[head];
+  assign solve_trial = entry_trial[head];
+  assign pop = publish;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_release <= '0;
+    end else begin
+      bank_release <= publish ? (first_bank ? 2'b10 : 2'b01) : 2'b00;
+    end
+  end
+
+  // PICTURE-END HOLD
+  // Without HOLD_EN the hold ends as soon as the picture's settings are known
+  // to have it clear. With it, the hold ends after the publication and a
+  // later RELEASE, or at once while the configuration domain is in reset.
+  logic release_now;
+  logic early_release;
+
+  assign early_release = (close_open && !entry_ctrl[newest][0]) || (push && (closed_early || pic_end_req) && !snap_ctrl[0]);
+  assign release_now = wait_release && (release_pulse || cfg_in_reset);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_release <= 1'b0;
+      hold_release <= 1'b0;
+    end else begin
+      hold_release <= early_release || release_now;
+      if (publish && entry_ctrl[head][0]) begin
+        wait_release <= 1'b1;
+      end else if (release_now) begin
+        wait_release <= 1'b0;
+      end
+    end
+  end
+
+endmodule
