@@ -97,7 +97,9 @@ proc crossing_endpoints {launch capture} {
 foreach {launch capture} {cfg_clk core_clk core_clk cfg_clk} {
   set endpoints [crossing_endpoints $launch $capture]
   if {[llength $endpoints] > 0} {
+    # Asynchronous crossing, bounded to one core period.
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks $launch] -to $endpoints
+    # Asynchronous crossing, so no hold check.
     set_false_path -hold -from [get_clocks $launch] -to $endpoints
   }
 }

@@ -55,6 +55,7 @@ module alf_regs (
 
   // CROSSINGS INTO THIS DOMAIN
   logic core_reset_seen;     // core reset, synchronized
+  logic core_fresh_cfg;
   logic snap_req_cfg;
   logic read_ack_cfg;
   logic read_busy_cfg;
@@ -63,15 +64,16 @@ module alf_regs (
   logic frame_toggle_late;
   logic frame_toggle_seen;
 
+  logic core_fresh;
   logic snap_level;
   logic read_ack;
   logic read_busy;
   logic frame_toggle;
 
-  sync_2ff #(.WIDTH(6)) u_sync_cfg (
+  sync_2ff #(.WIDTH(7)) u_sync_cfg (
     .clk (cfg_clk),
-    .d   ({core_rst_port, snap_level, read_ack, read_busy, frame_toggle, wait_release}),
-    .q   ({core_reset_seen, snap_req_cfg, read_ack_cfg, read_busy_cfg, frame_toggle_cfg, wait_release_cfg})
+    .d   ({core_rst_port, core_fresh, snap_level, read_ack, read_busy, frame_toggle, wait_release}),
+    .q   ({core_reset_seen, core_fresh_cfg, snap_req_cfg, read_ack_cfg, read_busy_cfg, frame_toggle_cfg, wait_release_cfg})
   );
 
   // SETTINGS
@@ -118,7 +120,10 @@ module alf_regs (
   // STATUS
   // The frame error toggle passes one more flop than the core reset, so a
   // toggle that the core reset clears always arrives while that reset is
-  // seen here, and is ignored.
+  // seen here, and is ignored. A core reset also stays pending in the core
+  // until this domain has recorded it, since both domains leave reset
+  // together at power-up.
+  logic core_fresh_ack;
   logic core_reset_flag;
   logic frame_error_flag;
   logic status_write;
@@ -133,12 +138,14 @@ module alf_regs (
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       core_reset_flag <= 1'b0;
+      core_fresh_ack <= 1'b0;
       frame_error_flag <= 1'b0;
       frame_toggle_seen <= frame_toggle_late;
       release_toggle <= 1'b0;
     end else begin
       frame_toggle_seen <= frame_toggle_late;
-      if (core_reset_seen) begin
+      core_fresh_ack <= core_fresh_cfg;
+      if (core_reset_seen || core_fresh_cfg) begin
         core_reset_flag <= 1'b1;
       end else if (status_write && wdata_q[0]) begin
         core_reset_flag <= 1'b0;
@@ -337,16 +344,26 @@ module alf_regs (
   logic read_level_core;
   logic release_toggle_core;
 
-  sync_2ff #(.WIDTH(4)) u_sync_core (
+  logic fresh_ack_core;
+
+  sync_2ff #(.WIDTH(5)) u_sync_core (
     .clk (clk),
-    .d   ({cfg_rst_port, snap_ack, read_level, release_toggle}),
-    .q   ({cfg_reset_seen, snap_ack_core, read_level_core, release_toggle_core})
+    .d   ({cfg_rst_port, snap_ack, read_level, release_toggle, core_fresh_ack}),
+    .q   ({cfg_reset_seen, snap_ack_core, read_level_core, release_toggle_core, fresh_ack_core})
   );
 
   assign cfg_in_reset = cfg_reset_seen;
 
-  // RELEASE AND FRAME ERROR
+  // CORE RESET, RELEASE AND FRAME ERROR
   logic release_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_fresh <= 1'b1;
+    end else if (fresh_ack_core) begin
+      core_fresh <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -457,7 +474,11 @@ module alf_regs (
         READ_WAIT: begin
           if (res_valid) begin
             read_ack <= read_level_core;
-            read_state <= read_level_core ? READ_ACK : READ_IDLE;
+            if (read_level_core) begin
+              read_state <= READ_ACK;
+            end else begin
+              read_state <= READ_IDLE;
+            end
           end
         end
         default: begin

@@ -306,7 +306,10 @@ module alf_solver (
 
   // SOLVER MEMORY PORT
   // Pipeline write-backs come first, since the pipeline cannot wait, then
-  // bank unit and merge writes, then result reads, then slot reads.
+  // bank unit and merge writes, then result reads, then slot reads. A slot
+  // read is started before its hazard and register checks settle, so the
+  // enable stays off that path. A read of a slot that then waits is
+  // repeated, and its data is never used.
   logic        dp_wr;
   logic [7:0]  dp_wr_addr;
   logic [63:0] dp_wr_data;
@@ -354,7 +357,7 @@ module alf_solver (
     end else if (result_take) begin
       sm_ce = 1'b1;
       sm_addr = result_row;
-    end else if (slot_go && slot_read) begin
+    end else if (slot_valid && slot_read) begin
       sm_ce = 1'b1;
     end
   end

@@ -48,10 +48,12 @@ module alf_solver_bank #(
     COEF_WRITE,
     MOVE_READ,
     MOVE_WAIT,
+    MOVE_FETCH,
     MOVE_LOAD,
     MOVE_WRITE,
     BUILD_READ,
     BUILD_WAIT,
+    BUILD_FETCH,
     BUILD_EMIT
   } state_t;
 
@@ -167,12 +169,13 @@ module alf_solver_bank #(
   end
 
   // ROW PIPELINE
-  // Issue, SRAM access, read register, then the extraction cycles E1 and E2.
+  // Issue, port register, SRAM access, read register, then the extraction
+  // cycles E1 and E2.
   logic       p1_valid;
   logic [6:0] p1_field_start;
-  logic [6:0] p2_kill;
-  logic [6:0] p2_inject;
-  logic       p2_row_start;
+  logic [6:0] p2_field_start;
+  logic [6:0] p3_field_start;
+  logic       p3_row_start;
   logic       p1_phase;
   logic       p1_read;
   logic [1:0] p1_sram;
@@ -180,12 +183,20 @@ module alf_solver_bank #(
   logic [3:0] p1_group;
   logic [7:0] p1_write_row;
   logic       p2_valid;
+  logic       invert_row;        // a load keeps its subtrahend row inverted
+  logic       start_carry;       // carry into a field start
   logic       p2_phase;
   logic       p2_read;
   logic [1:0] p2_sram;
   logic [1:0] p2_row_in_group;
   logic [3:0] p2_group;
   logic [7:0] p2_write_row;
+  logic       p3_valid;
+  logic       p3_phase;
+  logic [1:0] p3_sram;
+  logic [1:0] p3_row_in_group;
+  logic [3:0] p3_group;
+  logic [7:0] p3_write_row;
   logic       e1_valid;
   logic       e2_valid;
   logic [1:0] e_sram;
@@ -196,18 +207,20 @@ module alf_solver_bank #(
   logic       pipe_empty;
 
   assign row_issue = state == ROWS;
-  assign pipe_empty = !p1_valid && !p2_valid && !e1_valid && !e2_valid && !wr_req;
+  assign pipe_empty = !p1_valid && !p2_valid && !p3_valid && !e1_valid && !e2_valid && !wr_req;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       p1_valid <= 1'b0;
       p2_valid <= 1'b0;
+      p3_valid <= 1'b0;
       e1_valid <= 1'b0;
       e2_valid <= 1'b0;
     end else begin
       p1_valid <= row_issue;
       p2_valid <= p1_valid;
-      e1_valid <= p2_valid && p2_phase;
+      p3_valid <= p2_valid;
+      e1_valid <= p3_valid && p3_phase;
       e2_valid <= e1_valid;
     end
   end
@@ -224,20 +237,27 @@ module alf_solver_bank #(
       2'd1:    p1_field_start <= 7'b1001001;   // bits 16, 64 and 112
       default: p1_field_start <= 7'b0010010;   // bits 32 and 80
     endcase
-    p2_kill <= prefix_mode ? p1_field_start : 7'd0;
-    p2_inject <= prefix_mode ? 7'd0 : p1_field_start;
-    p2_row_start <= p1_row_in_group == 2'd0;
+    p2_field_start <= p1_field_start;
+    invert_row <= !prefix_mode;
+    start_carry <= !prefix_mode;
     p2_phase <= p1_phase;
     p2_read <= p1_read;
     p2_sram <= p1_sram;
     p2_row_in_group <= p1_row_in_group;
     p2_group <= p1_group;
     p2_write_row <= p1_write_row;
-    if (p2_valid && p2_phase) begin
-      e_sram <= p2_sram;
-      e_row_in_group <= p2_row_in_group;
-      e_group <= p2_group;
-      e_write_row <= p2_write_row;
+    p3_field_start <= p2_field_start;
+    p3_row_start <= p2_row_in_group == 2'd0;
+    p3_phase <= p2_phase;
+    p3_sram <= p2_sram;
+    p3_row_in_group <= p2_row_in_group;
+    p3_group <= p2_group;
+    p3_write_row <= p2_write_row;
+    if (p3_valid && p3_phase) begin
+      e_sram <= p3_sram;
+      e_row_in_group <= p3_row_in_group;
+      e_group <= p3_group;
+      e_write_row <= p3_write_row;
     end
   end
 
@@ -249,13 +269,16 @@ module alf_solver_bank #(
   logic         rd_load;
   logic         gclk_rd;
 
+  logic rd_zero;
+
   always_comb begin
-    rd_select = p1_sram;
-    rd_load = p1_valid && p1_read;
-    if (state == MOVE_WAIT) begin
+    rd_select = p2_sram;
+    rd_load = p2_valid;
+    rd_zero = p2_valid && !p2_read;
+    if (state == MOVE_FETCH) begin
       rd_select = 2'd1;
       rd_load = 1'b1;
-    end else if (state == BUILD_WAIT || build_fetch) begin
+    end else if (state == BUILD_FETCH || build_fetch) begin
       rd_select = 2'd0;
       rd_load = 1'b1;
     end
@@ -268,54 +291,76 @@ module alf_solver_bank #(
     .gclk        (gclk_rd)
   );
 
+  // A row that is not read counts as zero.
   always_ff @(posedge gclk_rd) begin
-    rd_q <= sv_rd[rd_select];
+    rd_q <= rd_zero ? '0 : sv_rd[rd_select];
   end
 
   // A subtrahend row is kept inverted.
   always_ff @(posedge clk) begin
-    if (p2_valid && !p2_phase) begin
-      hold_q <= (p2_read ? rd_q : '0) ^ {128{!prefix_mode}};
+    if (p3_valid && !p3_phase) begin
+      hold_q <= rd_q ^ {128{invert_row}};
     end
   end
 
   // SEGMENTED ADD
-  // The row is added in 16-bit chunks, each for both carries. A chunk
-  // boundary passes the carry within a field, stops it at a field start in
-  // a prefix pass, and injects the +1 of a subtraction at a field start in
-  // a load. The first chunk takes the carry of the field that continues
-  // from the previous row of its group.
-  logic [127:0] main_row;
-  logic [127:0] row_sum;
-  logic         row_carry;
-  logic [3:0]   carry_q;
+  // The row is added in 16-bit chunks, each for both carries. A field start
+  // stops the carry in a prefix pass and injects the +1 of a subtraction in
+  // a load, and the first chunk takes the carry of the field that continues
+  // from the previous row. Every chunk lies at most two chunks after a field
+  // start or the row start, so its carry is found in at most two selects.
+  logic [127:0]     row_sum;
+  logic             row_carry;
+  logic [3:0]       carry_q;
+  logic [7:0][15:0] chunk_sum0;
+  logic [7:0][15:0] chunk_sum1;
+  logic [7:0]       chunk_out0;
+  logic [7:0]       chunk_out1;
+  logic [8:0]       chunk_start;
+  logic [8:0]       chunk_in;
+  logic [7:0]       start_in;
+  logic             field_in;
 
-  assign main_row = p2_read ? rd_q : '0;
+  assign field_in = start_carry;
+  assign chunk_start = {1'b0, p3_field_start, 1'b1};
 
   always_comb begin
-    logic        carry;
-    logic [16:0] sum0;
-    logic [16:0] sum1;
-    logic        carry_out;
-    carry = p2_row_start ? !prefix_mode : carry_q[p2_sram];
-    row_sum = '0;
     for (int chunk = 0; chunk < 8; chunk++) begin
-      sum0 = {1'b0, main_row[16 * chunk +: 16]} + {1'b0, hold_q[16 * chunk +: 16]};
-      sum1 = {1'b0, main_row[16 * chunk +: 16]} + {1'b0, hold_q[16 * chunk +: 16]} + 17'd1;
-      row_sum[16 * chunk +: 16] = carry ? sum1[15:0] : sum0[15:0];
-      carry_out = carry ? sum1[16] : sum0[16];
-      if (chunk < 7) begin
-        carry = p2_inject[chunk] || (carry_out && !p2_kill[chunk]);
-      end else begin
-        carry = carry_out;
-      end
+      {chunk_out0[chunk], chunk_sum0[chunk]} = {1'b0, rd_q[16 * chunk +: 16]} + {1'b0, hold_q[16 * chunk +: 16]};
+      {chunk_out1[chunk], chunk_sum1[chunk]} = {1'b0, rd_q[16 * chunk +: 16]} + {1'b0, hold_q[16 * chunk +: 16]} + 17'd1;
+      start_in[chunk] = (chunk == 0) ? (p3_row_start ? field_in : carry_q[p3_sram]) : field_in;
     end
-    row_carry = carry;
   end
 
+  always_comb begin
+    chunk_in[0] = start_in[0];
+    for (int chunk = 1; chunk <= 8; chunk++) begin
+      logic previous;
+      previous = 1'b0;
+      if (chunk >= 2) begin
+        previous = start_in[chunk - 2] ? chunk_out1[chunk - 2] : chunk_out0[chunk - 2];
+      end
+      if (chunk_start[chunk]) begin
+        chunk_in[chunk] = field_in;
+      end else if (chunk_start[chunk - 1]) begin
+        chunk_in[chunk] = start_in[chunk - 1] ? chunk_out1[chunk - 1] : chunk_out0[chunk - 1];
+      end else begin
+        chunk_in[chunk] = previous ? chunk_out1[chunk - 1] : chunk_out0[chunk - 1];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int chunk = 0; chunk < 8; chunk++) begin
+      row_sum[16 * chunk +: 16] = chunk_in[chunk] ? chunk_sum1[chunk] : chunk_sum0[chunk];
+    end
+  end
+
+  assign row_carry = chunk_in[8];
+
   always_ff @(posedge clk) begin
-    if (p2_valid && p2_phase) begin
-      carry_q[p2_sram] <= row_carry;
+    if (p3_valid && p3_phase) begin
+      carry_q[p3_sram] <= row_carry;
     end
   end
 
@@ -324,7 +369,7 @@ module alf_solver_bank #(
   logic         row_load;
   logic         gclk_row;
 
-  assign row_load = (p2_valid && p2_phase) || state == COEF_LOAD || state == MOVE_LOAD;
+  assign row_load = (p3_valid && p3_phase) || state == COEF_LOAD || state == MOVE_LOAD;
 
   clock_gate u_gate_row (
     .clk         (clk),
@@ -469,8 +514,8 @@ module alf_solver_bank #(
   end
 
   // FILTER SET BUILD
-  // Three words a class and two words a row. The next class row is fetched
-  // while the current one gives its last two words.
+  // Three words a class and two words a row. The next class row is read
+  // while the current one gives its three words.
   logic [4:0]  build_cls;
   logic [1:0]  build_word;
   logic [6:0]  build_index;
@@ -483,7 +528,7 @@ module alf_solver_bank #(
 
   assign fetch_cls = (state == BUILD_READ) ? 5'd0 : build_cls + 5'd1;
   assign fetch_group = build_starts[fetch_cls] ? fetch_cls : build_group;
-  assign build_read = state == BUILD_READ || (state == BUILD_EMIT && build_word == 2'd1 && build_cls != 5'd24);
+  assign build_read = state == BUILD_READ || (state == BUILD_EMIT && build_word == 2'd0 && build_cls != 5'd24);
   assign build_fetch = state == BUILD_EMIT && build_word == 2'd2 && build_cls != 5'd24;
   assign build_value = rd_q[32 * build_word +: 32];
 
@@ -540,11 +585,13 @@ module alf_solver_bank #(
         COEF_LOAD:  state <= COEF_WRITE;
         COEF_WRITE: state <= IDLE;
         MOVE_READ:  state <= MOVE_WAIT;
-        MOVE_WAIT:  state <= MOVE_LOAD;
+        MOVE_WAIT:  state <= MOVE_FETCH;
+        MOVE_FETCH: state <= MOVE_LOAD;
         MOVE_LOAD:  state <= MOVE_WRITE;
         MOVE_WRITE: state <= IDLE;
         BUILD_READ: state <= BUILD_WAIT;
-        BUILD_WAIT: state <= BUILD_EMIT;
+        BUILD_WAIT: state <= BUILD_FETCH;
+        BUILD_FETCH: state <= BUILD_EMIT;
         BUILD_EMIT: begin
           if (build_word == 2'd2 && build_cls == 5'd24) begin
             state <= DRAIN;
@@ -592,11 +639,27 @@ module alf_solver_bank #(
     end
   end
 
+  // The bank SRAMs sit far from the solver, so their controls leave from
+  // registers and an access happens the cycle after it is chosen. The write
+  // data is the row register, which holds through that cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sv_ce <= '0;
+      sv_we <= '0;
+    end else begin
+      sv_ce <= read_sram | write_sram;
+      sv_we <= write_sram;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      sv_addr[m] <= write_sram[m] ? write_row : read_row;
+    end
+  end
+
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      sv_ce[m] = read_sram[m] || write_sram[m];
-      sv_we[m] = write_sram[m];
-      sv_addr[m] = write_sram[m] ? write_row : read_row;
       sv_wd[m] = row_q;
     end
   end

@@ -307,10 +307,9 @@ module alf_solver_dp (
   );
 
   // ACCUMULATE IN CARRY-SAVE FORM
-  function automatic void compress(input logic [67:0] x, input logic [67:0] y, input logic [67:0] z,
-                                   output logic [67:0] sum, output logic [67:0] carry);
-    sum = x ^ y ^ z;
-    carry = ((x & y) | (x & z) | (y & z)) << 1;
+  // Carry-save adder of three rows, carry in the upper half of the result.
+  function automatic logic [135:0] compress(input logic [67:0] x, input logic [67:0] y, input logic [67:0] z);
+    compress = {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
   endfunction
 
   logic [67:0] acc_sum;
@@ -331,10 +330,10 @@ module alf_solver_dp (
   assign base_carry = stage_first[4] ? 68'h0 : acc_carry;
 
   always_comb begin
-    compress(rows[0], rows[1], rows[2], tree_s0, tree_c0);
-    compress(rows[3], base_sum, base_carry, tree_s1, tree_c1);
-    compress(tree_s0, tree_c0, tree_s1, tree_s2, tree_c2);
-    compress(tree_s2, tree_c2, tree_c1, tree_s3, tree_c3);
+    {tree_c0, tree_s0} = compress(rows[0], rows[1], rows[2]);
+    {tree_c1, tree_s1} = compress(rows[3], base_sum, base_carry);
+    {tree_c2, tree_s2} = compress(tree_s0, tree_c0, tree_s1);
+    {tree_c3, tree_s3} = compress(tree_s2, tree_c2, tree_c1);
   end
 
   clock_gate u_gate_acc (

@@ -288,7 +288,11 @@ module alf_solver_merge #(
         end
         BUILD: begin
           if (step_done) begin
-            state <= (groups == 5'd1) ? TOTAL_LOAD : SCAN;
+            if (groups == 5'd1) begin
+              state <= TOTAL_LOAD;
+            end else begin
+              state <= SCAN;
+            end
           end
         end
         SCAN: begin
@@ -306,7 +310,11 @@ module alf_solver_merge #(
           if (step_done) begin
             mask[next_start(mask, left)] <= 1'b0;
             groups <= groups - 5'd1;
-            state <= (left == 5'd0) ? RIGHT : LEFT;
+            if (left == 5'd0) begin
+              state <= RIGHT;
+            end else begin
+              state <= LEFT;
+            end
           end
         end
         LEFT: begin

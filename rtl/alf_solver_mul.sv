@@ -15,10 +15,9 @@ module alf_solver_mul (
   // the negated digits.
   localparam logic [67:0] SIGN_FIX = 68'hA_AAAA_AAAC_0000_0000;
 
-  function automatic void compress(input logic [67:0] x, input logic [67:0] y, input logic [67:0] z,
-                                   output logic [67:0] sum, output logic [67:0] carry);
-    sum = x ^ y ^ z;
-    carry = ((x & y) | (x & z) | (y & z)) << 1;
+  // Carry-save adder of three rows, carry in the upper half of the result.
+  function automatic logic [135:0] compress(input logic [67:0] x, input logic [67:0] y, input logic [67:0] z);
+    compress = {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
   endfunction
 
   // BOOTH DIGITS
@@ -59,18 +58,18 @@ module alf_solver_mul (
 
   always_comb begin
     for (int g = 0; g < 6; g++) begin
-      compress(level0[3 * g], level0[3 * g + 1], level0[3 * g + 2], level1[2 * g], level1[2 * g + 1]);
+      {level1[2 * g + 1], level1[2 * g]} = compress(level0[3 * g], level0[3 * g + 1], level0[3 * g + 2]);
     end
     for (int g = 0; g < 4; g++) begin
-      compress(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2], level2[2 * g], level2[2 * g + 1]);
+      {level2[2 * g + 1], level2[2 * g]} = compress(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
     end
     for (int g = 0; g < 2; g++) begin
-      compress(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2], level3[2 * g], level3[2 * g + 1]);
+      {level3[2 * g + 1], level3[2 * g]} = compress(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
     end
     level3[4] = level2[6];
     level3[5] = level2[7];
     for (int g = 0; g < 2; g++) begin
-      compress(level3[3 * g], level3[3 * g + 1], level3[3 * g + 2], level4[2 * g], level4[2 * g + 1]);
+      {level4[2 * g + 1], level4[2 * g]} = compress(level3[3 * g], level3[3 * g + 1], level3[3 * g + 2]);
     end
   end
 

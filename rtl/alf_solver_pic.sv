@@ -45,6 +45,7 @@ module alf_solver_pic (
   // the one solved, and only the newest can still be gathering.
   logic [DEPTH-1:0]        entry_valid;
   logic [DEPTH-1:0][1:0]   entry_ctrl;
+  logic [DEPTH-1:0]        entry_hold;
   logic [DEPTH-1:0][31:0]  entry_lambda;
   logic [DEPTH-1:0][23:0]  entry_clip;
   logic [DEPTH-1:0]        entry_trial;
@@ -205,6 +206,7 @@ module alf_solver_pic (
     end
 
     assign entry_ctrl[e] = ctrl;
+    assign entry_hold[e] = ctrl[0];
     assign entry_lambda[e] = lambda;
     assign entry_clip[e] = clip;
     assign entry_trial[e] = trial;
@@ -266,8 +268,13 @@ module alf_solver_pic (
   logic [23:0] found_clip;
   logic        dropped_trial;
 
+  logic [1:0] head_ctrl;
+  logic       newest_hold;
+
+  assign head_ctrl = entry_ctrl[head];
+  assign newest_hold = entry_hold[newest];
   assign solved_trial = entry_trial[head];
-  assign solved_trial_en = entry_ctrl[head][1];
+  assign solved_trial_en = head_ctrl[1];
   assign solved_clip = entry_clip[head];
   assign kept = solved_trial && trial_state == TRIAL_ACTIVE && ratio < reference;
 
@@ -302,7 +309,14 @@ module alf_solver_pic (
   trial_t state_after;
   logic   reference_after;
 
-  assign state_after = (solved_trial && trial_state == TRIAL_ACTIVE) ? TRIAL_NONE : trial_state;
+  always_comb begin
+    if (solved_trial && trial_state == TRIAL_ACTIVE) begin
+      state_after = TRIAL_NONE;
+    end else begin
+      state_after = trial_state;
+    end
+  end
+
   assign reference_after = solved_trial ? reference_valid : 1'b1;
   assign trial_begin = publish && solved_trial_en && state_after == TRIAL_NONE && reference_after;
   assign dropped_trial = (drop_open && entry_trial[newest])
@@ -324,7 +338,11 @@ module alf_solver_pic (
         trial_state <= TRIAL_NONE;
       end
       if (publish) begin
-        trial_state <= trial_begin ? TRIAL_WAITING : state_after;
+        if (trial_begin) begin
+          trial_state <= TRIAL_WAITING;
+        end else begin
+          trial_state <= state_after;
+        end
         reference_valid <= reference_after;
         if (kept) begin
           current_clip <= solved_clip;
@@ -409,7 +427,7 @@ module alf_solver_pic (
   logic release_now;
   logic early_release;
 
-  assign early_release = (close_open && !entry_ctrl[newest][0]) || (push && (closed_early || pic_end_req) && !snap_ctrl[0]);
+  assign early_release = (close_open && !newest_hold) || (push && (closed_early || pic_end_req) && !snap_ctrl[0]);
   assign release_now = wait_release && (release_pulse || cfg_in_reset);
 
   always_ff @(posedge clk) begin
@@ -418,7 +436,7 @@ module alf_solver_pic (
       hold_release <= 1'b0;
     end else begin
       hold_release <= early_release || release_now;
-      if (publish && entry_ctrl[head][0]) begin
+      if (publish && head_ctrl[0]) begin
         wait_release <= 1'b1;
       end else if (release_now) begin
         wait_release <= 1'b0;

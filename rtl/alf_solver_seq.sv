@@ -187,9 +187,9 @@ module alf_solver_seq #(
     stat = row_start(j) + {3'd0, i} - {3'd0, j};
   endfunction
 
-  function automatic void stat_read(input logic [6:0] n, output logic [7:0] addr, output logic [3:0] half);
-    addr = STATS_BASE + {2'd0, n[6:1]};
-    half = n[0] ? A_RD_HI : A_RD_LO;
+  // Word of statistic n, with the half that holds it in the top bit.
+  function automatic logic [8:0] stat_place(input logic [6:0] n);
+    stat_place = {n[0], STATS_BASE + {2'd0, n[6:1]}};
   endfunction
 
   // GROUP WALK
@@ -216,7 +216,7 @@ module alf_solver_seq #(
   logic [3:0] k;
   logic       base;            // first slot of a row, the constant term
   logic       latch_half;      // W phase: 0 fetches D[k], 1 multiplies
-  logic [1:0] part;            // DIST: energy, cross terms, matrix terms
+  logic [1:0] part;            // DIST: zero-filter distortion, energy, cross terms, matrix terms
   logic [6:0] n;
   logic [3:0] jj;
   logic [3:0] kk;
@@ -244,7 +244,10 @@ module alf_solver_seq #(
   end
 
   // SLOT
+  logic stat_high;
+
   always_comb begin
+    stat_high = 1'b0;
     slot_valid = 1'b0;
     slot_read = 1'b0;
     slot_addr = '0;
@@ -298,7 +301,8 @@ module alf_solver_seq #(
         slot_row = {1'b0, j};
         slot_waddr = matrix(j, j);
         if (base) begin
-          stat_read(stat(j, j), slot_addr, slot_asel);
+          {stat_high, slot_addr} = stat_place(stat(j, j));
+          slot_asel = stat_high ? A_RD_HI : A_RD_LO;
           slot_bsel = B_2P16;
           slot_first = 1'b1;
           slot_round = 1'b1;
@@ -314,7 +318,8 @@ module alf_solver_seq #(
         slot_valid = 1'b1;
         slot_read = 1'b1;
         if (base) begin
-          stat_read(stat(j, i), slot_addr, slot_asel);
+          {stat_high, slot_addr} = stat_place(stat(j, i));
+          slot_asel = stat_high ? A_RD_HI : A_RD_LO;
           slot_bsel = B_2P16;
           slot_first = 1'b1;
           slot_round = 1'b1;
@@ -333,7 +338,8 @@ module alf_solver_seq #(
         slot_last = 1'b1;
         slot_shsel = SH_RECIP;
         if (j == 4'd0) begin
-          stat_read(stat(4'd0, i), slot_addr, slot_asel);
+          {stat_high, slot_addr} = stat_place(stat(4'd0, i));
+          slot_asel = stat_high ? A_RD_HI : A_RD_LO;
         end else begin
           slot_addr = matrix(i, j);
         end
@@ -343,7 +349,8 @@ module alf_solver_seq #(
         slot_read = 1'b1;
         slot_dest = DEST_REG;
         if (base) begin
-          stat_read(7'd78 + {3'd0, i}, slot_addr, slot_asel);
+          {stat_high, slot_addr} = stat_place(7'd78 + {3'd0, i});
+          slot_asel = stat_high ? A_RD_HI : A_RD_LO;
           slot_bsel = B_2P16;
           slot_first = 1'b1;
           slot_round = 1'b1;
@@ -407,13 +414,15 @@ module alf_solver_seq #(
             slot_first = 1'b1;
           end
           2'd2: begin
-            stat_read(7'd78 + {3'd0, jj}, slot_addr, slot_asel);
+            {stat_high, slot_addr} = stat_place(7'd78 + {3'd0, jj});
+            slot_asel = stat_high ? A_RD_HI : A_RD_LO;
             slot_bsel = B_F256;
             slot_idx = jj;
             slot_sub = 1'b1;
           end
           default: begin
-            stat_read(n, slot_addr, slot_asel);
+            {stat_high, slot_addr} = stat_place(n);
+            slot_asel = stat_high ? A_RD_HI : A_RD_LO;
             slot_bsel = B_FF;
             slot_idx = jj;
             slot_idx2 = kk;
@@ -575,7 +584,11 @@ module alf_solver_seq #(
         end
         LOAD_WAIT: begin
           if (!bank_busy) begin
-            state <= energy_zero ? ZERO : COL_D;
+            if (energy_zero) begin
+              state <= ZERO;
+            end else begin
+              state <= COL_D;
+            end
           end
         end
         ZERO: begin

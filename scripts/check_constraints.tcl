@@ -24,20 +24,33 @@ rename ::sta::sta_warn_plain ::sta::sta_warn
 
 # HELD-OPEN CLOCK GATES
 # With scan_en at 1 the clock gates pass the clock, but OpenSTA sees no edge
-# through an ICG whose enable is held at 1 and leaves its registers untimed.
-# Those registers are listed here and excused, and only in that case.
-set held_open {}
+# through an ICG whose enable is held at 1. The registers behind such a gate
+# and everything they drive are then untimed here, though not at sign-off.
+# Those endpoints are excused in this mode, and only those.
+set gated_clocks {}
 foreach inst [get_cells -hierarchical *] {
   if {![string match ICG* [get_property $inst ref_name]]} {
     continue
   }
   foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
     if {[get_property $pin lib_pin_name] in {ENA SE} && [sta::pin_sim_logic_value $pin] eq "1"} {
-      foreach sink [sta::get_fanout -from [get_pins -of_objects $inst -filter "direction == output"] -endpoints_only -flat] {
-        dict set held_open [get_full_name [get_cells -of_objects $sink]] 1
-      }
+      lappend gated_clocks {*}[get_pins -of_objects $inst -filter "direction == output"]
       break
     }
+  }
+}
+set held_open {}
+if {[llength $gated_clocks] > 0} {
+  set gated_registers {}
+  foreach pin [sta::get_fanout -from $gated_clocks -flat] {
+    set inst [get_cells -of_objects $pin]
+    foreach data [get_pins -of_objects $inst -filter "direction == input"] {
+      dict set held_open [get_full_name $data] 1
+    }
+    lappend gated_registers {*}[get_pins -of_objects $inst -filter "direction == output"]
+  }
+  foreach pin [sta::get_fanout -from $gated_registers -flat] {
+    dict set held_open [get_full_name $pin] 1
   }
 }
 
@@ -58,12 +71,9 @@ foreach line $report {
   if {$item eq ""} {
     continue
   }
-  if {[string match "unconstrained endpoint*" $section]} {
-    set cell [file dirname $item]
-    if {[dict exists $held_open $cell]} {
-      incr excused
-      continue
-    }
+  if {[string match "unconstrained endpoint*" $section] && [dict exists $held_open $item]} {
+    incr excused
+    continue
   }
   puts "  $item"
   incr failures
