@@ -52,10 +52,13 @@ specification.
 
 ``in_ready`` is 0 in these cases:
 
-* while both block buffers are full, which at a steady full-rate input is 68
-  of every 80 cycles
-* at the start of a block while the previous picture start still waits for
-  its settings snapshot
+* while the fill buffer holds a complete block that the difference generator
+  has not yet taken, which at a steady full-rate input is 68 of every 80
+  cycles
+* for one cycle after a beat that can be the last of a gathered block,
+  because ``in_ready`` is decided a cycle ahead
+* after the first block of a picture until its settings snapshot and clip set
+  are taken
 * after the last beat of a gathered picture whose ``HOLD_EN`` is set, until
   its filter set is published and ``RELEASE`` is written after that, or the
   configuration domain is in reset

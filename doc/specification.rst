@@ -405,7 +405,7 @@ Units
 ========================= ================ ==================================================
 Unit                      Module           Work
 ========================= ================ ==================================================
-Input buffer              ``alf_in_buf``   beat count, framing, gathering flag, two block buffers of 1,160 bits, ``in_ready``
+Input buffer              ``alf_in_buf``   beat count, framing, gathering flag, a fill and a work buffer of 920 bits, ``in_ready``
 Forward path              ``alf_fwd``      8-stage delay line west to east, class and transpose on beat 11
 Classifier                ``alf_classify`` Laplacians row by row, class and transpose
 Difference generator      ``alf_diff``     one sample every P cycles: 12 clipped differences and the target
@@ -417,8 +417,13 @@ Register port             ``alf_regs``     settings, status, result reads, cross
 Wrappers                  ``sram_256x128``, ``sram_256x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
 ========================= ================ ==================================================
 
-The difference generator's output register is replicated for each group of
-six lanes, and each copy is placed with its group.
+A block buffer keeps the 76 window samples that some diamond of the block
+reaches and the 16 original samples, 920 bits. The input buffer fills one
+buffer and copies it into the work buffer when the difference generator takes
+the block, which saves a 920-bit select against two alternating buffers. The
+classifier keeps its own two rows of history. The difference generator's
+output register is replicated for each group of six lanes, and each copy is
+placed with its group.
 
 Memories
 --------

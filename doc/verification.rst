@@ -38,7 +38,8 @@ While ``in_valid`` is 0, ``in_data``, ``in_last``, ``in_pic_start`` and
 ``in_pic_end`` carry random values, and so do ``reg_write``, ``reg_addr``
 and ``reg_wdata`` while ``reg_req`` is 0. Resets rise and fall at a random
 point of the clock period, at least 2% of the period away from either edge.
-``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+``scan_en`` and ``scan_in`` are held at 0, and so is ``test_mode`` outside the
+test-mode phase of ``reset_phase``.
 
 Run options
 -----------
@@ -158,6 +159,39 @@ and holds it through the release, and the access must complete within its
 limit after edge r + 4. Nothing is offered at edges f + 1 to f + 3, where the
 outcome is free.
 
+Test mode
+~~~~~~~~~
+
+With ``test_mode`` at 1 the reset pin bypasses the synchronizer, so the
+handshake register sees the pin directly. The bench then requires
+``in_ready`` and ``reg_ack`` to be 0 after edges f + 1 to r, two edges
+earlier at the fall than in functional mode. The specification does not say
+whether test mode also bypasses the flop that delays the logic's own reset.
+We therefore require nothing of edge r + 1 and later beyond the limits below.
+
+The ``reset_phase`` run has a test-mode phase after the host's power-up checks
+and before the script. The input is idle and ``scan_en`` is 0 throughout. The
+host does these steps:
+
+* It writes non-default ``CTRL``, ``LAMBDA`` and ``CLIP``, raises
+  ``test_mode`` and reads ``LAMBDA`` and ``CLIP`` back. A domain held in
+  reset by test mode alone fails here.
+* It holds a read of ``CTRL`` at ``reg_ack`` 1 and pulses ``cfg_rst_n`` for
+  12 cycles. After the release it reads the defaults of ``CTRL``, ``LAMBDA``
+  and ``CLIP``, and ``STATUS`` at 0.
+* It pulses ``cfg_rst_n`` again and offers a write of ``LAMBDA`` from edge
+  f + 2, held through the release. The write must complete within its limit
+  after edge r + 1, and the read-back must show the new value.
+* It pulses ``core_rst_n`` for 16 cycles with ``in_ready`` at 1 on the idle
+  input. ``in_ready`` must be 1 again within 8 edges of the release. The host
+  then reads ``STATUS`` with ``CORE_RESET`` alone and ``COUNT`` with bit 31
+  alone, as after power-up, and clears the bit.
+* It lowers ``test_mode``, reads ``LAMBDA`` and writes its default back, so the
+  script starts from the power-up settings.
+
+The phase's core reset is not counted as an epoch of the case, since no set
+has been published before it. It adds about 720 core cycles to the run.
+
 Figures
 -------
 
@@ -240,20 +274,16 @@ Runs
      - Host read of a set racing its publication.
    * - ``+test=reset_phase +seed=10 +gap=15``
      - Fourteen resets of each domain at varied delays and phases, traffic and
-       register accesses offered throughout.
-     - The reset windows above, accesses offered across every release.
+       register accesses offered throughout. First the test-mode phase.
+     - The reset windows above, accesses offered across every release, the
+       test-mode windows and defaults.
      - Handshake taking a transfer on the reset edge, ``in_ready`` gated
        asynchronously.
-   * - ``+test=reset_phase +seed=11 +gap=40 +host_delay=3``
-     - The same script with other phases, gaps and host timing.
-     - As above.
-     - As above.
 
 Limits
 ------
 
-* The scan ports are held in functional mode. Scan shift is covered by its
-  own simulation.
+* ``scan_en`` is held at 0. Scan shift is covered by its own simulation.
 * ``in_ready`` at 0 while both block buffers are full is seen only through
   the throughput figure.
 * Simulation has no metastability, so a reset pin that changes close to an

@@ -1,3 +1,8 @@
+# SCAN FLOPS
+# The flops are swapped before the outline is sized, so that utilization
+# counts the scan flops, which are 25% wider than the plain ones.
+source [file join [file dirname [info script]] scan_flops.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -10,9 +10,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/alf_est/base
 FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/alf_est/base
-FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/alf_est/base
-FLOW_SYNTH_NETLIST = $(FLOW_RESULTS)/1_2_yosys.v
-FLOW_FLOORPLAN_ODB = $(FLOW_RESULTS)/2_floorplan.odb
+FLOW_FLOORPLAN_ODB = $(FLOW_RESULTS)/2_1_floorplan.odb
 FLOW_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 FLOW_RESIZED_ODB = $(FLOW_RESULTS)/3_4_place_resized.odb
 
@@ -51,7 +49,7 @@ check-constraints:
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_ODB=$(abspath $(FLOW_PLACED_ODB)) CHECK_FLOORPLAN_ODB=$(abspath $(FLOW_RESULTS)/2_1_floorplan.odb)
+	  CHECK_ODB=$(abspath $(FLOW_PLACED_ODB)) CHECK_FLOORPLAN_ODB=$(abspath $(FLOW_FLOORPLAN_ODB))
 
 ci-flow: place
 	$(MAKE) --no-print-directory check-constraints check-floorplan flow-times

@@ -91,7 +91,13 @@ module alf_classify (
   logic [8:0][9:0] below;
 
   assign row_step = beat_valid && beat_index >= 4'd2 && beat_index <= 4'd9;
-  assign shift = beat_index[0];
+
+  // The column shift is registered here from the parity of the next beat
+  // index, so the wide select does not load the input buffer's counter. After
+  // a short block ending on an even beat it is wrong for the next beat 0,
+  // which forms no Laplacians.
+  always_ff @(posedge clk)
+    shift <= beat_index[0] ^ beat_valid;
 
   for (genvar x = 0; x < 9; x++) begin : g_shift
     assign above[x] = shift ? row_above[x + 1] : row_above[x];
@@ -215,27 +221,31 @@ module alf_classify (
   end
 
   // CROSS PRODUCTS
-  // One multiplier forms diag_high * hv_low and then hv_high * diag_low, each
-  // from the two halves of its low operand. Its factor registers load the
-  // first pair with the order registers and the second pair a cycle later.
-  // The order registers hold still meanwhile, since the next block's sums
-  // are ten cycles away.
-  logic [16:0] factor_high;
-  logic [16:0] factor_low;
-  logic        factor_clk;
-  logic        second_step;
-  logic [25:0] part_low;
-  logic [24:0] part_high;
-  logic [33:0] product;
-  logic [33:0] diag_product;   // diag_high * hv_low
-  logic [33:0] hv_product;     // hv_high * diag_low
-  logic [1:0]  hv_strength;
-  logic [1:0]  diag_strength;
-  logic        part_clk;
-  logic        diag_clk;
-  logic        hv_clk;
-  logic        product_valid;
-  logic        pick_valid;
+  // One multiplier forms diag_high * hv_low and then hv_high * diag_low. Its
+  // factor registers load the first pair with the order registers and the
+  // second pair a cycle later. The order registers hold still meanwhile,
+  // since the next block's sums are ten cycles away. The low factor is cut
+  // into 2-bit slices, so the first stage is one short add per slice and the
+  // second stage sums the slices.
+  localparam int SLICE_BITS = 2;
+  localparam int SLICES = (17 + SLICE_BITS - 1) / SLICE_BITS;
+
+  logic [16:0]                                factor_high;
+  logic [16:0]                                factor_low;
+  logic [SLICES*SLICE_BITS-1:0]               low_padded;
+  logic                                       factor_clk;
+  logic                                       second_step;
+  logic [SLICES-1:0][SLICE_BITS+16:0]         part;
+  logic [33:0]                                product;
+  logic [33:0]                                diag_product;   // diag_high * hv_low
+  logic [33:0]                                hv_product;     // hv_high * diag_low
+  logic [1:0]                                 hv_strength;
+  logic [1:0]                                 diag_strength;
+  logic                                       part_clk;
+  logic                                       diag_clk;
+  logic                                       hv_clk;
+  logic                                       product_valid;
+  logic                                       pick_valid;
 
   clock_gate u_factor_gate (
     .clk         (clk),
@@ -256,14 +266,20 @@ module alf_classify (
     .gclk        (part_clk)
   );
 
+  assign low_padded = (SLICES * SLICE_BITS)'(factor_low);
+
   always_ff @(posedge part_clk) begin
-    part_low <= factor_high * factor_low[8:0];
-    part_high <= factor_high * factor_low[16:9];
+    for (int k = 0; k < SLICES; k++)
+      part[k] <= factor_high * low_padded[SLICE_BITS * k +: SLICE_BITS];
     hv_strength <= strength(block_hv_high, block_hv_low);
     diag_strength <= strength(block_diag_high, block_diag_low);
   end
 
-  assign product = {part_high, 9'd0} + 34'(part_low);
+  always_comb begin
+    product = 34'd0;
+    for (int k = 0; k < SLICES; k++)
+      product = product + (34'(part[k]) << (SLICE_BITS * k));
+  end
 
   clock_gate u_diag_gate (
     .clk         (clk),

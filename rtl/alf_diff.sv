@@ -323,11 +323,13 @@ module alf_diff
     assign differences[j] = {limit_p[j][10], limit_p[j]} + {limit_q[j][10], limit_q[j]};
   end
 
+  // Only the block sums read the last-sample flag, so it has a single copy.
+  logic sample_last;
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_copy
     (* keep *) logic              copy_valid;
     (* keep *) logic [2:0]        copy_phase;
     (* keep *) logic              copy_first;
-    (* keep *) logic              copy_last;
     (* keep *) logic [11:0][11:0] copy_d;
     (* keep *) logic [11:0]       copy_e;
     logic                         copy_clk;
@@ -341,7 +343,6 @@ module alf_diff
 
     always_ff @(posedge copy_clk) begin
       copy_first <= limit_first;
-      copy_last <= limit_last;
       copy_d <= differences;
       copy_e <= {limit_target[10], limit_target};
     end
@@ -363,13 +364,14 @@ module alf_diff
     assign dif_valid[g] = copy_valid;
     assign dif_phase[g] = copy_phase;
     assign dif_first[g] = copy_first;
-    assign dif_last[g] = copy_last;
+    assign dif_last[g] = sample_last;
     assign dif_d[g] = copy_d;
     assign dif_e[g] = copy_e;
   end
 
   always_ff @(posedge clk) begin
     if (advance && limit_valid) begin
+      sample_last <= limit_last;
       dif_class <= limit_class;
       dif_pic_start <= limit_pic_start;
       dif_pic_end <= limit_pic_end;

@@ -59,21 +59,20 @@ module alf_regs (
   logic snap_req_cfg;
   logic read_ack_cfg;
   logic read_busy_cfg;
-  logic frame_toggle_cfg;
+  logic frame_req_cfg;
   logic wait_release_cfg;
-  logic frame_toggle_late;
-  logic frame_toggle_seen;
 
   logic core_fresh;
+  logic core_reset_held;     // registered, so the synchronizer sees one flop
   logic snap_level;
   logic read_ack;
   logic read_busy;
-  logic frame_toggle;
+  logic frame_req;
 
   sync_2ff #(.WIDTH(7)) u_sync_cfg (
     .clk (cfg_clk),
-    .d   ({core_rst_port, core_fresh, snap_level, read_ack, read_busy, frame_toggle, wait_release}),
-    .q   ({core_reset_seen, core_fresh_cfg, snap_req_cfg, read_ack_cfg, read_busy_cfg, frame_toggle_cfg, wait_release_cfg})
+    .d   ({core_reset_held, core_fresh, snap_level, read_ack, read_busy, frame_req, wait_release}),
+    .q   ({core_reset_seen, core_fresh_cfg, snap_req_cfg, read_ack_cfg, read_busy_cfg, frame_req_cfg, wait_release_cfg})
   );
 
   // SETTINGS
@@ -118,39 +117,37 @@ module alf_regs (
   end
 
   // STATUS
-  // The frame error toggle passes one more flop than the core reset, so a
-  // toggle that the core reset clears always arrives while that reset is
-  // seen here, and is ignored. A core reset also stays pending in the core
-  // until this domain has recorded it, since both domains leave reset
-  // together at power-up.
+  // Framing errors arrive as a four-phase request, and only its rising edge
+  // sets the flag. The acknowledge follows the request during a reset of
+  // this domain, so a request left over from before the reset completes
+  // without setting the flag. A core reset stays pending in the core until
+  // this domain has recorded it, since both domains leave reset together at
+  // power-up.
   logic core_fresh_ack;
   logic core_reset_flag;
   logic frame_error_flag;
+  logic frame_ack;
   logic status_write;
   logic release_toggle;
 
   assign status_write = config_write && addr_q == 16'h0004;
 
   always_ff @(posedge cfg_clk) begin
-    frame_toggle_late <= frame_toggle_cfg;
-  end
-
-  always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       core_reset_flag <= 1'b0;
       core_fresh_ack <= 1'b0;
       frame_error_flag <= 1'b0;
-      frame_toggle_seen <= frame_toggle_late;
+      frame_ack <= frame_req_cfg;
       release_toggle <= 1'b0;
     end else begin
-      frame_toggle_seen <= frame_toggle_late;
+      frame_ack <= frame_req_cfg;
       core_fresh_ack <= core_fresh_cfg;
       if (core_reset_seen || core_fresh_cfg) begin
         core_reset_flag <= 1'b1;
       end else if (status_write && wdata_q[0]) begin
         core_reset_flag <= 1'b0;
       end
-      if (frame_toggle_late != frame_toggle_seen && !core_reset_seen) begin
+      if (frame_req_cfg && !frame_ack) begin
         frame_error_flag <= 1'b1;
       end else if (status_write && wdata_q[1]) begin
         frame_error_flag <= 1'b0;
@@ -345,17 +342,29 @@ module alf_regs (
   logic release_toggle_core;
 
   logic fresh_ack_core;
+  logic frame_ack_core;
 
-  sync_2ff #(.WIDTH(5)) u_sync_core (
+  sync_2ff #(.WIDTH(6)) u_sync_core (
     .clk (clk),
-    .d   ({cfg_rst_port, snap_ack, read_level, release_toggle, core_fresh_ack}),
-    .q   ({cfg_reset_seen, snap_ack_core, read_level_core, release_toggle_core, fresh_ack_core})
+    .d   ({cfg_rst_port, snap_ack, read_level, release_toggle, core_fresh_ack, frame_ack}),
+    .q   ({cfg_reset_seen, snap_ack_core, read_level_core, release_toggle_core, fresh_ack_core, frame_ack_core})
   );
 
   assign cfg_in_reset = cfg_reset_seen;
 
   // CORE RESET, RELEASE AND FRAME ERROR
+  // Framing errors that come while a request is in flight are held as one
+  // pending event and sent once the handshake has returned to idle, so none
+  // is lost however closely they follow each other.
   logic release_seen;
+  logic frame_pending;
+  logic frame_send;
+
+  assign frame_send = (frame_error || frame_pending) && !frame_req && !frame_ack_core;
+
+  always_ff @(posedge clk) begin
+    core_reset_held <= core_rst_port;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -369,12 +378,16 @@ module alf_regs (
     if (rst) begin
       release_seen <= release_toggle_core;
       release_pulse <= 1'b0;
-      frame_toggle <= 1'b0;
+      frame_pending <= 1'b0;
+      frame_req <= 1'b0;
     end else begin
       release_seen <= release_toggle_core;
       release_pulse <= release_toggle_core != release_seen;
-      if (frame_error) begin
-        frame_toggle <= !frame_toggle;
+      frame_pending <= (frame_error || frame_pending) && !frame_send;
+      if (frame_send) begin
+        frame_req <= 1'b1;
+      end else if (frame_ack_core) begin
+        frame_req <= 1'b0;
       end
     end
   end
@@ -453,11 +466,10 @@ module alf_regs (
   read_t read_state;
   logic  read_prev;
 
-  assign read_busy = read_state != READ_IDLE;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       read_state <= READ_IDLE;
+      read_busy <= 1'b0;
       read_prev <= 1'b1;
       read_ack <= 1'b0;
       res_req <= 1'b0;
@@ -468,6 +480,7 @@ module alf_regs (
         READ_IDLE: begin
           if (read_level_core && !read_prev) begin
             res_req <= 1'b1;
+            read_busy <= 1'b1;
             read_state <= READ_WAIT;
           end
         end
@@ -477,6 +490,7 @@ module alf_regs (
             if (read_level_core) begin
               read_state <= READ_ACK;
             end else begin
+              read_busy <= 1'b0;
               read_state <= READ_IDLE;
             end
           end
@@ -484,6 +498,7 @@ module alf_regs (
         default: begin
           if (!read_level_core) begin
             read_ack <= 1'b0;
+            read_busy <= 1'b0;
             read_state <= READ_IDLE;
           end
         end

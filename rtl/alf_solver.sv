@@ -100,6 +100,15 @@ module alf_solver (
 
   assign sv_bank = solve_bank;
 
+  // The touched mask of the closed bank stays fixed while it is solved.
+  logic [24:0] touched;
+
+  always_ff @(posedge clk) begin
+    if (solve_start) begin
+      touched <= solve_bank ? touched1 : touched0;
+    end
+  end
+
   // PUBLICATION
   logic        published_half;
   logic [30:0] count;
@@ -121,16 +130,22 @@ module alf_solver (
   logic [4:0]  seq_last;
   logic        seq_pair;
   logic [4:0]  seq_index;
+  logic [4:0]  seq_source;
+  logic        seq_source_pair;
   logic [24:0] seq_starts;
+  logic [24:0] seq_visit;
+  logic [24:0] seq_live;
   logic        seq_force;
   logic [7:0]  seq_target;
   logic        seq_busy;
   logic        merge_prefix;
   logic        merge_load;
   logic        merge_exponent;
-  logic        merge_move;
   logic        merge_build;
   logic [7:0]  build_base;
+  logic [4:0]  build_first;
+  logic [4:0]  build_last;
+  logic [4:0]  build_group;
   logic        bank_busy;
   logic [4:0]  shift_s;
   logic        improved;
@@ -143,38 +158,45 @@ module alf_solver (
   alf_solver_merge #(
     .HALF_ROWS (HALF_ROWS)
   ) u_merge (
-    .clk           (clk),
-    .rst           (rst),
-    .start         (solve_start),
-    .building_half (!published_half),
-    .clip_used     (solve_clip),
-    .with_trial    (solve_trial),
-    .kept          (kept),
-    .publish       (publish),
-    .seq_start     (seq_start),
-    .seq_command   (seq_command),
-    .seq_first     (seq_first),
-    .seq_last      (seq_last),
-    .seq_pair      (seq_pair),
-    .seq_index     (seq_index),
-    .seq_starts    (seq_starts),
-    .seq_force     (seq_force),
-    .seq_target    (seq_target),
-    .seq_busy      (seq_busy),
-    .prefix_start  (merge_prefix),
-    .load_start    (merge_load),
-    .load_exponent (merge_exponent),
-    .move_start    (merge_move),
-    .build_start   (merge_build),
-    .build_base    (build_base),
-    .bank_busy     (bank_busy),
-    .shift_s       (shift_s),
-    .improved      (improved),
-    .best_pair     (best_pair),
-    .group_count   (group_count),
-    .wr_req        (merge_wr),
-    .wr_addr       (merge_wr_addr),
-    .wr_data       (merge_wr_data)
+    .clk             (clk),
+    .rst             (rst),
+    .start           (solve_start),
+    .touched         (touched),
+    .building_half   (!published_half),
+    .clip_used       (solve_clip),
+    .with_trial      (solve_trial),
+    .kept            (kept),
+    .publish         (publish),
+    .seq_start       (seq_start),
+    .seq_command     (seq_command),
+    .seq_first       (seq_first),
+    .seq_last        (seq_last),
+    .seq_pair        (seq_pair),
+    .seq_index       (seq_index),
+    .seq_source      (seq_source),
+    .seq_source_pair (seq_source_pair),
+    .seq_starts      (seq_starts),
+    .seq_visit       (seq_visit),
+    .seq_live        (seq_live),
+    .seq_force       (seq_force),
+    .seq_target      (seq_target),
+    .seq_busy        (seq_busy),
+    .prefix_start    (merge_prefix),
+    .load_start      (merge_load),
+    .load_exponent   (merge_exponent),
+    .build_start     (merge_build),
+    .build_base      (build_base),
+    .build_first     (build_first),
+    .build_last      (build_last),
+    .build_group     (build_group),
+    .bank_busy       (bank_busy),
+    .shift_s         (shift_s),
+    .improved        (improved),
+    .best_pair       (best_pair),
+    .group_count     (group_count),
+    .wr_req          (merge_wr),
+    .wr_addr         (merge_wr_addr),
+    .wr_data         (merge_wr_data)
   );
 
   // SLOT SEQUENCER
@@ -184,6 +206,9 @@ module alf_solver (
   logic [4:0]  seq_load_last;
   logic        seq_coef_pair;
   logic [4:0]  seq_coef_index;
+  logic        seq_move;
+  logic [4:0]  seq_move_source;
+  logic        seq_move_pair;
   logic        energy_zero;
   logic [11:0] regs_valid;
   logic        dp_busy;
@@ -218,51 +243,58 @@ module alf_solver (
     .GROUP_BASE  (GROUP_BASE),
     .PAIR_BASE   (PAIR_BASE)
   ) u_seq (
-    .clk         (clk),
-    .rst         (rst),
-    .start       (seq_start),
-    .command     (seq_command),
-    .range_first (seq_first),
-    .range_last  (seq_last),
-    .to_pair     (seq_pair),
-    .index       (seq_index),
-    .starts      (seq_starts),
-    .force_first (seq_force),
-    .target      (seq_target),
-    .busy        (seq_busy),
-    .load_start  (seq_load),
-    .coef_start  (seq_coef),
-    .load_first  (seq_load_first),
-    .load_last   (seq_load_last),
-    .coef_pair   (seq_coef_pair),
-    .coef_index  (seq_coef_index),
-    .bank_busy   (bank_busy),
-    .energy_zero (energy_zero),
-    .dp_busy     (dp_busy),
-    .div_busy    (div_busy),
-    .regs_clear  (regs_clear),
-    .coeff_clear (coeff_clear),
-    .slot_valid  (slot_valid),
-    .slot_read   (slot_read),
-    .slot_addr   (slot_addr),
-    .slot_wait   (slot_wait),
-    .slot_prod   (slot_prod),
-    .slot_latch  (slot_latch),
-    .slot_asel   (slot_asel),
-    .slot_bsel   (slot_bsel),
-    .slot_idx    (slot_idx),
-    .slot_idx2   (slot_idx2),
-    .slot_first  (slot_first),
-    .slot_last   (slot_last),
-    .slot_sub    (slot_sub),
-    .slot_round  (slot_round),
-    .slot_shsel  (slot_shsel),
-    .slot_sat    (slot_sat),
-    .slot_force  (slot_force),
-    .slot_dest   (slot_dest),
-    .slot_row    (slot_row),
-    .slot_waddr  (slot_waddr),
-    .slot_go     (slot_go)
+    .clk            (clk),
+    .rst            (rst),
+    .start          (seq_start),
+    .command        (seq_command),
+    .range_first    (seq_first),
+    .range_last     (seq_last),
+    .to_pair        (seq_pair),
+    .index          (seq_index),
+    .source         (seq_source),
+    .source_pair    (seq_source_pair),
+    .starts         (seq_starts),
+    .visit          (seq_visit),
+    .live           (seq_live),
+    .force_first    (seq_force),
+    .target         (seq_target),
+    .busy           (seq_busy),
+    .load_start     (seq_load),
+    .coef_start     (seq_coef),
+    .load_first     (seq_load_first),
+    .load_last      (seq_load_last),
+    .coef_pair      (seq_coef_pair),
+    .coef_index     (seq_coef_index),
+    .move_start     (seq_move),
+    .move_source    (seq_move_source),
+    .move_from_pair (seq_move_pair),
+    .bank_busy      (bank_busy),
+    .energy_zero    (energy_zero),
+    .dp_busy        (dp_busy),
+    .div_busy       (div_busy),
+    .regs_clear     (regs_clear),
+    .coeff_clear    (coeff_clear),
+    .slot_valid     (slot_valid),
+    .slot_read      (slot_read),
+    .slot_addr      (slot_addr),
+    .slot_wait      (slot_wait),
+    .slot_prod      (slot_prod),
+    .slot_latch     (slot_latch),
+    .slot_asel      (slot_asel),
+    .slot_bsel      (slot_bsel),
+    .slot_idx       (slot_idx),
+    .slot_idx2      (slot_idx2),
+    .slot_first     (slot_first),
+    .slot_last      (slot_last),
+    .slot_sub       (slot_sub),
+    .slot_round     (slot_round),
+    .slot_shsel     (slot_shsel),
+    .slot_sat       (slot_sat),
+    .slot_force     (slot_force),
+    .slot_dest      (slot_dest),
+    .slot_row       (slot_row),
+    .slot_waddr     (slot_waddr),
+    .slot_go        (slot_go)
   );
 
   // BANK UNIT
@@ -274,34 +306,40 @@ module alf_solver (
   alf_solver_bank #(
     .STATS_BASE (STATS_BASE)
   ) u_bank (
-    .clk           (clk),
-    .rst           (rst),
-    .scan_en       (scan_en),
-    .prefix_start  (merge_prefix),
-    .load_start    (merge_load || seq_load),
-    .load_exponent (merge_exponent),
-    .load_first    (merge_load ? seq_first : seq_load_first),
-    .load_last     (merge_load ? seq_last : seq_load_last),
-    .coef_start    (seq_coef),
-    .coef_pair     (seq_coef_pair),
-    .move_start    (merge_move),
-    .record_index  (merge_move ? seq_index : seq_coef_index),
-    .build_start   (merge_build),
-    .build_starts  (seq_starts),
-    .build_base    (build_base),
-    .busy          (bank_busy),
-    .touched       (solve_bank ? touched1 : touched0),
-    .coeffs        (coeffs),
-    .shift_s       (shift_s),
-    .energy_zero   (energy_zero),
-    .sv_ce         (sv_ce),
-    .sv_we         (sv_we),
-    .sv_addr       (sv_addr),
-    .sv_wd         (sv_wd),
-    .sv_rd         (sv_rd),
-    .wr_req        (bank_wr),
-    .wr_addr       (bank_wr_addr),
-    .wr_data       (bank_wr_data)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .prefix_start   (merge_prefix),
+    .load_start     (merge_load || seq_load),
+    .load_exponent  (merge_exponent),
+    .load_first     (merge_load ? seq_first : seq_load_first),
+    .load_last      (merge_load ? seq_last : seq_load_last),
+    .coef_start     (seq_coef),
+    .coef_pair      (seq_coef_pair),
+    .move_start     (seq_move),
+    .move_source    (seq_move_source),
+    .move_from_pair (seq_move_pair),
+    .record_index   (seq_coef_index),
+    .build_start    (merge_build),
+    .build_starts   (seq_starts),
+    .build_first    (build_first),
+    .build_last     (build_last),
+    .build_group    (build_group),
+    .build_live     (seq_live),
+    .build_base     (build_base),
+    .busy           (bank_busy),
+    .touched        (touched),
+    .coeffs         (coeffs),
+    .shift_s        (shift_s),
+    .energy_zero    (energy_zero),
+    .sv_ce          (sv_ce),
+    .sv_we          (sv_we),
+    .sv_addr        (sv_addr),
+    .sv_wd          (sv_wd),
+    .sv_rd          (sv_rd),
+    .wr_req         (bank_wr),
+    .wr_addr        (bank_wr_addr),
+    .wr_data        (bank_wr_data)
   );
 
   // SOLVER MEMORY PORT

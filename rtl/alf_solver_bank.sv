@@ -15,10 +15,16 @@ module alf_solver_bank #(
   input  logic [4:0]        load_last,
   input  logic              coef_start,
   input  logic              coef_pair,       // record of a pair rather than a group
-  input  logic              move_start,      // pair record becomes the group record
+  input  logic              move_start,      // copy a record between groups and pairs
+  input  logic [4:0]        move_source,
+  input  logic              move_from_pair,
   input  logic [4:0]        record_index,
   input  logic              build_start,
   input  logic [24:0]       build_starts,    // first class of every group
+  input  logic [4:0]        build_first,     // even
+  input  logic [4:0]        build_last,      // odd, or 24
+  input  logic [4:0]        build_group,     // group that holds build_first
+  input  logic [24:0]       build_live,      // groups with a record, the others are zero
   input  logic [7:0]        build_base,
   output logic              busy,
 
@@ -40,8 +46,11 @@ module alf_solver_bank #(
   output logic [63:0]       wr_data
 );
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     IDLE,
+    MAP,
+    MAP_OTHER,
+    BASE,
     ROWS,
     DRAIN,
     COEF_LOAD,
@@ -61,27 +70,74 @@ module alf_solver_bank #(
   logic       prefix_mode;
   logic       exponent_mode;
   logic [4:0] first_q;
+  logic [4:0] last_q;
   logic       pair_q;
   logic [4:0] record_q;
+  logic [4:0] source_q;
+  logic       source_pair_q;
   logic [7:0] record_row;
+  logic [7:0] source_row;
 
   assign record_row = RECORD_ROW + {3'd0, record_q};
+  assign source_row = RECORD_ROW + {3'd0, source_q};
 
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       prefix_mode <= prefix_start;
       exponent_mode <= load_exponent;
       first_q <= load_first;
+      last_q <= load_last;
       pair_q <= coef_pair;
       record_q <= record_index;
+      source_q <= move_source;
+      source_pair_q <= move_from_pair;
     end
   end
+
+  // CLASS MAP
+  // Only touched classes hold prefix sums, so the prefix pass visits those
+  // alone and a range load reads the prefix sums of the last touched class
+  // at or below each end. A missing operand counts as zero.
+  function automatic logic [5:0] last_upto(input logic [24:0] mask, input logic [4:0] upto);
+    last_upto = '0;
+    for (int c = 0; c < 25; c++) begin
+      if (mask[c] && 5'(c) <= upto) begin
+        last_upto = {1'b1, 5'(c)};
+      end
+    end
+  endfunction
+
+  function automatic logic [5:0] first_from(input logic [24:0] mask, input logic [4:0] from);
+    first_from = '0;
+    for (int c = 24; c >= 0; c--) begin
+      if (mask[c] && 5'(c) >= from) begin
+        first_from = {1'b1, 5'(c)};
+      end
+    end
+  endfunction
+
+  logic [4:0] main_class;
+  logic       main_valid;
+  logic [4:0] other_class;
+  logic       other_valid;
+  logic [5:0] following;         // next touched class of the prefix pass
+  logic [7:0] following_row;
+  logic [4:0] follow_from;
+  logic [5:0] follow_found;
+  logic [4:0] upto;
+  logic [5:0] upto_found;
+
+  // One search of each kind serves both operands, the main one in MAP and
+  // the other one in MAP_OTHER.
+  assign follow_from = (state == MAP) ? 5'd0 : other_class + 5'd1;
+  assign follow_found = first_from(touched, follow_from);
+  assign upto = (state == MAP) ? last_q : first_q - 5'd1;
+  assign upto_found = last_upto(touched, upto);
 
   // ROW SEQUENCE
   // Prefix rows go round the four SRAMs so that the write of a row never
   // meets a read of the same SRAM. Range loads go group by group so that a
   // field that straddles two rows arrives in order.
-  logic [4:0] cls;              // class of the prefix pass
   logic [5:0] row_count;        // 0 to 35
   logic       phase;            // 0 reads the other row, 1 the main row
   logic [3:0] row_in_class;     // prefix: 0 to 8
@@ -104,39 +160,56 @@ module alf_solver_bank #(
       sram = row_count[1:0];
       row_in_group = prefix_group_row;
       offset = row_in_class;
-      read_other = touched[cls];
-      read_main = cls != 5'd0;
+      read_other = 1'b1;
     end else begin
       sram = group[1:0];
       row_in_group = load_group_row;
       offset = ({2'd0, group[3:2]} << 1) + {2'd0, group[3:2]} + {2'd0, load_group_row};
-      read_other = first_q != 5'd0;
-      read_main = 1'b1;
+      read_other = other_valid;
     end
   end
+
+  assign read_main = main_valid;
 
   assign row_other = base_other + {4'd0, offset};
   assign row_main = base_main + {4'd0, offset};
 
-  // A prefix pass starts with the other operand at class 0 and steps nine
-  // rows a class. A load takes rows 9 last and 9 (first - 1).
-  logic [7:0] nine_first;
-  logic [7:0] nine_last;
-
-  assign nine_first = ({3'd0, load_first} << 3) + {3'd0, load_first};
-  assign nine_last = ({3'd0, load_last} << 3) + {3'd0, load_last};
-
+  // A class starts at row 9c. The prefix pass writes over the other
+  // operand, and the class it has just written becomes the main operand of
+  // the next one.
   always_ff @(posedge clk) begin
-    if (state == IDLE) begin
-      base_other <= prefix_start ? 8'd0 : nine_first - 8'd9;
-      base_main <= prefix_start ? 8'hF7 : nine_last;
+    if (state == BASE) begin
+      base_other <= ({3'd0, other_class} << 3) + {3'd0, other_class};
+      base_main <= ({3'd0, main_class} << 3) + {3'd0, main_class};
     end else if (state == ROWS && phase && last_row) begin
-      base_other <= base_other + 8'd9;
-      base_main <= base_main + 8'd9;
+      base_other <= following_row;
+      base_main <= base_other;
     end
   end
 
   assign last_row = row_count == 6'd35;
+
+  // Operand classes
+  always_ff @(posedge clk) begin
+    if (state == MAP) begin
+      if (prefix_mode) begin
+        {other_valid, other_class} <= follow_found;
+        main_valid <= 1'b0;
+      end else begin
+        {main_valid, main_class} <= upto_found;
+      end
+    end else if (state == MAP_OTHER && !prefix_mode) begin
+      {other_valid, other_class} <= (first_q == 5'd0) ? 6'd0 : upto_found;
+    end else if (state == ROWS && phase && last_row) begin
+      main_valid <= 1'b1;
+      other_class <= following[4:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    following <= follow_found;
+    following_row <= ({3'd0, following[4:0]} << 3) + {3'd0, following[4:0]};
+  end
 
   always_ff @(posedge clk) begin
     if (state != ROWS) begin
@@ -146,16 +219,10 @@ module alf_solver_bank #(
       prefix_group_row <= '0;
       group <= '0;
       load_group_row <= '0;
-      if (state == IDLE) begin
-        cls <= '0;
-      end
     end else begin
       phase <= !phase;
       if (phase) begin
         row_count <= last_row ? 6'd0 : row_count + 6'd1;
-        if (last_row) begin
-          cls <= cls + 5'd1;
-        end
         if (row_count[1:0] == 2'd3) begin
           row_in_class <= last_row ? 4'd0 : row_in_class + 4'd1;
           prefix_group_row <= (prefix_group_row == 2'd2) ? 2'd0 : prefix_group_row + 2'd1;
@@ -276,7 +343,7 @@ module alf_solver_bank #(
     rd_load = p2_valid;
     rd_zero = p2_valid && !p2_read;
     if (state == MOVE_FETCH) begin
-      rd_select = 2'd1;
+      rd_select = {1'b0, source_pair_q};
       rd_load = 1'b1;
     end else if (state == BUILD_FETCH || build_fetch) begin
       rd_select = 2'd0;
@@ -514,33 +581,42 @@ module alf_solver_bank #(
   end
 
   // FILTER SET BUILD
-  // Three words a class and two words a row. The next class row is read
-  // while the current one gives its three words.
+  // Three words a class and two words a row, over a range of classes that
+  // starts and ends on a row boundary. The next class row is read while the
+  // current one gives its three words.
   logic [4:0]  build_cls;
+  logic [4:0]  build_end;
   logic [1:0]  build_word;
   logic [6:0]  build_index;
-  logic [4:0]  build_group;
+  logic [4:0]  build_group_q;
   logic [4:0]  fetch_cls;
   logic [4:0]  fetch_group;
   logic        build_read;
+  logic        read_live;
+  logic        emit_live;
   logic [31:0] build_value;
   logic [31:0] build_held;
 
-  assign fetch_cls = (state == BUILD_READ) ? 5'd0 : build_cls + 5'd1;
-  assign fetch_group = build_starts[fetch_cls] ? fetch_cls : build_group;
-  assign build_read = state == BUILD_READ || (state == BUILD_EMIT && build_word == 2'd0 && build_cls != 5'd24);
-  assign build_fetch = state == BUILD_EMIT && build_word == 2'd2 && build_cls != 5'd24;
-  assign build_value = rd_q[32 * build_word +: 32];
+  assign fetch_cls = (state == BUILD_READ) ? build_cls : build_cls + 5'd1;
+  assign fetch_group = build_starts[fetch_cls] ? fetch_cls : build_group_q;
+  assign build_read = state == BUILD_READ || (state == BUILD_EMIT && build_word == 2'd0 && build_cls != build_end);
+  assign build_fetch = state == BUILD_EMIT && build_word == 2'd2 && build_cls != build_end;
+  assign build_value = emit_live ? rd_q[32 * build_word +: 32] : '0;
 
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
-      build_cls <= '0;
+      build_cls <= build_first;
+      build_end <= build_last;
       build_word <= '0;
-      build_index <= '0;
-      build_group <= '0;
+      build_index <= ({2'd0, build_first} << 1) + {2'd0, build_first};
+      build_group_q <= build_group;
     end else begin
       if (build_read) begin
-        build_group <= fetch_group;
+        build_group_q <= fetch_group;
+        read_live <= build_live[fetch_group];
+      end
+      if (state == BUILD_FETCH || build_fetch) begin
+        emit_live <= read_live;
       end
       if (state == BUILD_EMIT) begin
         build_index <= build_index + 7'd1;
@@ -563,7 +639,7 @@ module alf_solver_bank #(
       case (state)
         IDLE: begin
           if (prefix_start || load_start) begin
-            state <= ROWS;
+            state <= MAP;
           end else if (coef_start) begin
             state <= COEF_LOAD;
           end else if (move_start) begin
@@ -572,8 +648,21 @@ module alf_solver_bank #(
             state <= BUILD_READ;
           end
         end
+        MAP: begin
+          state <= MAP_OTHER;
+        end
+        MAP_OTHER: begin
+          state <= BASE;
+        end
+        BASE: begin
+          if (prefix_mode && !other_valid) begin
+            state <= DRAIN;
+          end else begin
+            state <= ROWS;
+          end
+        end
         ROWS: begin
-          if (phase && last_row && (!prefix_mode || cls == 5'd24)) begin
+          if (phase && last_row && (!prefix_mode || !following[5])) begin
             state <= DRAIN;
           end
         end
@@ -593,7 +682,7 @@ module alf_solver_bank #(
         BUILD_WAIT: state <= BUILD_FETCH;
         BUILD_FETCH: state <= BUILD_EMIT;
         BUILD_EMIT: begin
-          if (build_word == 2'd2 && build_cls == 5'd24) begin
+          if (build_word == 2'd2 && build_cls == build_end) begin
             state <= DRAIN;
           end
         end
@@ -621,17 +710,13 @@ module alf_solver_bank #(
     if (e1_valid && prefix_mode) begin
       write_sram[e_sram] = 1'b1;
     end
-    if (state == COEF_WRITE) begin
+    if (state == COEF_WRITE || state == MOVE_WRITE) begin
       write_sram[pair_q ? 1 : 0] = 1'b1;
       write_row = record_row;
     end
     if (state == MOVE_READ) begin
-      read_sram[1] = 1'b1;
-      read_row = record_row;
-    end
-    if (state == MOVE_WRITE) begin
-      write_sram[0] = 1'b1;
-      write_row = record_row;
+      read_sram[source_pair_q ? 1 : 0] = 1'b1;
+      read_row = source_row;
     end
     if (build_read) begin
       read_sram[0] = 1'b1;

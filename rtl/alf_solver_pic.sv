@@ -73,7 +73,13 @@ module alf_solver_pic (
   logic        reference_valid;
 
   // START DECISION
+  // A start that was dropped before its snapshot arrived still takes its
+  // decision, which uses up a waiting trial. A live start that follows it in
+  // the same snapshot then finds no trial waiting.
   logic        snap_trial_en;
+  logic        decide_dead;
+  logic        decide_live;
+  trial_t      state_before;
   logic [23:0] start_current;
   logic [23:0] start_clip;
   logic        start_with_trial;
@@ -82,15 +88,23 @@ module alf_solver_pic (
   assign snap_trial_en = snap_ctrl[1];
 
   always_comb begin
+    if (decide_dead && trial_state == TRIAL_WAITING) begin
+      state_before = TRIAL_NONE;
+    end else begin
+      state_before = trial_state;
+    end
+  end
+
+  always_comb begin
     start_current = current_valid ? current_clip : snap_clip;
     start_clip = start_current;
     start_with_trial = 1'b0;
-    start_state = trial_state;
+    start_state = state_before;
     if (!snap_trial_en) begin
       start_current = snap_clip;
       start_clip = snap_clip;
       start_state = TRIAL_NONE;
-    end else if (trial_state == TRIAL_WAITING) begin
+    end else if (decide_live && state_before == TRIAL_WAITING) begin
       start_clip = trial_clip;
       start_with_trial = 1'b1;
       start_state = TRIAL_ACTIVE;
@@ -98,26 +112,33 @@ module alf_solver_pic (
   end
 
   // SNAPSHOT REQUESTS
-  // One request is out at a time. A start that arrives while one is out, or
-  // while every entry is taken, waits. A start that is dropped before its
-  // snapshot arrives still makes its trial decision, then cancels it.
+  // One request is out at a time, and one start waits behind it. A start
+  // and a framing error, or a later start, drop the live picture whether it
+  // is gathering, waiting or out for its snapshot, unless its last block
+  // has already come. A dropped start is kept as dead until its decision is
+  // taken, and a start that comes with a framing error is dead at once.
   logic snap_out;
   logic snap_got;           // snapshot data held by the register port
-  logic snap_dead;
-  logic start_waiting;
-  logic pending;            // a started picture has no entry yet
-  logic closed_early;       // and its last block has been taken
+  logic out_live;
+  logic out_dead;
+  logic wait_live;
+  logic wait_dead;
+  logic closed_early;       // the live start's last block came before its entry
   logic room;
+  logic drop;
+  logic drop_start;         // drops the live start that has no entry yet
   logic snap_arrive;
-  logic drop_open;
-  logic drop_pending;
   logic snap_send;
+  logic drop_open;
 
   assign room = count < 2'(DEPTH);
+  assign drop = pic_start_req || frame_error;
   assign snap_arrive = snap_got && !publish;
-  assign drop_open = (pic_start_req || frame_error) && open;
-  assign drop_pending = (pic_start_req || frame_error) && pending;
-  assign snap_send = !snap_out && start_waiting && room;
+  assign snap_send = !snap_out && (wait_live || wait_dead) && (room || !wait_live);
+  assign drop_start = drop && !closed_early;
+  assign drop_open = drop && open;
+  assign decide_live = out_live && !drop_start;
+  assign decide_dead = out_dead || (out_live && drop_start);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -131,39 +152,46 @@ module alf_solver_pic (
     if (rst) begin
       snap_out <= 1'b0;
       snap_got <= 1'b0;
-      snap_dead <= 1'b0;
-      start_waiting <= 1'b0;
-      pending <= 1'b0;
+      out_live <= 1'b0;
+      out_dead <= 1'b0;
+      wait_live <= 1'b0;
+      wait_dead <= 1'b0;
       closed_early <= 1'b0;
     end else begin
       if (snap_valid && snap_out) begin
         snap_got <= 1'b1;
       end
+
       if (snap_send) begin
         snap_out <= 1'b1;
-        snap_dead <= 1'b0;
-        start_waiting <= 1'b0;
+        out_live <= wait_live && !drop_start;
+        out_dead <= wait_dead || (wait_live && drop_start);
+        wait_live <= 1'b0;
+        wait_dead <= 1'b0;
+      end else begin
+        out_live <= decide_live;
+        out_dead <= decide_dead;
+        wait_live <= wait_live && !drop_start;
+        wait_dead <= wait_dead || (wait_live && drop_start);
       end
+
       if (snap_arrive) begin
         snap_out <= 1'b0;
         snap_got <= 1'b0;
-        if (!snap_dead) begin
-          pending <= 1'b0;
-        end
+        out_live <= 1'b0;
+        out_dead <= 1'b0;
       end
-      if (drop_pending) begin
-        pending <= 1'b0;
-        if (snap_out) begin
-          snap_dead <= 1'b1;
-        end
-        start_waiting <= 1'b0;
-      end
+
       if (pic_start_req) begin
-        pending <= 1'b1;
         closed_early <= 1'b0;
-        start_waiting <= 1'b1;
+        if (frame_error) begin
+          wait_dead <= 1'b1;
+        end else begin
+          wait_live <= 1'b1;
+        end
       end
-      if (pic_end_req && pending) begin
+
+      if (pic_end_req && (wait_live || out_live)) begin
         closed_early <= 1'b1;
       end
     end
@@ -176,7 +204,7 @@ module alf_solver_pic (
   logic solving;
   logic head_closed;
 
-  assign push = snap_arrive && !snap_dead && pending && !drop_pending;
+  assign push = snap_arrive && decide_live;
   assign close_open = pic_end_req && open;
   assign head_closed = entry_valid[head] && !(open && head == newest);
 
@@ -224,7 +252,8 @@ module alf_solver_pic (
         entry_valid[tail] <= 1'b1;
         tail <= (tail == 2'(DEPTH - 1)) ? 2'd0 : tail + 2'd1;
         open <= !closed_early && !pic_end_req;
-      end else if (drop_open) begin
+      end
+      if (drop_open) begin
         entry_valid[newest] <= 1'b0;
         tail <= newest;
         open <= 1'b0;
@@ -235,7 +264,7 @@ module alf_solver_pic (
         entry_valid[head] <= 1'b0;
         head <= (head == 2'(DEPTH - 1)) ? 2'd0 : head + 2'd1;
       end
-      count <= count + 2'(push) - 2'(drop_open && !push) - 2'(pop);
+      count <= count + 2'(push) - 2'(drop_open) - 2'(pop);
     end
   end
 
@@ -281,28 +310,40 @@ module alf_solver_pic (
   // Search of the trial order from the pointer, over the clip set that the
   // solve leaves current. A step up fails only at index 3, where the step
   // down of the same coefficient follows, and a step down fails only at 0,
-  // so the first valid position is at most two places on.
-  logic [23:0] next_current;
+  // so the first valid position is at most two places on. The index fields
+  // are moved with plain shifts, since a variable part select written into
+  // a wider vector is simulated wrongly from the synthesized netlist.
+  logic [23:0]      next_current;
+  logic [2:0][4:0]  position;
+  logic [2:0][4:0]  field;           // bit offset of the coefficient's index
+  logic [2:0][1:0]  index;
+  logic [2:0][1:0]  stepped;
+  logic [1:0]       possible;
+  logic [2:0][23:0] candidate;
 
   assign next_current = kept ? solved_clip : current_clip;
 
+  for (genvar step = 0; step < 3; step++) begin : g_step
+    assign position[step] = (trial_pointer + 5'(step) >= 5'd24) ? trial_pointer + 5'(step) - 5'd24 : trial_pointer + 5'(step);
+    assign field[step] = {position[step][4:1], 1'b0};
+    assign index[step] = 2'(next_current >> field[step]);
+    assign stepped[step] = position[step][0] ? index[step] - 2'd1 : index[step] + 2'd1;
+    assign candidate[step] = (next_current & ~(24'd3 << field[step])) | (24'(stepped[step]) << field[step]);
+  end
+
+  assign possible[0] = position[0][0] ? index[0] != 2'd0 : index[0] != 2'd3;
+  assign possible[1] = position[1][0] ? index[1] != 2'd0 : index[1] != 2'd3;
+
   always_comb begin
-    found_position = trial_pointer;
-    found_clip = next_current;
-    for (int step = 2; step >= 0; step--) begin
-      logic [4:0] position;
-      logic [3:0] coefficient;
-      logic [1:0] index;
-      logic       upward;
-      position = (trial_pointer + 5'(step) >= 5'd24) ? trial_pointer + 5'(step) - 5'd24 : trial_pointer + 5'(step);
-      coefficient = position[4:1];
-      index = next_current[2 * coefficient +: 2];
-      upward = !position[0];
-      if ((upward && index != 2'd3) || (!upward && index != 2'd0)) begin
-        found_position = position;
-        found_clip = next_current;
-        found_clip[2 * coefficient +: 2] = upward ? index + 2'd1 : index - 2'd1;
-      end
+    if (possible[0]) begin
+      found_position = position[0];
+      found_clip = candidate[0];
+    end else if (possible[1]) begin
+      found_position = position[1];
+      found_clip = candidate[1];
+    end else begin
+      found_position = position[2];
+      found_clip = candidate[2];
     end
   end
 
@@ -319,8 +360,7 @@ module alf_solver_pic (
 
   assign reference_after = solved_trial ? reference_valid : 1'b1;
   assign trial_begin = publish && solved_trial_en && state_after == TRIAL_NONE && reference_after;
-  assign dropped_trial = (drop_open && entry_trial[newest])
-                         || (snap_arrive && (snap_dead || drop_pending) && start_with_trial);
+  assign dropped_trial = drop_open && entry_trial[newest];
 
   always_ff @(posedge clk) begin
     if (rst) begin

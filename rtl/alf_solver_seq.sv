@@ -13,9 +13,13 @@ module alf_solver_seq #(
   input  logic [2:0]  command,
   input  logic [4:0]  range_first,
   input  logic [4:0]  range_last,
-  input  logic        to_pair,          // solve result is a pair record
-  input  logic [4:0]  index,            // record index, or group start to move
+  input  logic        to_pair,          // result is a pair record
+  input  logic [4:0]  index,            // record index
+  input  logic [4:0]  source,           // record copied by a move
+  input  logic        source_pair,      // and whether it is a pair record
   input  logic [24:0] starts,           // first class of every group
+  input  logic [24:0] visit,            // groups or pairs that the walk takes
+  input  logic [24:0] live,             // groups with statistics, the others read as zero
   input  logic        force_first,      // the first compare always replaces
   input  logic [7:0]  target,           // ratio row
   output logic        busy,
@@ -27,6 +31,9 @@ module alf_solver_seq #(
   output logic [4:0]  load_last,
   output logic        coef_pair,
   output logic [4:0]  coef_index,
+  output logic        move_start,
+  output logic [4:0]  move_source,
+  output logic        move_from_pair,
   input  logic        bank_busy,
   input  logic        energy_zero,
 
@@ -134,8 +141,11 @@ module alf_solver_seq #(
     REC_DONE,
     RATE,
     COST,
+    WALK_FIRST,
+    WALK,
     SCAN,
     MOVE,
+    MOVE_RECORD,
     TOTAL,
     RATIO,
     DRAIN
@@ -208,7 +218,10 @@ module alf_solver_seq #(
   logic [4:0] last_q;
   logic       pair_q;
   logic [4:0] index_q;
+  logic [4:0] source_q;
+  logic       source_pair_q;
   logic [24:0] starts_q;
+  logic [24:0] visit_q;
   logic       force_q;
   logic [7:0] target_q;
   logic [3:0] j;
@@ -221,15 +234,29 @@ module alf_solver_seq #(
   logic [3:0] jj;
   logic [3:0] kk;
   logic [2:0] term;            // merge slots within one value list
-  logic [4:0] walk;
-  logic [4:0] walk_next;
-  logic [4:0] walk_after;
+  logic [4:0] walk;            // group or pair taken
+  logic [4:0] walk_next;       // the one after it
+  logic [4:0] walk_right;      // right group of the pair
+  logic       scan_q;
+  logic       walk_live;
+  logic       right_live;
+  logic       read_zero;       // a scan operand that has no record
   logic       first_op;
   logic [7:0] dist_addr;
+  logic [7:0] move_addr;
 
   assign dist_addr = pair_q ? PAIR_BASE + {3'd0, index_q} : GROUP_BASE + {3'd0, index_q};
-  assign walk_next = next_start(starts_q, walk);
-  assign walk_after = next_start(starts_q, walk_next);
+  assign move_addr = source_pair_q ? PAIR_BASE + {3'd0, source_q} : GROUP_BASE + {3'd0, source_q};
+  assign walk_live = live[walk];
+  assign right_live = live[walk_right];
+
+  always_comb begin
+    case (term[2:1])
+      2'd0:    read_zero = !walk_live && !right_live;
+      2'd1:    read_zero = !walk_live;
+      default: read_zero = !right_live;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (state == IDLE && start) begin
@@ -237,7 +264,11 @@ module alf_solver_seq #(
       last_q <= range_last;
       pair_q <= to_pair;
       index_q <= index;
+      source_q <= source;
+      source_pair_q <= source_pair;
       starts_q <= starts;
+      visit_q <= visit;
+      scan_q <= command == CMD_SCAN;
       force_q <= force_first;
       target_q <= target;
     end
@@ -447,6 +478,7 @@ module alf_solver_seq #(
         slot_dest = DEST_COST;
         slot_force = force_q;
         slot_bsel = term[0] ? B_2P31 : B_ONE;
+        slot_first = first_op && !term[0];
         if (term[1]) begin
           slot_asel = term[0] ? A_RATE_HI2 : A_RATE_LO;
           slot_last = term[0];
@@ -454,35 +486,34 @@ module alf_solver_seq #(
           slot_read = 1'b1;
           slot_addr = GROUP_BASE + {3'd0, walk};
           slot_asel = term[0] ? A_RD_HI2 : A_RD_LOU;
-          slot_first = walk == 5'd0 && !term[0];
         end
       end
       SCAN: begin
         slot_valid = 1'b1;
-        slot_read = 1'b1;
+        slot_read = !read_zero;
         slot_shsel = SH_NONE;
         slot_sat = 1'b0;
         slot_dest = DEST_PAIR;
         slot_row = walk;
         slot_force = first_op;
         slot_bsel = term[0] ? B_2P31 : B_ONE;
-        slot_asel = term[0] ? A_RD_HI2 : A_RD_LOU;
+        slot_asel = read_zero ? A_ZERO : (term[0] ? A_RD_HI2 : A_RD_LOU);
         slot_first = term == 3'd0;
         slot_last = term == 3'd5;
         slot_sub = term >= 3'd2;
         case (term[2:1])
           2'd0:    slot_addr = PAIR_BASE + {3'd0, walk};
           2'd1:    slot_addr = GROUP_BASE + {3'd0, walk};
-          default: slot_addr = GROUP_BASE + {3'd0, walk_next};
+          default: slot_addr = GROUP_BASE + {3'd0, walk_right};
         endcase
       end
       MOVE: begin
         slot_valid = 1'b1;
         slot_read = 1'b1;
-        slot_addr = PAIR_BASE + {3'd0, index_q};
+        slot_addr = move_addr;
         slot_shsel = SH_NONE;
         slot_sat = 1'b0;
-        slot_waddr = GROUP_BASE + {3'd0, index_q};
+        slot_waddr = dist_addr;
         slot_bsel = term[0] ? B_2P31 : B_ONE;
         slot_asel = term[0] ? A_RD_HI2 : A_RD_LOU;
         slot_first = !term[0];
@@ -531,7 +562,37 @@ module alf_solver_seq #(
   assign coef_pair = pair_q;
   assign coef_index = index_q;
   assign coef_start = state == REC;
+  assign move_start = state == MOVE_RECORD;
+  assign move_source = source_q;
+  assign move_from_pair = source_pair_q;
   assign busy = state != IDLE;
+
+  // WALK REGISTERS
+  logic       walk_step;
+  logic [4:0] walk_from;
+  logic [4:0] walk_found;
+
+  assign walk_step = slot_go && ((state == COST && term == 3'd1) || (state == SCAN && term == 3'd5));
+
+  always_comb begin
+    case (state)
+      WALK_FIRST: walk_from = 5'd0;
+      WALK:       walk_from = walk;
+      default:    walk_from = walk_next;
+    endcase
+  end
+
+  assign walk_found = next_start(visit_q, walk_from);
+
+  always_ff @(posedge clk) begin
+    if (state == WALK_FIRST) begin
+      walk <= visit_q[0] ? 5'd0 : walk_found;
+    end else if (state == WALK || walk_step) begin
+      walk <= walk_from;
+      walk_next <= walk_found;
+      walk_right <= next_start(starts_q, walk_from);
+    end
+  end
 
   // SEQUENCE
   always_ff @(posedge clk) begin
@@ -547,7 +608,6 @@ module alf_solver_seq #(
       jj <= '0;
       kk <= '0;
       term <= '0;
-      walk <= '0;
       first_op <= 1'b0;
     end else begin
       case (state)
@@ -562,14 +622,13 @@ module alf_solver_seq #(
           jj <= '0;
           kk <= '0;
           term <= '0;
-          walk <= '0;
           first_op <= 1'b1;
           if (start) begin
             case (command)
               CMD_SOLVE: state <= LOAD;
               CMD_RATE:  state <= RATE;
-              CMD_COST:  state <= COST;
-              CMD_SCAN:  state <= SCAN;
+              CMD_COST:  state <= WALK_FIRST;
+              CMD_SCAN:  state <= WALK_FIRST;
               CMD_MOVE:  state <= MOVE;
               CMD_TOTAL: state <= TOTAL;
               CMD_RATIO: state <= RATIO;
@@ -591,8 +650,11 @@ module alf_solver_seq #(
             end
           end
         end
+        // A zero record needs only the cleared coefficients. Its distortion
+        // write is still in the pipeline, where a later read of the same word
+        // waits for it.
         ZERO: begin
-          state <= REC_WAIT;
+          state <= REC;
         end
 
         // FACTOR, COLUMN BY COLUMN
@@ -782,12 +844,23 @@ module alf_solver_seq #(
             state <= DRAIN;
           end
         end
+        WALK_FIRST: begin
+          state <= WALK;
+        end
+        WALK: begin
+          term <= (walk == 5'd31) ? 3'd2 : 3'd0;
+          if (scan_q) begin
+            state <= SCAN;
+          end else begin
+            state <= COST;
+          end
+        end
         COST: begin
           if (slot_go) begin
+            first_op <= 1'b0;
             term <= term + 3'd1;
             if (term == 3'd1) begin
               term <= (walk_next == 5'd31) ? 3'd2 : 3'd0;
-              walk <= walk_next;
             end
             if (term == 3'd3) begin
               state <= DRAIN;
@@ -800,8 +873,7 @@ module alf_solver_seq #(
             if (term == 3'd5) begin
               term <= '0;
               first_op <= 1'b0;
-              walk <= walk_next;
-              if (walk_after == 5'd31) begin
+              if (walk_next == 5'd31) begin
                 state <= DRAIN;
               end
             end
@@ -811,9 +883,12 @@ module alf_solver_seq #(
           if (slot_go) begin
             term <= term + 3'd1;
             if (term == 3'd1) begin
-              state <= DRAIN;
+              state <= MOVE_RECORD;
             end
           end
+        end
+        MOVE_RECORD: begin
+          state <= REC_DONE;
         end
         RATIO: begin
           if (slot_go) begin

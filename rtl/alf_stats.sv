@@ -30,8 +30,9 @@ module alf_stats (
 );
 
   // UPDATE SEQUENCE
-  // Row r of every SRAM is read at step 2r, captured at 2r+1, added at 2r+2 and
-  // written at 2r+3, so reads and writes never meet on the single port.
+  // Row r of every SRAM is read at step 2r, captured with its block sums at
+  // 2r+1, added in two halves at 2r+2 and 2r+3 and written at 2r+5, so reads
+  // and writes take turns on the single port.
   logic             busy;
   logic [4:0]       step;
   logic             gather_bank;
@@ -39,17 +40,19 @@ module alf_stats (
   logic             start;
   logic             read_cycle;
   logic             capture_cycle;
-  logic             add_cycle;
+  logic             low_cycle;
+  logic             high_cycle;
   logic             write_cycle;
   logic             last_cycle;
 
   assign start = hold_valid && !busy && !bank_closed[gather_bank];
   assign read_cycle = busy && !step[0] && step <= 5'd16;
   assign capture_cycle = busy && step[0] && step <= 5'd17;
-  assign add_cycle = busy && !step[0] && step >= 5'd2;
-  assign write_cycle = busy && step[0] && step >= 5'd3;
-  assign last_cycle = busy && step == 5'd19;
-  assign hold_free = add_cycle && step == 5'd18;
+  assign low_cycle = busy && !step[0] && step >= 5'd2 && step <= 5'd18;
+  assign high_cycle = busy && step[0] && step >= 5'd3 && step <= 5'd19;
+  assign write_cycle = busy && step[0] && step >= 5'd5;
+  assign last_cycle = busy && step == 5'd21;
+  assign hold_free = capture_cycle && step == 5'd17;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -116,44 +119,36 @@ module alf_stats (
   // SLICES
   // SRAM k holds groups k, k+4 and k+8 of a class. A 48-bit slot can straddle
   // two rows, so the carry out of bit 127 is kept for the next row of the group.
-  logic [3:0][127:0] row_word;
+  logic [3:0][127:0] write_word;
   logic [3:0]        row_ce;
   logic [7:0]        row_addr;
   logic              read_bank0;
   logic              read_bank1;
 
   assign row_addr = step[0] ? write_addr : read_addr;
-  assign read_bank0 = step[0] && use_read && !gather_bank;
-  assign read_bank1 = step[0] && use_read && gather_bank;
-
-  localparam logic [127:0] TOP_ROW0 = (128'(1) << 47) | (128'(1) << 95);
-  localparam logic [127:0] TOP_ROW1 = (128'(1) << 15) | (128'(1) << 63) | (128'(1) << 111);
-  localparam logic [127:0] TOP_ROW2 = (128'(1) << 31) | (128'(1) << 79);
+  assign read_bank0 = use_read && !gather_bank;
+  assign read_bank1 = use_read && gather_bank;
 
   for (genvar k = 0; k < 4; k++) begin : g_slice
-    // ROW SELECT
-    // Every slice keeps its own copy of the row select, because the slices
-    // sit at their SRAM pairs along the whole south edge.
-    logic [8:0]   add_row;
-    logic [2:0]   add_part;
-    logic [127:0] slot_top;
+    // ROW POINTERS
+    // Every slice keeps its own copies, because the slices sit at their SRAM
+    // pairs along the whole south edge.
+    logic [8:0] select_row;
+    logic [2:0] add_part;
 
     always_ff @(posedge clk) begin
       if (start) begin
-        add_row <= 9'd1;
+        select_row <= 9'd1;
         add_part <= 3'd1;
-      end else if (add_cycle) begin
-        add_row <= {add_row[7:0], add_row[8]};
-        add_part <= {add_part[1:0], add_part[2]};
+      end else begin
+        if (capture_cycle)
+          select_row <= {select_row[7:0], select_row[8]};
+        if (high_cycle)
+          add_part <= {add_part[1:0], add_part[2]};
       end
     end
 
-    // The top bit of every slot that ends inside the row is taken out of the
-    // add and restored afterwards, so one plain adder serves all three rows
-    // without a carry crossing from one slot into the next.
-    assign slot_top = (TOP_ROW0 & {128{add_part[0]}}) | (TOP_ROW1 & {128{add_part[1]}}) | (TOP_ROW2 & {128{add_part[2]}});
-
-    // ADDEND
+    // BLOCK SUM SELECT
     logic [127:0] addend;
 
     always_comb begin
@@ -165,47 +160,100 @@ module alf_stats (
           if (8 * (k + 4 * (r / 3)) + s <= 90)
             group_word[48 * s +: 48] = 48'($signed(hold_sum[8 * (k + 4 * (r / 3)) + s]));
         end
-        addend = addend | (group_word[128 * (r % 3) +: 128] & {128{add_row[r]}});
+        addend = addend | (group_word[128 * (r % 3) +: 128] & {128{select_row[r]}});
       end
     end
 
-    // ADD
-    // The carry in rides on an extra low bit of both operands, which keeps
-    // the add a single two-operand adder.
-    logic [128:0] current_low;
-    logic [128:0] addend_low;
-    logic         carry_in;
-    logic         carry_kept;
-    // verilator lint_off UNUSEDSIGNAL
-    logic [129:0] total;                   // bit 0 is always 0
-    // verilator lint_on UNUSEDSIGNAL
-    logic [127:0] sum;
+    // CAPTURE
+    // The read word is taken straight from the SRAM pins, or zero for an
+    // untouched class, together with the block sums of the same row.
+    logic         capture_clk;
+    logic [127:0] read_word;
+    logic [127:0] addend_word;
 
-    assign carry_in = carry_kept && !add_part[0];
-    assign current_low = {row_word[k] & ~slot_top, carry_in};
-    assign addend_low = {addend & ~slot_top, carry_in};
-    assign total = 130'(current_low) + 130'(addend_low);
-    assign sum = total[128:1] ^ ((row_word[k] ^ addend) & slot_top);
-
-    always_ff @(posedge clk) begin
-      if (add_cycle)
-        carry_kept <= total[129];
-    end
-
-    // ROW REGISTER
-    // One register takes the read word, or zero for an untouched class, and
-    // then its sum, which the write uses.
-    logic row_clk;
-
-    clock_gate u_row_gate (
+    clock_gate u_capture_gate (
       .clk         (clk),
-      .enable      (capture_cycle || add_cycle),
+      .enable      (capture_cycle),
       .test_enable (scan_en),
-      .gclk        (row_clk)
+      .gclk        (capture_clk)
     );
 
-    always_ff @(posedge row_clk) begin
-      row_word[k] <= (bank_rd[0][k] & {128{read_bank0}}) | (bank_rd[1][k] & {128{read_bank1}}) | (sum & {128{!step[0]}});
+    always_ff @(posedge capture_clk) begin
+      read_word <= (bank_rd[0][k] & {128{read_bank0}}) | (bank_rd[1][k] & {128{read_bank1}});
+      addend_word <= addend;
+    end
+
+    // ADD
+    // A link bit sits below every 16-bit chunk of each half. It passes the carry
+    // into the chunk, or stops it where a slot begins, which is at chunk j when
+    // j mod 3 equals the row part. This lets one plain adder serve all three
+    // rows. The carry from below enters as a low bit set in both operands.
+    logic [7:0]  link;
+    logic        carry_kept;
+    logic        carry_middle;
+    logic [68:0] low_current;
+    logic [68:0] low_addend;
+    logic [68:0] high_current;
+    logic [68:0] high_addend;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [69:0] total_low;                // link and carry columns unused
+    logic [69:0] total_high;
+    // verilator lint_on UNUSEDSIGNAL
+    logic [63:0] sum_low;
+    logic [63:0] sum_high;
+
+    for (genvar j = 0; j < 8; j++) begin : g_link
+      assign link[j] = !add_part[j % 3];
+    end
+
+    assign low_current[0] = carry_kept;
+    assign low_addend[0] = carry_kept;
+    assign high_current[0] = carry_middle;
+    assign high_addend[0] = carry_middle;
+
+    for (genvar i = 0; i < 4; i++) begin : g_chunk
+      assign low_current[17 * i + 1 +: 17] = {read_word[16 * i +: 16], link[i]};
+      assign low_addend[17 * i + 1 +: 17] = {addend_word[16 * i +: 16], 1'b0};
+      assign high_current[17 * i + 1 +: 17] = {read_word[64 + 16 * i +: 16], link[4 + i]};
+      assign high_addend[17 * i + 1 +: 17] = {addend_word[64 + 16 * i +: 16], 1'b0};
+      assign sum_low[16 * i +: 16] = total_low[17 * i + 2 +: 16];
+      assign sum_high[16 * i +: 16] = total_high[17 * i + 2 +: 16];
+    end
+
+    assign total_low = 70'(low_current) + 70'(low_addend);
+    assign total_high = 70'(high_current) + 70'(high_addend);
+
+    // LOW HALF
+    logic        low_clk;
+    logic [63:0] low_word;
+
+    clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (low_cycle),
+      .test_enable (scan_en),
+      .gclk        (low_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      low_word <= sum_low;
+      carry_middle <= total_low[69];
+    end
+
+    // HIGH HALF AND WRITE WORD
+    // The write word is held for two cycles, because the write waits for the
+    // next free cycle of the port.
+    logic high_clk;
+
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (high_cycle),
+      .test_enable (scan_en),
+      .gclk        (high_clk)
+    );
+
+    always_ff @(posedge high_clk) begin
+      write_word[k] <= {sum_high, low_word};
+      carry_kept <= total_high[69];
     end
 
     assign row_ce[k] = (read_cycle && use_read) || write_cycle;
@@ -223,7 +271,7 @@ module alf_stats (
       assign bank_ce[b][k] = own ? row_ce[k] : sv_ce[k] && sv_bank == 1'(b);
       assign bank_we[b][k] = own ? write_cycle : sv_we[k];
       assign bank_addr[b][k] = own ? row_addr : sv_addr[k];
-      assign bank_wd[b][k] = own ? row_word[k] : sv_wd[k];
+      assign bank_wd[b][k] = own ? write_word[k] : sv_wd[k];
     end
   end
 

@@ -30,7 +30,10 @@ proc layer_number {name} {
 
 # UTILIZATION
 # Held at the floorplan, where synthesized cells and macros fill the core.
+# The targets are 54% and a core 1.6 times as wide as it is high.
 puts "Utilization"
+check [expr {$::env(FLOORPLAN_UTILIZATION) == 54 && $::env(FLOORPLAN_ASPECT) == 1.6}] \
+  "flow settings: utilization $::env(FLOORPLAN_UTILIZATION)%, aspect $::env(FLOORPLAN_ASPECT)"
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $::env(CHECK_FLOORPLAN_ODB)
 set floorplan_block [[$floorplan_db getChip] getBlock]
@@ -42,10 +45,9 @@ foreach inst [$floorplan_block getInsts] {
 set floorplan_core [$floorplan_block getCoreArea]
 set core_area [expr {[microns [$floorplan_core dx]] * [microns [$floorplan_core dy]]}]
 set utilization [expr {100.0 * $used / $core_area}]
-set target $::env(FLOORPLAN_UTILIZATION)
-check [near $utilization $target 1.5] [format "utilization %.1f%% at the floorplan, target %s%%" $utilization $target]
+check [near $utilization 54.0 1.5] [format "utilization %.1f%% at the floorplan" $utilization]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-check [near $aspect $::env(FLOORPLAN_ASPECT) 0.05] [format "core %.1f x %.1f um, aspect %.2f west to east" \
+check [near $aspect 1.6 0.05] [format "core %.1f x %.1f um, aspect %.2f west to east" \
   [microns [$core dx]] [microns [$core dy]] $aspect]
 
 # MACRO LEGALITY

@@ -61,3 +61,51 @@ input_ns = [0.0, 0.400]
 name = "scan_out*"
 modes = ["func", "shift"]
 output_ns = [0.0, 0.450]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.meta"]
+modes = ["func"]
+reason = "the core reset pin enters through the two-flop synchronizer of the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.meta"]
+modes = ["func"]
+reason = "the register reset pin enters through the two-flop synchronizer of the configuration domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.sync", "u_core_reset.late", "u_cfg_reset.sync", "u_cfg_reset.late"]
+modes = ["func"]
+reason = "each domain's port reset reaches the other domain through a two-flop synchronizer, so either side sees the other in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_fresh", "u_regs.core_fresh_ack", "u_regs.frame_toggle", "u_regs.read_ack", "u_regs.read_level",
+        "u_regs.release_toggle", "u_regs.snap_ack", "u_regs.snap_level", "u_solver.u_pic.wait_release"]
+reason = "request, acknowledge and toggle levels of the settings snapshot, result reads, release and status, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_ctrl", "u_regs.held_lambda", "u_regs.held_clip"]
+reason = "settings held in the configuration domain from the snapshot request until the core has taken them under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.res_addr"]
+reason = "result address held by the host's access while the core reads it under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_solver.res_data"]
+reason = "result word held in the core domain until the configuration domain takes it under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n", "u_regs.held_*"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers and the clock gates are open while the chains shift; the tester holds both resets and no captured value is used"

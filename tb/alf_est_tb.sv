@@ -12,6 +12,10 @@ module alf_est_tb;
   // the pin rises. No transfer may complete at those edges, so in_ready must be 0 after edges
   // fall+3 to rise+2, and reg_ack after edges fall+3 to rise+3.
   localparam int  RESET_EDGES = 3;
+  // With test_mode at 1 the pin bypasses the synchronizer. Both handshakes then fall at the first
+  // edge after the pin falls and stay 0 through the last edge that sees it low. Whether the
+  // logic's own reset flop is bypassed as well is left open, so nothing later is required.
+  localparam int  BYPASS_EDGES = 1;
   localparam int  READY_AFTER_RESET = 8;         // core edges from release to a beat offered during reset
   localparam int  CFG_ACK_CYCLES = 4;
   localparam int  RESULT_ACK_CYCLES = 64;
@@ -319,6 +323,8 @@ module alf_est_tb;
   real core_fall_time = 0.0;
   real core_rise_time = -1.0;
   int  core_resets = 0;                         // CORE_RST operations so far, the epoch
+  int  core_fall_lag = RESET_EDGES;             // in_ready 0 after edges fall + lag
+  int  core_rise_lag = RESET_EDGES - 1;         // to rise + lag
 
   int  cfg_fall_edge = 0;
   int  cfg_rise_edge = -1;
@@ -327,6 +333,8 @@ module alf_est_tb;
   real cfg_fall_time = 0.0;
   real cfg_rise_time = -1.0;
   int  cfg_resets = 0;
+  int  cfg_fall_lag = RESET_EDGES;              // reg_ack 0 after edges fall + lag
+  int  cfg_rise_lag = RESET_EDGES;              // to rise + lag
 
   function automatic bit core_in_reset();
     return core_rise_edge < core_fall_edge;
@@ -344,14 +352,14 @@ module alf_est_tb;
   // in_ready after core edge e
   function automatic bit ready_forbidden(int e);
     bit now;
-    now = e >= core_fall_edge + RESET_EDGES && (core_in_reset() || e <= core_rise_edge + RESET_EDGES - 1);
+    now = e >= core_fall_edge + core_fall_lag && (core_in_reset() || e <= core_rise_edge + core_rise_lag);
     return now || (e >= core_window_start && e <= core_window_end);
   endfunction
 
   // reg_ack after cfg edge e
   function automatic bit ack_forbidden(int e);
     bit now;
-    now = e >= cfg_fall_edge + RESET_EDGES && (cfg_in_reset() || e <= cfg_rise_edge + RESET_EDGES);
+    now = e >= cfg_fall_edge + cfg_fall_lag && (cfg_in_reset() || e <= cfg_rise_edge + cfg_rise_lag);
     return now || (e >= cfg_window_start && e <= cfg_window_end);
   endfunction
 
@@ -639,8 +647,10 @@ module alf_est_tb;
   bit cfg_reset_pending = 1'b0;
 
   task automatic core_reset_fall();
-    core_window_start = core_fall_edge + RESET_EDGES;
-    core_window_end = core_rise_edge + RESET_EDGES - 1;
+    core_window_start = core_fall_edge + core_fall_lag;
+    core_window_end = core_rise_edge + core_rise_lag;
+    core_fall_lag = test_mode ? BYPASS_EDGES : RESET_EDGES;
+    core_rise_lag = test_mode ? 0 : RESET_EDGES - 1;
     core_rst_n = 1'b0;
     core_fall_edge = core_edge;
     core_fall_time = $realtime;
@@ -653,8 +663,10 @@ module alf_est_tb;
   endtask
 
   task automatic cfg_reset_fall();
-    cfg_window_start = cfg_fall_edge + RESET_EDGES;
-    cfg_window_end = cfg_rise_edge + RESET_EDGES;
+    cfg_window_start = cfg_fall_edge + cfg_fall_lag;
+    cfg_window_end = cfg_rise_edge + cfg_rise_lag;
+    cfg_fall_lag = test_mode ? BYPASS_EDGES : RESET_EDGES;
+    cfg_rise_lag = test_mode ? 0 : RESET_EDGES;
     cfg_rst_n = 1'b0;
     cfg_fall_edge = cfg_edge;
     cfg_fall_time = $realtime;
@@ -768,7 +780,7 @@ module alf_est_tb;
     int  cycles;
 
     @(cfg_tick);
-    while (cfg_in_reset() && cfg_edge < cfg_fall_edge + RESET_EDGES)
+    while (cfg_in_reset() && cfg_edge < cfg_fall_edge + cfg_fall_lag)
       @(cfg_tick);
     while (ack_seen)
       @(cfg_tick);
@@ -785,7 +797,7 @@ module alf_est_tb;
       @(cfg_tick);
       if (ack_seen)
         break;
-      if (!cfg_in_reset() && cfg_edge > cfg_rise_edge + RESET_EDGES)
+      if (!cfg_in_reset() && cfg_edge > cfg_rise_edge + cfg_rise_lag)
         waited++;
       if (waited > limit + 2 * RESET_EDGES) begin
         fail($sformatf("no reg_ack for %s of %04h", write ? "write" : "read", address));
@@ -794,13 +806,13 @@ module alf_est_tb;
     end
     rdata = rdata_seen;
     reset_hit = cfg_resets != start_resets;
-    if (!reset_hit && start_edge > cfg_rise_edge + RESET_EDGES) begin
+    if (!reset_hit && start_edge > cfg_rise_edge + cfg_rise_lag) begin
       cycles = cfg_edge - start_edge;
       if (cycles > limit)
         fail($sformatf("%s of %04h took %0d cfg cycles", write ? "write" : "read", address, cycles));
       if (address >= A_COUNT && cycles > result_ack_max)
         result_ack_max = cycles;
-    end else if (!cfg_in_reset() && cfg_edge - (cfg_rise_edge + RESET_EDGES + 1) > limit + 1) begin
+    end else if (!cfg_in_reset() && cfg_edge - (cfg_rise_edge + cfg_rise_lag + 1) > limit + 1) begin
       fail($sformatf("access to %04h offered over a configuration reset completed %0d cfg cycles after it",
                      address, cfg_edge - cfg_rise_edge));
     end
@@ -935,6 +947,14 @@ module alf_est_tb;
     reg_write_check(A_COUNT, 32'h0000_0007);
     expect_read(A_ID, ID_VALUE);
     expect_read(16'h0006, 32'h0);
+    host_take_core_reset("power-up");
+    host_new_epoch();
+  endtask
+
+  // STATUS and COUNT after a core reset that came before any picture
+  task automatic host_take_core_reset(string name);
+    logic [31:0] rdata;
+    bit reset_hit;
 
     while (!core_quiet($realtime))
       @(cfg_tick);
@@ -942,12 +962,94 @@ module alf_est_tb;
       @(cfg_tick);
     reg_read(A_STATUS, rdata, reset_hit);
     if (rdata !== 32'h1)
-      fail($sformatf("STATUS after power-up is %h, expected CORE_RESET alone", rdata));
+      fail($sformatf("STATUS after the %s core reset is %h, expected CORE_RESET alone", name, rdata));
     expect_read(A_COUNT, 32'h8000_0000);
     host_clear_status(32'h1);
     expect_read(A_STATUS, 32'h0);
     expect_read(A_COUNT, 32'h0);
-    host_new_epoch();
+  endtask
+
+  task automatic host_setting(input logic [15:0] address, input logic [31:0] data);
+    write_addr = address;
+    write_data = data;
+    host_write_op();
+  endtask
+
+  // Both resets are pulsed with test_mode at 1 while the input is idle, before the script
+  // starts. The reset windows of the monitors follow test_mode at each fall of a pin.
+  task automatic host_test_mode();
+    int waited;
+
+    host_setting(A_CTRL, 32'h0);
+    host_setting(A_LAMBDA, 32'h0000_2345);
+    host_setting(A_CLIP, 32'h0096_5A3C);
+
+    #(phase(CFG_PERIOD));
+    test_mode = 1'b1;
+    expect_read(A_LAMBDA, 32'h0000_2345);
+    expect_read(A_CLIP, 32'h0096_5A3C);
+
+    // configuration reset under a read held at reg_ack 1
+    @(cfg_tick);
+    reg_write = 1'b0;
+    reg_addr = A_CTRL;
+    reg_req = 1'b1;
+    waited = 0;
+    while (!ack_seen && waited <= CFG_ACK_CYCLES) begin
+      @(cfg_tick);
+      waited++;
+    end
+    if (!ack_seen || rdata_seen !== 32'h0)
+      fail($sformatf("read of CTRL in test mode gave ack %b data %h, expected 00000000", ack_seen, rdata_seen));
+    cfg_reset_cycles = 12;
+    cfg_reset_delay = 0;
+    cfg_reset_pending = 1'b1;
+    while (cfg_reset_pending || cfg_edge <= cfg_fall_edge)
+      @(cfg_tick);
+    drive_reg_idle();
+
+    // defaults after the release
+    while (cfg_in_reset())
+      @(cfg_tick);
+    expect_read(A_CTRL, CTRL_RESET);
+    expect_read(A_LAMBDA, LAMBDA_RESET);
+    expect_read(A_CLIP, CLIP_RESET);
+    expect_read(A_STATUS, 32'h0);
+
+    // write offered during a second reset and held through its release
+    cfg_reset_pending = 1'b1;
+    while (cfg_reset_pending || cfg_edge <= cfg_fall_edge)
+      @(cfg_tick);
+    host_setting(A_LAMBDA, 32'h0000_0777);
+
+    // core reset from an idle input
+    @(core_tick);
+    waited = 0;
+    while (!ready_seen && waited < READY_AFTER_RESET) begin
+      @(core_tick);
+      waited++;
+    end
+    if (!ready_seen)
+      fail("in_ready is 0 on an idle input before the test-mode core reset");
+    #(phase(period_ns));
+    core_reset_fall();
+    last_progress_edge = core_edge;
+    while (core_edge < core_fall_edge + 16)
+      @(core_tick);
+    #(phase(period_ns));
+    core_reset_rise();
+    do
+      @(core_tick);
+    while (!ready_seen && core_edge <= core_rise_edge + READY_AFTER_RESET);
+    if (!ready_seen)
+      fail($sformatf("in_ready still 0 %0d core edges after the test-mode core reset", READY_AFTER_RESET));
+    host_take_core_reset("test-mode");
+
+    @(cfg_tick);
+    #(phase(CFG_PERIOD));
+    test_mode = 1'b0;
+    expect_read(A_LAMBDA, 32'h0000_0777);
+    host_setting(A_LAMBDA, LAMBDA_RESET);
   endtask
 
   task automatic host_write_op();
@@ -1159,6 +1261,8 @@ module alf_est_tb;
     drive_reg_idle();
     wait (cfg_rst_n);
     host_init();
+    if (test_name == "reset_phase")
+      host_test_mode();
     host_ready = 1'b1;
     forever begin
       if (write_pending)
@@ -1222,7 +1326,7 @@ module alf_est_tb;
 
     // Nothing is offered while the handshake may still take it. The next beat is then offered
     // for the rest of the reset and must be taken once it ends.
-    while (core_edge < core_fall_edge + RESET_EDGES) begin
+    while (core_edge < core_fall_edge + core_fall_lag) begin
       drive_idle();
       @(core_tick);
     end

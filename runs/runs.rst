@@ -1,0 +1,43 @@
+Runs
+====
+
+One line per run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates, 30 ps setup uncertainty and ideal clocks
+before the clock tree. Area is the standard-cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Record
+   * - first synthesis
+     - 9ed1cf1
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 91,305
+     - 12,356
+     - ``first_synthesis.rst``
+   * - first placement
+     - 9ed1cf1
+     - global placement and resizing
+     - -277
+     - -24.0
+     - -8.7
+     - not run
+     - not run
+     - 91,239
+     - 12,652
+     - ``first_placement.rst``
