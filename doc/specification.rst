@@ -376,7 +376,11 @@ asynchronous reset. The port handshake output of the domain (``in_ready`` or
 reset is seen, and the logic behind it is reset from the next edge on, so no
 port accepts a transfer while the logic behind it is in reset. On release the
 logic leaves reset at least one cycle before the handshake output can rise.
-``test_mode`` bypasses both synchronizers. A reset must last at least 10
+``test_mode`` bypasses both synchronizers. With ``test_mode`` at 1, in
+capture as well as in shift, each reset pin drives its domain's handshake
+output and logic reset directly, without the synchronizer delay and without
+the one-cycle order between them. The tester changes the resets only while
+the ports are idle. A reset must last at least 10
 cycles of its clock with the clock running.
 
 Only control state is reset: valids, counters, state machines, touched masks

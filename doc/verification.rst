@@ -179,18 +179,18 @@ host does these steps:
 * It holds a read of ``CTRL`` at ``reg_ack`` 1 and pulses ``cfg_rst_n`` for
   12 cycles. After the release it reads the defaults of ``CTRL``, ``LAMBDA``
   and ``CLIP``, and ``STATUS`` at 0.
-* It pulses ``cfg_rst_n`` again and offers a write of ``LAMBDA`` from edge
-  f + 2, held through the release. The write must complete within its limit
+* It pulses ``cfg_rst_n`` again and offers a write of ``LAMBDA`` during the
+  reset, held through the release. The write must complete within its limit
   after edge r + 1, and the read-back must show the new value.
-* It pulses ``core_rst_n`` for 16 cycles with ``in_ready`` at 1 on the idle
-  input. ``in_ready`` must be 1 again within 8 edges of the release. The host
-  then reads ``STATUS`` with ``CORE_RESET`` alone and ``COUNT`` with bit 31
-  alone, as after power-up, and clears the bit.
+* It waits up to 8 edges for ``in_ready`` at 1 on the idle input and pulses
+  ``core_rst_n`` for 16 cycles. ``in_ready`` must be 1 again within 8 edges of
+  the release. The host then reads ``STATUS`` with ``CORE_RESET`` alone and
+  ``COUNT`` with bit 31 alone, as after power-up, and clears the bit.
 * It lowers ``test_mode``, reads ``LAMBDA`` and writes its default back, so the
   script starts from the power-up settings.
 
 The phase's core reset is not counted as an epoch of the case, since no set
-has been published before it. It adds about 720 core cycles to the run.
+has been published before it.
 
 Figures
 -------
@@ -299,40 +299,55 @@ Limits
 Results
 -------
 
-The ten runs on the first integrated RTL, built by Verilator 5.046 with
-``--binary --timing``:
+The ten runs through sign-off, on the current RTL with the test-mode phase,
+built by Verilator 5.046 with ``--binary --timing``:
 
 =============== ====== =========== ==============
 Run             Result Core cycles Processor time
 =============== ====== =========== ==============
-``workload``    pass   384,142     12.3 s
-``stalls``      pass   445,130     13.7 s
-``hold_off``    pass   177,308     5.5 s
-``clip_trial``  pass   233,878     7.2 s
-``core_reset``  pass   179,486     6.4 s
-``cfg_reset``   pass   229,210     7.3 s
-``framing``     fail   211,366     6.5 s
-``settings``    pass   414,922     12.7 s
-``host_race``   pass   256,720     8.3 s
-``reset_phase`` pass   480,806     14.2 s
+``workload``    pass   381,710     10.3 s
+``stalls``      pass   120,638     3.1 s
+``hold_off``    pass   49,896      1.4 s
+``clip_trial``  pass   103,006     2.6 s
+``core_reset``  pass   52,186      1.3 s
+``cfg_reset``   pass   82,630      2.4 s
+``framing``     pass   48,670      1.3 s
+``settings``    pass   218,930     5.9 s
+``host_race``   pass   49,532      1.3 s
+``reset_phase`` pass   134,366     3.8 s
 =============== ====== =========== ==============
 
 Every block's class and transpose and every filter set that the host read
 matched the model. The workload gave 200.00 Msample/s, a longest picture gap
-of 121,260 cycles and a longest solve of 118,380 cycles.
+of 120,424 cycles and a longest solve of 117,544 cycles. The runs take 33 s of
+processor time in all, within the 40 s aimed at. The test-mode phase added
+720 core cycles to ``reset_phase`` and no measurable time.
 
-``framing`` fails because ``FRAME_ERROR`` is never set after two framing
-errors two core cycles apart (a count of 11 without ``in_last``, then
-``in_last`` on count 0):
+In the test-mode phase the handshakes fell at edge f + 1, ``in_ready`` was 1
+again after edge r + 1, and the write held over the configuration reset
+completed at edge r + 1 with its value kept.
+
+The mutation check caught 27 of the 30 mutants drawn over all modules and all
+20 in control logic. The phase catches the two mutants of the configuration
+reset's test-mode bypass (the bypass never taken, and the pin seen as
+asserted), which survived before. These three survive:
+
+=========================== ==================================================
+Place                       Change
+=========================== ==================================================
+``alf_solver_pic.sv:167``   ``!drop_start`` stuck at 1 in ``out_live``
+``alf_stats.sv:49``         ``step <= 5'd16`` stuck at 1 in ``read_cycle``
+``alf_solver.sv:489``       ``res_req`` stuck at 1 as the load condition of
+                            ``result_addr``
+=========================== ==================================================
+
+On the first integrated RTL, ``framing`` failed because ``FRAME_ERROR`` was
+never set after two framing errors two core cycles apart (a count of 11
+without ``in_last``, then ``in_last`` on count 0):
 
 .. code-block:: text
 
    ERROR at 81559.370 ns: STATUS FRAME_ERROR is 0 after a framing error
 
-With other seeds the two errors meet ``cfg_clk`` at another phase and the bit
-is set, so the crossing of framing errors into the configuration domain loses
-events that come close together.
-
-The runs take 94 s of processor time in all, well over the 40 s aimed at.
-Solves dominate. A picture of one or two blocks still takes 20,000 to 40,000
-cycles to solve, and the workload's full pictures take 118,000.
+The crossing of framing errors into the configuration domain lost events that
+came close together. Those runs took 94 s in all, mostly in solves.
