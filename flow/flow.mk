@@ -5,14 +5,17 @@ FLOW_CORES ?= 4
 PYTHON_EXE ?= python3
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
-# DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped for SDFH later.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped for SDFH at
+# the floorplan. The scan flops stay usable so that repair can size them and
+# change their Vt. Synthesis never maps a plain flop onto them.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/alf_est/base
 FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/alf_est/base
 FLOW_FLOORPLAN_ODB = $(FLOW_RESULTS)/2_1_floorplan.odb
 FLOW_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 FLOW_RESIZED_ODB = $(FLOW_RESULTS)/3_4_place_resized.odb
+FLOW_REPAIRED_ODB = $(FLOW_RESULTS)/3_4_place_repaired.odb
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \
@@ -21,7 +24,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place resize ci-flow check-constraints check-floorplan flow-image flow-times flow-clean
+.PHONY: synth floorplan place resize place-timing report-units ci-flow check-constraints check-floorplan early-signoff \
+  flow-image flow-times flow-clean
 
 # STAGES
 synth:
@@ -35,6 +39,21 @@ place:
 
 resize:
 	$(ORFS) $(abspath $(FLOW_RESIZED_ODB))
+
+# PLACED TIMING
+# Setup repair with ideal clocks at the slow corner, after the resizer, to judge
+# the design before the clock tree. It takes too long for CI and its database
+# goes no further. Like the checks, it reads the resized database as it stands.
+place-timing:
+	$(ORFS) CORNERS=slow run RUN_SCRIPT=$(abspath flow/place_repair.tcl) RUN_LOG_NAME_STEM=3_4_place_repair
+	$(MAKE) --no-print-directory report-units REPORT_ODB=$(FLOW_PLACED_ODB)
+	$(MAKE) --no-print-directory report-units REPORT_ODB=$(FLOW_REPAIRED_ODB)
+
+# Setup by unit on any placed database, given as REPORT_ODB.
+report-units:
+	$(ORFS) CORNERS=slow run RUN_SCRIPT=$(abspath scripts/report_units.tcl) \
+	  RUN_LOG_NAME_STEM=units_$(basename $(notdir $(REPORT_ODB))) \
+	  REPORT_ODB=$(abspath $(REPORT_ODB)) REPORT_SDC=$(abspath constraints/alf_est.sdc)
 
 # CHECKS
 # Both run in the flow's own environment, which names the libraries and corners.
@@ -51,8 +70,18 @@ check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(abspath $(FLOW_PLACED_ODB)) CHECK_FLOORPLAN_ODB=$(abspath $(FLOW_FLOORPLAN_ODB))
 
+# The early run passes at best as SIGNOFF PARTIAL, and any other verdict fails.
+FLOW_EARLY_OUT = build/signoff_early
+FLOW_EARLY_LOG = $(FLOW_BUILD)/signoff_early.log
+
+early-signoff:
+	signoff run signoff/alf_est.toml --early $(FLOW_PLACED_ODB) --out $(FLOW_EARLY_OUT) > $(FLOW_EARLY_LOG) 2>&1 \
+	  || (cat $(FLOW_EARLY_LOG); false)
+	cat $(FLOW_EARLY_LOG)
+	grep -q '^SIGNOFF PARTIAL' $(FLOW_EARLY_LOG)
+
 ci-flow: place
-	$(MAKE) --no-print-directory check-constraints check-floorplan flow-times
+	$(MAKE) --no-print-directory check-constraints check-floorplan early-signoff flow-times
 
 # LAYOUT PICTURE
 flow-image:

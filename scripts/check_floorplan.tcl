@@ -223,8 +223,8 @@ check [expr {[llength $unplaced] == 0}] "every signal pin is placed"
 
 # SCAN
 # The chains are stitched after global placement, later in the flow. Until
-# then only the scan ports and the flops that the swap needs are held here.
-puts "Scan (ports only, chains not stitched yet)"
+# then every flop must already be a scan flop with its enable on scan_en.
+puts "Scan (chains not stitched yet)"
 for {set chain 0} {$chain < 16} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -235,18 +235,55 @@ foreach name {scan_en test_mode} {
   set bterm [$block findBTerm $name]
   check [expr {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"}] "$name is an input port"
 }
+
+# Repair buffers the enable, so SE is traced back through buffers to its port.
+proc scan_enable_source {net} {
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 set flops 0
-set unswappable {}
+set scan_flops 0
+set plain {}
+set off_enable {}
+set sources {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match DFF* $master] || [string match SDF* $master]} {
-    incr flops
-    if {![string match DFFHQN* $master] && ![string match SDFH* $master]} {
-      dict incr unswappable $master
-    }
+  if {![regexp {^(DFF|SDF)} $master]} {
+    continue
+  }
+  incr flops
+  if {![string match SDF* $master]} {
+    dict incr plain $master
+    continue
+  }
+  incr scan_flops
+  set net [[$inst findITerm SE] getNet]
+  if {![dict exists $sources $net]} {
+    dict set sources $net [scan_enable_source $net]
+  }
+  if {[dict get $sources $net] ne "scan_en"} {
+    lappend off_enable [$inst getName]
   }
 }
-check [expr {$flops > 0 && [dict size $unswappable] == 0}] "all $flops flops are DFFHQN or SDFH, which have scan twins $unswappable"
+check [expr {$flops > 0 && $scan_flops == $flops}] "$scan_flops of $flops flops are scan flops [dict keys $plain]"
+check [expr {[llength $off_enable] == 0}] \
+  "every scan flop has SE on scan_en ([llength $off_enable] do not) [lrange $off_enable 0 3]"
 
 # ROUTING LAYERS
 # Signals use M2 to M7, supplies come in on M8 and M9. No signal is routed
