@@ -41,3 +41,14 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 91,239
      - 12,652
      - ``first_placement.rst``
+   * - second placement, scan flops, ABC target 750 ps
+     - ea15b94
+     - global placement and resizing
+     - -6,370 (SRAM enables), -119 (logic)
+     - -21.7
+     - not run
+     - not run
+     - not run
+     - 94,605
+     - 14,266
+     - ``second_placement.rst``
