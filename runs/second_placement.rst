@@ -65,8 +65,18 @@ Open after this run
   ``m2`` and ``m3``) show an output slew of 61 ns at the ``AOI21x1`` gate of
   the wrapper in the placement estimate, although the net holds only 10 to
   15 fF. A setup repair with ideal clocks (``make place-timing``) stalled at
-  -4,743 ps on these three pins after 230 passes and was stopped. The cause
-  is not found yet.
+  -4,743 ps on these three pins after 230 passes and was stopped. A look at
+  ``u_stats_b1_m3`` shows the gate placed 65 um west of its SRAM, at the
+  channel of pair 1, driving 11.4 fF of estimated wire into a ``BUFx5``::
+
+      1   12.0 57028.4   63.4  290.0 v _159537_/Y (AOI21x1_ASAP7_75t_R)
+      1    9.9  2251.8 6977.9 7282.1 v place10873/Y (BUFx5_ASAP7_75t_L)
+
+  The gate's own delay is 63 ps and its Liberty table gives about 110 ps of
+  fall slew at 12 fF, so the 57 ns slew looks like a failure of the timer's
+  driver model on this net rather than a real edge. This is a suspicion and
+  is not verified. The gate also belongs next to its SRAM, which the
+  statistics unit's slice structure should give it.
 * ``u_solver`` misses by up to 98 ps on ``u_bank.rd_q``, the register that
   takes bank SRAM read data. The banks stand along the south edge and the
   solver near ``u_solve_mem`` on the north edge, so the read data crosses

@@ -1,0 +1,49 @@
+Integration notes
+=================
+
+These notes are for the encoder core that places eight copies of
+``alf_est`` between its SAO stage and its ALF filter stage. The ports and
+registers are specified in the interface description.
+
+Neighbouring stages
+-------------------
+
+* The SAO stage must mark the first block of every picture with
+  ``in_pic_start`` as well as the last with ``in_pic_end``. After a core reset
+  the block gathers no statistics until ``in_pic_start`` arrives.
+* The east port has no ready signal. The filter stage takes a beat in every
+  cycle with ``out_valid`` and matches its line delay to the fixed 8 cycles.
+* With ``HOLD_EN`` set, which is the default, ``in_ready`` stays 0 after the
+  last beat of a picture until the host has read the new filter set and
+  written ``RELEASE``. The SAO stage must absorb that wait, at most
+  194,000 core cycles for a 2160p24 picture with a prompt host.
+
+Host
+----
+
+The host reads a set as count, set, count (``COUNT``, the 75 ``FILTER``
+words, ``COUNT``) after clearing ``STATUS.CORE_RESET``, and writes
+``RELEASE`` once it has passed the set to the filter stage. A read of a result
+register takes about 20 ``cfg_clk`` cycles.
+
+Clocks and resets
+-----------------
+
+* ``core_clk`` at 1.0 GHz and ``cfg_clk`` at 250 MHz are asynchronous to
+  each other. Both must run during a reset.
+* Each reset must be held for at least 10 cycles of its clock. Either can be
+  asserted alone, at any time.
+* Scan uses 16 chains with ``scan_en`` and ``test_mode`` at 1 and both clocks
+  at 100 MHz. The chains are not stitched yet.
+
+Physical
+--------
+
+* The macro is about 281 x 179 um in the second placement (runs/second_placement.rst), long side west to east. The outline is fixed only at RTL freeze.
+  The ``in_*`` pins are on the west edge, ``out_*`` on the east edge above the
+  SRAM row, and the register port, clocks and resets on the north edge.
+* Signals use M1 to M7. M8 and M9 carry the supply straps, which are the
+  block's power pins.
+* The static IR drop of the block itself is not measured yet, so the encoder
+  core cannot budget its own grid from these notes. The block's limit is 3%
+  per rail, fed at its own pins.
