@@ -351,3 +351,16 @@ without ``in_last``, then ``in_last`` on count 0):
 
 The crossing of framing errors into the configuration domain lost events that
 came close together. Those runs took 94 s in all, mostly in solves.
+
+Coverage
+--------
+
+``signoff run signoff/alf_est.toml --only coverage`` on commit 97369a7 gave
+99.3% of the RTL's lines and 98.3% of its branches over the ten runs, against
+90% each. Its list of what no run reached is ``coverage/uncovered.txt`` in the
+run's output folder. The check runs in CI from now on.
+
+The three surviving mutants still need better tests. The first changes only
+when a picture start is dropped in the same cycle that its snapshot request
+leaves, which no case of the bench reaches. The other two were not yet
+analysed.

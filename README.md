@@ -20,6 +20,7 @@ The picture shows the design after global placement in the run of `runs/second_p
 | Utilization at the floorplan | 54% | 54.0% | `runs/first_placement.rst`, `runs/second_placement.rst` |
 | Aspect ratio, long side west to east | about 1.6:1 | 1.58 | `runs/first_placement.rst` |
 | SLVT share of cells | at most 25% | 5.6% after placement | `runs/second_placement.rst` |
+| Line and branch coverage of the RTL by the bench | 90% each | 99.3% and 98.3% | `signoff run --only coverage`, commit 97369a7 |
 | Hold at SS and FF, IR drop, DRC, LVS, RVT share after the ECO | see `signoff/alf_est.limits.toml` | not run | |
 
 The figures of the testbench come from `signoff run signoff/alf_est.toml --only lock,design,bench`. Open items stand in `signoff/pending` with their figures.
@@ -49,6 +50,6 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It checks the model and that the cases are up to date, runs `signoff run signoff/alf_est.toml --only lock,design,bench,mutants`, and runs the flow through global placement with the project's constraint and floorplan checks and `signoff run --early` on the placed database. It takes about 45 minutes on 15 cores.
+It checks the model and that the cases are up to date, runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement with the project's constraint and floorplan checks and `signoff run --early` on the placed database. It takes about 45 minutes on 15 cores.
 
 Other targets: `make bench` (the testbench through sign-off), `make model-test`, `make cases`, `make lint`, `make synth`, `make place`, `make ci-flow`, and `make signoff` for a whole sign-off run.
