@@ -41,14 +41,25 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 91,239
      - 12,652
      - ``first_placement.rst``
-   * - second placement, scan flops, ABC target 750 ps
+   * - second placement, scan flops
      - ea15b94
-     - global placement and resizing
-     - -6,370 (SRAM enables), -119 (logic)
-     - -21.7
+     - global placement
+     - -176
+     - -6.77
+     - -8.5
+     - not run
+     - not run
+     - 94,827
+     - 14,299
+     - ``second_placement.rst``
+   * - second placement, setup repair with ideal clocks
+     - ea15b94
+     - placement repair
+     - -52.5
+     - -0.15
      - not run
      - not run
      - not run
-     - 94,605
-     - 14,266
+     - 94,844
+     - 14,302
      - ``second_placement.rst``

@@ -1,89 +1,92 @@
 Second placement, with scan flops
 =================================
 
-Run: ``make resize FLOW_BUILD=build/flow_abc750 ABC_CLOCK_PERIOD_IN_PS=750``
-and ``make report-units`` on its resized database, on the RTL and flow of
-commit ea15b94, 4 threads. This run also tried a tighter delay target for
-ABC (750 ps instead of the 1,000 ps period). The picture ``runs/placed.png``
+Run: ``make place-timing`` after ``make ci-flow`` in ``build/flow``, on the
+RTL and flow of commit ea15b94, 4 threads. Synthesis 8 min 16 s, floorplan
+3 min 43 s, global placement 28 min 6 s, resizing 4 min 43 s, the CI checks
+5 min 50 s, the setup repair pass 6 min 29 s. The picture ``runs/placed.png``
 is from this run.
 
 The RTL carried the fixes of the first placement: the two-stage row adder of
-the statistics unit, the classifier's own select flop and sliced direction
-products, and every flop is an ``SDFHx1`` scan flop with ``SE`` on
-``scan_en``, swapped in after the floorplan.
+the statistics unit, and the classifier's own select flop and sliced
+direction products. Every flop is an ``SDFHx1`` scan flop with ``SE`` on
+``scan_en``, swapped in before the core is sized, since SDFH is 25% wider
+than DFFHQN and a later swap would have put utilization at 56.6%.
 
 Result
 ------
 
 ::
 
-    cells 94605, cell area 14266 um2, macros 11938 um2, utilization 54.1%
-    LVT 26.4%, RVT 68.0%, SLVT 5.6%
+    cells 94844, cell area 14302 um2, macros 11938 um2, utilization 54.2%
+    LVT 26.5%, RVT 67.8%, SLVT 5.8%
     flops 17619, scan flops 17619
 
-.. list-table:: Worst setup slack by unit after resizing, slow corner, ideal clocks
+The core is 276.91 x 174.96 um (aspect 1.58), 54.0% at the floorplan.
+
+.. list-table:: Worst setup slack by unit, slow corner, ideal clocks
    :header-rows: 1
 
    * - Unit
-     - First placement (ps)
-     - This run (ps)
-     - Failing endpoints
+     - First placement, resized (ps)
+     - This run, global placement (ps)
+     - This run, after setup repair (ps)
    * - ``u_stats``
      - -277
-     - -119
-     - 54
+     - -176
+     - -52.5 (4 endpoints)
    * - ``u_solver``
      - -35
-     - -83
-     - 158
+     - -66
+     - +0.8
    * - ``g_lane``
      - -29
-     - -42
-     - 151
+     - -20
+     - +0.4
    * - ``u_classify``
      - -41
-     - -46
-     - 9
+     - -30
+     - +4.7
+   * - ``u_diff``
+     - +18
+     - -10
+     - +6.2
    * - SRAM pins
      - +122
-     - -6,370
-     - 3
-   * - others
-     - +18 or better
-     - +18 or better
-     - 0
+     - +109
+     - +109
+   * - all
+     - -277 (TNS -24.0 ns)
+     - -176 (TNS -6.77 ns, 320 endpoints)
+     - -52.5 (TNS -0.15 ns, 4 endpoints)
 
-A second run by the same flow with the default ABC target, made while the
-statistics unit was reworked, gave ``u_stats`` -54 ps, ``u_solver`` -98 ps,
-``g_lane`` -9 ps, ``u_classify`` -19 ps and ``u_diff`` -6 ps. The tighter
-ABC target added 3,300 cells and made no unit faster, so it is not adopted.
+The setup repair pass (``flow/place_repair.tcl``) runs ``repair_timing`` with
+ideal clocks after the resizer, only to judge the placement. Its database is
+not used further, and the clock tree stage repairs setup again on its own.
 
-Open after this run
--------------------
+The four endpoints left are one path of slice 1 of the statistics unit,
+``g_slice[1].read_word[0]`` to ``low_word[62]``, the low half of the row add,
+about 30 logic levels. Placed timing is 52.5 ps short, which is 5.25% of the
+period and 2.5 ps past the -50 ps aimed at for the trial netlist.
 
-* The chip enables of three mirrored bank-1 SRAMs (``u_stats_b1_m0``,
-  ``m2`` and ``m3``) show an output slew of 61 ns at the ``AOI21x1`` gate of
-  the wrapper in the placement estimate, although the net holds only 10 to
-  15 fF. A setup repair with ideal clocks (``make place-timing``) stalled at
-  -4,743 ps on these three pins after 230 passes and was stopped. A look at
-  ``u_stats_b1_m3`` shows the gate placed 65 um west of its SRAM, at the
-  channel of pair 1, driving 11.4 fF of estimated wire into a ``BUFx5``::
+A false failure on the SRAM enables
+-----------------------------------
 
-      1   12.0 57028.4   63.4  290.0 v _159537_/Y (AOI21x1_ASAP7_75t_R)
-      1    9.9  2251.8 6977.9 7282.1 v place10873/Y (BUFx5_ASAP7_75t_L)
+Earlier runs of this flow showed -6.4 ns on the chip enables of three bank-1
+SRAMs, with a 57 ns slew at the enable gate. The cause was ``scan_en``: the
+flow's own session held it at 0 by case analysis, so port buffering and
+repair skipped the net, and its 209 ns slew on 17,600 scan-enable pins reached
+the SRAM enables through the wrappers' gate. The flow session now leaves
+``scan_en`` free, and the committed SDC files still hold it for the checks and
+for sign-off. The enable also gets one buffer for each group of 50 scan flops.
 
-  The gate's own delay is 63 ps and its Liberty table gives about 110 ps of
-  fall slew at 12 fF, so the 57 ns slew looks like a failure of the timer's
-  driver model on this net rather than a real edge. This is a suspicion and
-  is not verified. The gate also belongs next to its SRAM, which the
-  statistics unit's slice structure should give it.
-* ``u_solver`` misses by up to 98 ps on ``u_bank.rd_q``, the register that
-  takes bank SRAM read data. The banks stand along the south edge and the
-  solver near ``u_solve_mem`` on the north edge, so the read data crosses
-  the core before its first register. A register next to the SRAM pins is
-  the fix at the cause.
-* The lanes and the classifier miss by up to 46 ps, within reach of setup
-  repair after the clock tree.
+A side run with ABC's delay target at 750 ps instead of the 1,000 ps period
+(``build/flow_abc750``) added 3,300 cells and made no unit faster, so it is
+not adopted.
 
-Placed timing is therefore not within 5% of the period, and the target of the
-trial netlist stays open. Routing overflow and DRC were not run.
+Not run
+-------
+
+Hold repair (-8.5 ps at the fast corner before the tree), routing overflow and
+DRC. Shift-mode timing of the scan-enable tree and the tie nets of the shift
+inputs was not checked.

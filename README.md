@@ -6,20 +6,20 @@
 
 The picture shows the design after global placement in the run of `runs/second_placement.rst`: the eight statistics SRAMs along the south edge in four facing pairs, the solver SRAM on the north edge, and the west column of input buffer, classifier and difference generator.
 
-**Status: not signed off.** The design exists at full size, passes its own testbench and the mutation check, and is placed with scan flops on its floorplan. Setup at the slow corner is not yet met after placement (see below). Scan stitching, the clock tree, routing and the sign-off checks that need a routed database have not been run, and each stands in `signoff/pending`.
+**Status: not signed off.** The design exists at full size, passes its own testbench and the mutation check, and is placed with scan flops on its floorplan. Setup at the slow corner after placement is 52.5 ps short, on one path of the statistics unit. Scan stitching, the clock tree, routing and the sign-off checks that need a routed database have not been run, and each stands in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, after placement | 1.0 GHz, WNS no worse than -50 ps | not met: -119 ps in logic, -6,370 ps on three SRAM enables | `runs/second_placement.rst`, commit ea15b94 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, after placement | 1.0 GHz, WNS no worse than -50 ps | -52.5 ps after setup repair with ideal clocks, 4 endpoints | `runs/second_placement.rst`, commit ea15b94 |
 | Throughput within a picture (`bench_throughput_msps`) | at least 199.07 Msample/s | 200.0 | testbench `workload`, commit 6386ab4 |
 | Longest input hold at a picture end (`bench_picture_gap_cycles`) | at most 194,000 cycles | 120,420 | testbench `workload`, commit 6386ab4 |
 | Solver cycles, worst picture of the bench | at most 150,000 | 117,540 | testbench `workload`, commit 6386ab4 |
-| Standard cells | about 51,000 | 91,305 at synthesis, 94,605 placed with scan flops | `runs/first_synthesis.rst`, `runs/second_placement.rst` |
+| Standard cells | about 51,000 | 91,305 at synthesis, 94,844 placed with scan flops | `runs/first_synthesis.rst`, `runs/second_placement.rst` |
 | Utilization at the floorplan | 54% | 54.0% | `runs/first_placement.rst`, `runs/second_placement.rst` |
 | Aspect ratio, long side west to east | about 1.6:1 | 1.58 | `runs/first_placement.rst` |
-| SLVT share of cells | at most 25% | 5.6% after placement | `runs/second_placement.rst` |
+| SLVT share of cells | at most 25% | 5.8% after placement | `runs/second_placement.rst` |
 | Line and branch coverage of the RTL by the bench | 90% each | 99.3% and 98.3% | `signoff run --only coverage`, commit 97369a7 |
 | Hold at SS and FF, IR drop, DRC, LVS, RVT share after the ECO | see `signoff/alf_est.limits.toml` | not run | |
 
