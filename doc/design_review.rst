@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of the estimator was reviewed against the requirements before design
+The architecture of the estimator was reviewed against the requirements before design
 work, and a second review added three cases later. Each row gives the failing
 case, its severity, the fix now in the specification or the reason for none,
 and the testbench run or flow run that covers it. Runs are named as in the
@@ -53,15 +53,15 @@ First review
    * - Scan chain 15 could not be made as short as the others while the set was held in ``cfg_clk`` flops.
      - moderate
      - The set lives in ``u_solve_mem``, and chain 15 is topped up with core flops after a lockup latch.
-     - Floorplan and scan check in CI, scan shift simulation.
+     - Floorplan and scan check in CI (scan ports and scan flops today). The chain lengths and the scan shift simulation come with the stitched chains and have not run yet.
    * - The power grid skipped M7 although M6 and M8 are both horizontal.
      - moderate
      - Vertical M7 straps join M6 to M8 at the cut pitches of the kit.
-     - Unconnected-supply check at the floorplan in CI, then the sign-off grid and IR checks.
+     - Unconnected-supply check at the floorplan in CI. The sign-off grid and IR checks need the routed database and have not run yet.
    * - The IR-drop limit was not shared with the level above.
      - moderate
      - None. The requirement gives this block 3% per rail and it is the only level built here. The integration notes give the measured drop.
-     - Sign-off IR check at 3%.
+     - Sign-off IR check at 3%, not run yet.
 
 Second review
 -------------

@@ -9,8 +9,8 @@ Floorplan
 
 The floorplan hook sized the core from the synthesized cell area (12,356 um2)
 and the nine macros (11,938 um2) at 54% utilization and an aspect of 1.6, which
-gave a core of 266.98 x 168.48 um in a die of 271.30 x 172.80 um. The plan's
-estimate was 240 x 150 um, from 51,000 cells. The eight statistics SRAMs stand
+gave a core of 266.98 x 168.48 um in a die of 271.30 x 172.80 um. The
+architecture's estimate was 240 x 150 um, from 51,000 cells. The eight statistics SRAMs stand
 flush with the south and east edges in four pairs, each ``b1_m_k`` mirrored
 next to ``b0_m_k`` across a 12 um pin channel, so the row starts 85 um from the
 west edge instead of 56 um. ``u_solve_mem`` is flush with the north edge at two

@@ -10,7 +10,7 @@ Result
 ------
 
 The whole design synthesized to 91,305 cells and 12,356 um2 of standard
-cells, with the nine macros adding 11,938 um2. The plan estimated 51,000
+cells, with the nine macros adding 11,938 um2. The architecture estimated 51,000
 cells. Flops make 15,905 of the cells, and 10,046 are inverters, most of them
 on the outputs of the ``DFFHQN`` flops, which have an inverted output only.
 

@@ -50,6 +50,6 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It checks the model and that the cases are up to date, runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement with the project's constraint and floorplan checks and `signoff run --early` on the placed database. It takes about 45 minutes on 15 cores.
+It checks the model and that the cases are up to date, runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement with the project's constraint and floorplan checks and `signoff run --early` on the placed database. It takes about 55 minutes on 15 cores, most of it in synthesis and global placement.
 
 Other targets: `make bench` (the testbench through sign-off), `make model-test`, `make cases`, `make lint`, `make synth`, `make place`, `make ci-flow`, and `make signoff` for a whole sign-off run.
