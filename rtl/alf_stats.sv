@@ -186,42 +186,51 @@ module alf_stats (
     // ADD
     // A link bit sits below every 16-bit chunk of each half. It passes the carry
     // into the chunk, or stops it where a slot begins, which is at chunk j when
-    // j mod 3 equals the row part. This lets one plain adder serve all three
-    // rows. The carry from below enters as a low bit set in both operands.
+    // j mod 3 equals the row part. This lets one adder serve all three rows.
+    // Each half is a carry-select adder: every chunk is summed with a carry in
+    // of 0 and of 1, and the carries then ripple through the four link bits and
+    // select the sums. A plain 70-bit add here was the longest placed path.
     logic [7:0]  link;
     logic        carry_kept;
     logic        carry_middle;
-    logic [68:0] low_current;
-    logic [68:0] low_addend;
-    logic [68:0] high_current;
-    logic [68:0] high_addend;
-    // verilator lint_off UNUSEDSIGNAL
-    logic [69:0] total_low;                // link and carry columns unused
-    logic [69:0] total_high;
-    // verilator lint_on UNUSEDSIGNAL
     logic [63:0] sum_low;
     logic [63:0] sum_high;
+    logic        carry_low;
+    logic        carry_high;
 
     for (genvar j = 0; j < 8; j++) begin : g_link
       assign link[j] = !add_part[j % 3];
     end
 
-    assign low_current[0] = carry_kept;
-    assign low_addend[0] = carry_kept;
-    assign high_current[0] = carry_middle;
-    assign high_addend[0] = carry_middle;
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic [3:0][16:0] chunk_sum0;           // carry out and sum, carry in 0
+      logic [3:0][16:0] chunk_sum1;           // carry out and sum, carry in 1
+      logic [4:0]       chunk_carry;          // carry into each chunk's link bit
 
-    for (genvar i = 0; i < 4; i++) begin : g_chunk
-      assign low_current[17 * i + 1 +: 17] = {read_word[16 * i +: 16], link[i]};
-      assign low_addend[17 * i + 1 +: 17] = {addend_word[16 * i +: 16], 1'b0};
-      assign high_current[17 * i + 1 +: 17] = {read_word[64 + 16 * i +: 16], link[4 + i]};
-      assign high_addend[17 * i + 1 +: 17] = {addend_word[64 + 16 * i +: 16], 1'b0};
-      assign sum_low[16 * i +: 16] = total_low[17 * i + 2 +: 16];
-      assign sum_high[16 * i +: 16] = total_high[17 * i + 2 +: 16];
+      assign chunk_carry[0] = h == 0 ? carry_kept : carry_middle;
+      for (genvar i = 0; i < 4; i++) begin : g_chunk
+        logic        chunk_in;
+        logic [15:0] current;
+        logic [15:0] addend_part;
+
+        assign current = read_word[64 * h + 16 * i +: 16];
+        assign addend_part = addend_word[64 * h + 16 * i +: 16];
+        assign chunk_sum0[i] = 17'(current) + 17'(addend_part);
+        assign chunk_sum1[i] = 17'(current) + 17'(addend_part) + 17'd1;
+        assign chunk_in = link[4 * h + i] && chunk_carry[i];
+        assign chunk_carry[i + 1] = chunk_in ? chunk_sum1[i][16] : chunk_sum0[i][16];
+        if (h == 0) begin : g_low
+          assign sum_low[16 * i +: 16] = chunk_in ? chunk_sum1[i][15:0] : chunk_sum0[i][15:0];
+        end else begin : g_high
+          assign sum_high[16 * i +: 16] = chunk_in ? chunk_sum1[i][15:0] : chunk_sum0[i][15:0];
+        end
+      end
+      if (h == 0) begin : g_low_carry
+        assign carry_low = chunk_carry[4];
+      end else begin : g_high_carry
+        assign carry_high = chunk_carry[4];
+      end
     end
-
-    assign total_low = 70'(low_current) + 70'(low_addend);
-    assign total_high = 70'(high_current) + 70'(high_addend);
 
     // LOW HALF
     logic        low_clk;
@@ -236,7 +245,7 @@ module alf_stats (
 
     always_ff @(posedge low_clk) begin
       low_word <= sum_low;
-      carry_middle <= total_low[69];
+      carry_middle <= carry_low;
     end
 
     // HIGH HALF AND WRITE WORD
@@ -253,7 +262,7 @@ module alf_stats (
 
     always_ff @(posedge high_clk) begin
       write_word[k] <= {sum_high, low_word};
-      carry_kept <= total_high[69];
+      carry_kept <= carry_high;
     end
 
     assign row_ce[k] = (read_cycle && use_read) || write_cycle;
