@@ -47,7 +47,27 @@ export POST_PDN_TCL = $(PROJECT_ROOT)/flow/check_grid.tcl
 # pin placement step itself.
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export PLACE_DENSITY = 0.62
+# Chains are stitched by location once the flops have their places.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# CLOCK TREE
+# The stock repair after the tree would run against the floorplan's port
+# budgets. The post-tree hook reads the SDC again first.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
+export ALF_SDC = $(PROJECT_ROOT)/constraints/alf_est.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FINISHING
+# The SRAM views have no layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fakeram_.*
+# M8 and M9 carry only the supply straps. The platform gives them no
+# resistance, which stops the final drop analysis, so the extraction rules'
+# figures are set before it.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_rc.tcl

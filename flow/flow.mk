@@ -1,7 +1,7 @@
 FLOW_BUILD ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_CONFIG ?= flow/config.mk
-FLOW_CORES ?= 4
+FLOW_CORES ?= 8
 PYTHON_EXE ?= python3
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line.

@@ -222,9 +222,9 @@ set unplaced [lsearch -all -inline -index 0 -exact [dict values $sides] unplaced
 check [expr {[llength $unplaced] == 0}] "every signal pin is placed"
 
 # SCAN
-# The chains are stitched after global placement, later in the flow. Until
-# then every flop must already be a scan flop with its enable on scan_en.
-puts "Scan (chains not stitched yet)"
+# Every flop is a scan flop with its enable on scan_en, and the chains are
+# stitched by location at global placement.
+puts "Scan"
 for {set chain 0} {$chain < 16} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -284,6 +284,129 @@ foreach inst [$block getInsts] {
 check [expr {$flops > 0 && $scan_flops == $flops}] "$scan_flops of $flops flops are scan flops [dict keys $plain]"
 check [expr {[llength $off_enable] == 0}] \
   "every scan flop has SE on scan_en ([llength $off_enable] do not) [lrange $off_enable 0 3]"
+
+
+# CHAINS
+# Each chain is traced from its scan_in port through SI pins, lockup latches
+# and buffers to its scan_out port.
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|CKINV|INV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Loads that continue a chain, seen through up to four buffers.
+proc chain_step {net} {
+  set found {}
+  set nets [list $net 0]
+  while {[llength $nets] > 0} {
+    lassign $nets current depth
+    set nets [lrange $nets 2 end]
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        lappend found [list latch $inst]
+      } elseif {[string match BUF* $master] && $depth < 4} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output [expr {$depth + 1}]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set lengths {}
+set on_chain {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set elements {}
+  set end ""
+  set broken ""
+  while {$net ne "NULL" && $broken eq ""} {
+    set steps [chain_step $net]
+    if {[llength $steps] != 1} {
+      set broken "[llength $steps] continuations after [llength $elements] elements"
+      break
+    }
+    lassign [lindex $steps 0] kind item
+    if {$kind eq "port"} {
+      set end $item
+      break
+    }
+    if {[dict exists $on_chain $item]} {
+      set broken "[$item getName] is on two chains or a loop"
+      break
+    }
+    dict set on_chain $item $chain
+    lappend elements $item
+    set net [[$item findITerm [expr {$kind eq "latch" ? "Q" : "QN"}]] getNet]
+  }
+  check [expr {$broken eq "" && $end eq "scan_out\[$chain\]"}] \
+    "chain $chain runs from scan_in\[$chain\] to $end $broken"
+
+  set flops 0
+  set domains {}
+  foreach element $elements {
+    if {[string match SDF* [[$element getMaster] getName]]} {
+      incr flops
+      set domain [clock_port [[$element findITerm CLK] getNet]]
+    } else {
+      set domain lockup
+    }
+    if {[lindex $domains end] ne $domain} {
+      lappend domains $domain
+    }
+  }
+  lappend lengths $flops
+  set expected [expr {$chain == 15 ? {cfg_clk lockup core_clk} : {core_clk}}]
+  check [expr {$domains eq $expected}] "chain $chain has $flops flops, in the order $domains"
+  set last [lindex $elements end]
+  check [expr {$last ne "" && ![string match *.meta* [$last getName]]}] \
+    "chain $chain does not end on a synchronizer's first stage"
+}
+set total [tcl::mathop::+ {*}$lengths]
+check [expr {$total == $scan_flops}] "$total of $scan_flops scan flops are on the chains"
+set mean [expr {$total / 16.0}]
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+check [expr {$longest - $shortest <= max(2, 0.01 * $mean)}] \
+  "chain lengths $shortest to $longest flops, within 1% of the mean [format %.1f $mean]"
 
 # ROUTING LAYERS
 # Signals use M2 to M7, supplies come in on M8 and M9. No signal is routed

@@ -1,0 +1,91 @@
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# Each SRAM joins the ungated register tree at the input of the leaf buffer
+# nearest its clock pin, one buffer ahead of the flops. The SRAM inputs need
+# 50 ps of hold, and an early SRAM clock gives the hold from the flops that
+# drive them without a chain of delay cells. Setup into the SRAMs has room.
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc leaf_buffers {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
+        set drives_sinks 0
+        foreach load [$output getITerms] {
+          if {[$load isInputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+            set drives_sinks 1
+          }
+        }
+        lappend nets $output
+        if {$drives_sinks} {
+          lappend leaves $inst
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+set root [[$block findBTerm core_clk] getNet]
+set leaves [leaf_buffers $root]
+if {[llength $leaves] == 0} {
+  utl::error FLW 32 "core_clk has no leaf buffers"
+}
+foreach entry $::sram_clock_pins {
+  lassign $entry name net_name
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [[$leaf findITerm A] getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set net [[$best findITerm A] getNet]
+  $pin connect $net
+  puts "Clock tree: $name on [$net getName] ahead of [$best getName],\
+    [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away"
+}
+
+# CONSTRAINTS ON THE BUILT TREE
+# The port budgets count from the mean clock arrival, so the SDC is read again
+# now that the tree exists. The flow leaves scan_en free, as at the floorplan.
+set ::clock_tree_built 1
+source $::env(ALF_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
