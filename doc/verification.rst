@@ -237,9 +237,12 @@ Runs
      -
    * - ``+test=clip_trial +seed=4``
      - Five pictures with trials, one kept and one rejected at least,
-       coefficients at the clamp.
-     - ``INFO`` trial bits and ``PCLIP`` of every set.
-     -
+       coefficients at the clamp. Then a picture start with ``in_last`` on
+       its second beat while a trial waits, and two short pictures.
+     - ``INFO`` trial bits and ``PCLIP`` of every set. The dropped start
+       cancels the waiting trial, so the next picture gathers with the
+       current set and the one after with the next trial in the order.
+     - Picture start dropped in the cycle that its snapshot request leaves.
    * - ``+test=core_reset +seed=5 +gap=5``
      - Core resets after beats 0, 5 and 10 of a block with the source resuming,
        during a solve and between blocks, each followed by a write. Non-default
@@ -299,47 +302,79 @@ Limits
 Results
 -------
 
-The ten runs through sign-off, on the current RTL with the test-mode phase,
-built by Verilator 5.046 with ``--binary --timing``:
+The ten runs through sign-off, on the current RTL with the test-mode phase
+and the dropped start of ``clip_trial``, built by Verilator 5.046 with
+``--binary --timing``:
 
 =============== ====== =========== ==============
 Run             Result Core cycles Processor time
 =============== ====== =========== ==============
-``workload``    pass   381,710     10.3 s
-``stalls``      pass   120,638     3.1 s
-``hold_off``    pass   49,896      1.4 s
-``clip_trial``  pass   103,006     2.6 s
-``core_reset``  pass   52,186      1.3 s
-``cfg_reset``   pass   82,630      2.4 s
-``framing``     pass   48,670      1.3 s
-``settings``    pass   218,930     5.9 s
-``host_race``   pass   49,532      1.3 s
-``reset_phase`` pass   134,366     3.8 s
+``workload``    pass   381,710     11.0 s
+``stalls``      pass   120,638     3.5 s
+``hold_off``    pass   49,896      1.5 s
+``clip_trial``  pass   121,714     3.4 s
+``core_reset``  pass   52,186      1.5 s
+``cfg_reset``   pass   82,630      2.2 s
+``framing``     pass   48,670      1.4 s
+``settings``    pass   218,930     6.4 s
+``host_race``   pass   49,532      1.4 s
+``reset_phase`` pass   134,366     3.9 s
 =============== ====== =========== ==============
 
 Every block's class and transpose and every filter set that the host read
 matched the model. The workload gave 200.00 Msample/s, a longest picture gap
-of 120,424 cycles and a longest solve of 117,544 cycles. The runs take 33 s of
-processor time in all, within the 40 s aimed at. The test-mode phase added
-720 core cycles to ``reset_phase`` and no measurable time.
+of 120,424 cycles and a longest solve of 117,544 cycles. The runs take 36 s of
+processor time in all, within the 40 s aimed at, on a machine shared with
+other jobs. The test-mode phase added 720 core cycles to ``reset_phase`` and
+no measurable time. The dropped start and the two pictures after it added
+18,708 core cycles to ``clip_trial``.
 
 In the test-mode phase the handshakes fell at edge f + 1, ``in_ready`` was 1
 again after edge r + 1, and the write held over the configuration reset
 completed at edge r + 1 with its value kept.
 
-The mutation check caught 27 of the 30 mutants drawn over all modules and all
-20 in control logic. The phase catches the two mutants of the configuration
-reset's test-mode bypass (the bypass never taken, and the pin seen as
-asserted), which survived before. These three survive:
+The mutation check caught 28 of the 30 mutants drawn over all modules and all
+20 in control logic. The test-mode phase catches the two mutants of the
+configuration reset's test-mode bypass (the bypass never taken, and the pin
+seen as asserted). The ``read_cycle`` mutant of ``alf_stats.sv`` (``step <=
+5'd16`` stuck at 1) that survived the run before is not drawn now. It only
+added reads of the gathering bank at steps 18 and 20 of an update,
+after the last capture, and no output uses those reads.
 
-=========================== ==================================================
-Place                       Change
-=========================== ==================================================
-``alf_solver_pic.sv:167``   ``!drop_start`` stuck at 1 in ``out_live``
-``alf_stats.sv:49``         ``step <= 5'd16`` stuck at 1 in ``read_cycle``
-``alf_solver.sv:489``       ``res_req`` stuck at 1 as the load condition of
-                            ``result_addr``
-=========================== ==================================================
+Two mutants survive. We found no input that shows either of them at the
+ports:
+
+* ``alf_solver_pic.sv:167``, ``!drop_start`` stuck at 1 in ``out_live``. It
+  acts only when a start is dropped in the cycle that its snapshot request
+  leaves, and it then marks the request live as well as dead. The dead mark
+  still takes the start's trial decision, so the trial state is unchanged.
+  The live mark gives the dropped start an entry and a clip set when its
+  snapshot arrives. The front holds the input after the first block of a
+  start until its clip set is taken, so a start that waits for its snapshot
+  can only be dropped by a framing error inside that block. Gathering is then
+  disarmed, no block can close the entry, and the next picture start or
+  framing error removes it before any block takes the clip set.
+* ``alf_solver.sv:489``, ``res_req`` stuck at 1 as the load condition of
+  ``result_addr``. The configuration side changes the result address only
+  when it starts an access, and it starts none while a result read is in
+  flight. The address can change under a core read only after a
+  configuration reset has abandoned the read and the host offers another
+  address during the reset. The core discards the answer of that read, so
+  the mutant can only end it sooner (an address outside the solver memory
+  needs no free memory cycle), and the host's next result read then
+  completes sooner. The interface gives no lower bound on that time. Our
+  host holds its request through a configuration reset, so the bench never
+  reaches the case.
+
+``clip_trial`` now drops a start in the cycle that its snapshot request
+leaves. A second start right behind it removes the extra entry, so the first
+mutant changes nothing there. With the dropped start marked live alone
+(``out_dead`` without ``drop_start`` on line 168, tried on a copy of the
+RTL) the run fails on ``INFO`` and ``PCLIP`` of set 6. We also ran 25 short
+scripts built around the drop on the mutation check's build, once without a
+mutant and once with the first one. They made 279 such drops, eight of them
+leaving the extra entry in the mutant, and every output matched cycle for
+cycle.
 
 On the first integrated RTL, ``framing`` failed because ``FRAME_ERROR`` was
 never set after two framing errors two core cycles apart (a count of 11
@@ -360,7 +395,20 @@ Coverage
 90% each. Its list of what no run reached is ``coverage/uncovered.txt`` in the
 run's output folder. The check runs in CI from now on.
 
-The three surviving mutants still need better tests. The first changes only
-when a picture start is dropped in the same cycle that its snapshot request
-leaves, which no case of the bench reaches. The other two were not yet
-analysed.
+Known weaknesses
+----------------
+
+* The model accepts a ``CTRL`` write while the snapshot of a one-block
+  picture waits for a free picture slot, and predicts the old value. The RTL
+  takes the new one, which the interface allows, since the order is free
+  there. A random script with such a write (a one-block picture with
+  ``HOLD_EN`` clear, the snapshot held about 3,600 cycles, ``PCLIP`` 0x400
+  against 0x100 predicted) fails for that reason. The interface's rule names
+  the picture's second block, which a one-block picture does not have. Both
+  the rule and the model's check should count from the next beat accepted
+  after the start's block. No committed case has such a write.
+* The four-state check (``make xcheck``) fails when both resets are held for
+  only their 10 cycles from power-up and the core leaves reset before the
+  configuration reset has reached its flops. The integration notes ask for
+  the core reset to be held longer at power-up. The RTL does not guard
+  against it yet.

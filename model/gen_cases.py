@@ -278,8 +278,19 @@ def case_clip_trial():
         rejected = sum(((info >> 16) & 1) and not ((info >> 17) & 1) for info in infos)
         clamped = any(word_has_clamp(p.filter_words) for p in model.publications)
         if kept and rejected and clamped:
-            return script
-    raise RuntimeError("no clip trial content found")
+            break
+    else:
+        raise RuntimeError("no clip trial content found")
+
+    # A start whose second beat carries in_last is dropped in the cycle that its
+    # snapshot request leaves. It still uses up the waiting trial, so the next
+    # picture gathers with the current set and the one after with a new trial.
+    beats = pack_block(*blocks[0])
+    script.beat(beats[0], pic_start=True)
+    script.beat(beats[1], last=True)
+    script.picture(blocks[:2])
+    script.picture(blocks[2:4])
+    return script
 
 
 def word_has_clamp(words):
