@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/alf_est.toml
 
-.PHONY: all cases model-test lint bench mutants early ci signoff clean
+.PHONY: all cases model-test lint bench mutants xcheck xcheck-netlist early ci signoff clean
 
 all: bench
 
@@ -25,6 +25,15 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_mutants
+
+# FOUR-STATE CHECK
+# No control output may be unknown after reset, in Icarus, on the RTL and on
+# the final netlist.
+xcheck:
+	$(PYTHON) scripts/xcheck.py --rtl
+
+xcheck-netlist:
+	$(PYTHON) scripts/xcheck.py --netlist $(FLOW_RESULTS)/6_final.v
 
 # PHYSICAL FLOW
 include flow/flow.mk

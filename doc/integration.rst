@@ -33,8 +33,18 @@ Clocks and resets
   each other. Both must run during a reset.
 * Each reset must be held for at least 10 cycles of its clock. Either can be
   asserted alone, at any time.
+* At power-up, ``core_rst_n`` must stay asserted until ``cfg_rst_n`` has been
+  asserted for at least 4 ``cfg_clk`` cycles. The core samples handshake
+  levels of the configuration domain as soon as it leaves reset, and before
+  the configuration reset has reached those flops their power-up values can
+  clear ``STATUS.CORE_RESET`` or start a stray result read. The four-state
+  check (``make xcheck``) shows this when both resets are held for only their
+  10 cycles. The block does not yet guard against it itself.
 * Scan uses 16 chains with ``scan_en`` and ``test_mode`` at 1 and both clocks
-  at 100 MHz. The chains are not stitched yet.
+  at 100 MHz. Chains 0 to 14 hold ``core_clk`` flops. Chain 15 holds the
+  ``cfg_clk`` flops, then a lockup latch (``scan_lockup_15``), then
+  ``core_clk`` flops. Every flop inverts (its scan output is ``QN``), so a
+  chain of odd length inverts the shifted data.
 
 Physical
 --------

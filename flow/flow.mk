@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place resize place-timing report-units ci-flow check-constraints check-floorplan early-signoff \
+.PHONY: synth floorplan place resize flow-cts flow-grt flow-route flow-final place-timing report-units ci-flow check-constraints check-floorplan early-signoff \
   flow-image flow-times flow-clean
 
 # STAGES
@@ -39,6 +39,19 @@ place:
 
 resize:
 	$(ORFS) $(abspath $(FLOW_RESIZED_ODB))
+
+# Later stages, each judged before the next starts.
+flow-cts:
+	$(ORFS) cts
+
+flow-grt:
+	$(ORFS) grt
+
+flow-route:
+	$(ORFS) route
+
+flow-final:
+	$(ORFS) finish
 
 # PLACED TIMING
 # Setup repair with ideal clocks at the slow corner, after the resizer, to judge

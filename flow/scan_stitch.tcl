@@ -49,11 +49,10 @@ proc center {inst} {
 # Flops of a tile are taken in rows of 5.4 um, alternately left to right and
 # right to left, so that each shift connection stays short.
 proc snake {flops} {
-  global flop_x flop_y
   set row_height [expr {5.4 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set rows {}
   foreach flop $flops {
-    dict lappend rows [expr {int($flop_y($flop) / $row_height)}] $flop
+    dict lappend rows [expr {int($::flop_y($flop) / $row_height)}] $flop
   }
   set order {}
   set forward 1
@@ -66,8 +65,7 @@ proc snake {flops} {
 }
 
 proc compare_x {forward a b} {
-  global flop_x
-  set difference [expr {$flop_x($a) - $flop_x($b)}]
+  set difference [expr {$::flop_x($a) - $::flop_x($b)}]
   if {!$forward} {
     set difference [expr {-$difference}]
   }
@@ -86,7 +84,7 @@ foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  lassign [center $inst] flop_x($inst) flop_y($inst)
+  lassign [center $inst] ::flop_x($inst) ::flop_y($inst)
   set port [clock_port [[$inst findITerm CLK] getNet]]
   switch $port {
     core_clk { lappend core_flops $inst }
@@ -105,14 +103,14 @@ puts "Scan: $total flops, [llength $core_flops] on core_clk and $cfg_count on cf
 set cfg_x 0
 set cfg_y 0
 foreach flop $cfg_flops {
-  set cfg_x [expr {$cfg_x + $flop_x($flop) / double($cfg_count)}]
-  set cfg_y [expr {$cfg_y + $flop_y($flop) / double($cfg_count)}]
+  set cfg_x [expr {$cfg_x + $::flop_x($flop) / double($cfg_count)}]
+  set cfg_y [expr {$cfg_y + $::flop_y($flop) / double($cfg_count)}]
 }
 set length [expr {double($total) / $chain_count}]
 set by_x [lsort -command {compare_coordinate flop_x} $core_flops]
 set left 0
 foreach flop $by_x {
-  if {$flop_x($flop) < $cfg_x} {
+  if {$::flop_x($flop) < $cfg_x} {
     incr left
   }
 }
@@ -130,7 +128,7 @@ for {set column 0} {$column < 4} {incr column} {
   if {$column == $cfg_column} {
     set below 0
     foreach flop $members {
-      if {$flop_y($flop) < $cfg_y} {
+      if {$::flop_y($flop) < $cfg_y} {
         incr below
       }
     }
@@ -164,8 +162,8 @@ set lockup [odb::dbInst_create $block $lockup_master scan_lockup_15]
 lassign [center [lindex [snake $cfg_flops] end]] lockup_x lockup_y
 $lockup setLocation $lockup_x $lockup_y
 $lockup setPlacementStatus PLACED
-set flop_x($lockup) $lockup_x
-set flop_y($lockup) $lockup_y
+set ::flop_x($lockup) $lockup_x
+set ::flop_y($lockup) $lockup_y
 dict set chains 15 [concat [snake $cfg_flops] [list $lockup] [snake $cfg_tile]]
 
 # A chain must not end on the first stage of a synchronizer, so such a flop

@@ -32,6 +32,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into 16 chains after global placement"
 
+# LOCKUP LATCH
+[[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "lockup latch of scan chain 15, between its cfg_clk flops and its core_clk flops"
+
 # PORT BUDGETS OUTSIDE THE FUNCTIONAL MODE
 # Shifting keeps the functional budgets, which the 10 ns clocks meet with room.
 # The scan ports are timed like the sample ports in both modes.
