@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/alf_est.toml
 
-.PHONY: all cases model-test lint bench mutants xcheck xcheck-netlist early ci signoff clean
+.PHONY: all cases model-test lint bench mutants xcheck xcheck-netlist scan-shift early ci signoff clean
 
 all: bench
 
@@ -34,6 +34,13 @@ xcheck:
 
 xcheck-netlist:
 	$(PYTHON) scripts/xcheck.py --netlist $(FLOW_RESULTS)/6_final.v
+
+# SCAN SHIFT
+# Every chain of the final netlist is flushed in Icarus against the chain file
+# that the stitching wrote.
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW_RESULTS)/6_final.v \
+	  --chains $(FLOW_BUILD)/reports/asap7/alf_est/base/scan_chains.tsv --work build/scan_shift
 
 # PHYSICAL FLOW
 include flow/flow.mk
