@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place resize flow-cts flow-grt flow-route flow-final place-timing report-units ci-flow check-constraints check-floorplan early-signoff \
+.PHONY: synth floorplan place resize flow-cts flow-grt flow-route flow-final place-timing report-units ci-flow check-constraints check-floorplan check-clocks check-utilization check-vt early-signoff \
   flow-image flow-times flow-clean
 
 # STAGES
@@ -82,6 +82,27 @@ check-constraints:
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(abspath $(FLOW_PLACED_ODB)) CHECK_FLOORPLAN_ODB=$(abspath $(FLOW_FLOORPLAN_ODB))
+
+# CLOCK TREE, AREA AND VT MIX
+# Each reads the database named by its variable, by default the flow's own.
+# Utilization may grow from the 54% of the floorplan through the tree and
+# repair, and is held below 65% to leave the router room.
+FLOW_CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
+FLOW_FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+CLOCK_ODB ?= $(FLOW_CTS_ODB)
+AREA_ODB ?= $(FLOW_PLACED_ODB)
+
+check-clocks:
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report_$(basename $(notdir $(CLOCK_ODB))) \
+	  CHECK_ODB=$(abspath $(CLOCK_ODB)) CHECK_SDC=$(abspath constraints/alf_est.sdc)
+
+check-utilization:
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_utilization.tcl) RUN_LOG_NAME_STEM=check_utilization_$(basename $(notdir $(AREA_ODB))) \
+	  CHECK_ODB=$(abspath $(AREA_ODB)) UTIL_MAX_PCT=65
+
+check-vt:
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_vt.tcl) RUN_LOG_NAME_STEM=check_vt_$(basename $(notdir $(AREA_ODB))) \
+	  CHECK_ODB=$(abspath $(AREA_ODB))
 
 # The early run passes at best as SIGNOFF PARTIAL, and any other verdict fails.
 FLOW_EARLY_OUT = build/signoff_early
