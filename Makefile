@@ -3,7 +3,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/alf_est.toml
 
-.PHONY: all cases model-test lint bench mutants xcheck xcheck-netlist scan-shift early ci signoff clean
+.PHONY: all cases model-test lint bench mutants xcheck xcheck-netlist scan-shift early ci signoff signoff-run \
+  clocks-final utilization-final vt-final clean
 
 all: bench
 
@@ -53,8 +54,31 @@ ci:
 	bash .ci/run
 
 # FULL SIGN-OFF
-signoff:
+# From a clean checkout: the flow to the GDS, then the whole sign-off run and
+# the project's own checks on the final database and netlist. Every check
+# runs, each log goes to build/signoff_logs, and the target fails at the end
+# if any of them failed. Items in signoff/pending leave the sign-off run OPEN.
+SIGNOFF_CHECKS = signoff-run xcheck xcheck-netlist scan-shift clocks-final utilization-final vt-final
+
+signoff: flow-final
+	@mkdir -p build/signoff_logs
+	@failed=""; for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > build/signoff_logs/$$check.log 2>&1; then \
+	    echo "$$check: passed"; else echo "$$check: FAILED"; failed="$$failed $$check"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+signoff-run:
 	$(SIGNOFF) run $(CONFIG) --out build/signoff_full
+
+clocks-final:
+	$(MAKE) --no-print-directory check-clocks CLOCK_ODB=$(FLOW_FINAL_ODB)
+
+utilization-final:
+	$(MAKE) --no-print-directory check-utilization AREA_ODB=$(FLOW_FINAL_ODB)
+
+vt-final:
+	$(MAKE) --no-print-directory check-vt AREA_ODB=$(FLOW_FINAL_ODB)
 
 clean:
 	rm -rf build/*
