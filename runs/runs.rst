@@ -63,3 +63,25 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 94,844
      - 14,302
      - ``second_placement.rst``
+   * - third placement, carry-select row add, chains stitched
+     - 2e57ddc
+     - global placement
+     - -244
+     - -9.88
+     - not run
+     - not run
+     - not run
+     - 95,068
+     - 14,397
+     - ``third_placement.rst``
+   * - third placement, setup repair with ideal clocks
+     - 2e57ddc
+     - placement repair
+     - +0.1
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 95,103
+     - 14,405
+     - ``third_placement.rst``

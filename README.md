@@ -12,14 +12,14 @@ The picture shows the design after global placement in the run of `runs/second_p
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, after placement | 1.0 GHz, WNS no worse than -50 ps | -52.5 ps after setup repair with ideal clocks, 4 endpoints | `runs/second_placement.rst`, commit ea15b94 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, after placement | 1.0 GHz, WNS no worse than -50 ps | +0.1 ps after setup repair with ideal clocks (-62.4 ps after resizing) | `runs/third_placement.rst`, commit 2e57ddc |
 | Throughput within a picture (`bench_throughput_msps`) | at least 199.07 Msample/s | 200.0 | testbench `workload`, commit 6386ab4 |
 | Longest input hold at a picture end (`bench_picture_gap_cycles`) | at most 194,000 cycles | 120,420 | testbench `workload`, commit 6386ab4 |
 | Solver cycles, worst picture of the bench | at most 150,000 | 117,540 | testbench `workload`, commit 6386ab4 |
-| Standard cells | about 51,000 | 91,305 at synthesis, 94,844 placed with scan flops | `runs/first_synthesis.rst`, `runs/second_placement.rst` |
-| Utilization at the floorplan | 54% | 54.0% | `runs/first_placement.rst`, `runs/second_placement.rst` |
-| Aspect ratio, long side west to east | about 1.6:1 | 1.58 | `runs/first_placement.rst` |
-| SLVT share of cells | at most 25% | 5.8% after placement | `runs/second_placement.rst` |
+| Standard cells | about 51,000 | 96,872 at synthesis, 95,103 placed with scan flops | `runs/first_synthesis.rst`, `runs/third_placement.rst` |
+| Utilization at the floorplan | 54% | 54.0% | `runs/third_placement.rst` |
+| Aspect ratio, long side west to east | about 1.6:1 | 1.60 (279.9 x 175.0 um core) | `runs/third_placement.rst` |
+| SLVT share of cells | at most 25% | 7.0% after placement | `runs/third_placement.rst` |
 | Line and branch coverage of the RTL by the bench | 90% each | 99.3% and 98.3% | `signoff run --only coverage`, commit 97369a7 |
 | Hold at SS and FF, IR drop, DRC, LVS, RVT share after the ECO | see `signoff/alf_est.limits.toml` | not run | |
 
