@@ -73,6 +73,9 @@ foreach entry $::sram_clock_pins {
     [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away"
 }
 
+# CHAIN ORDER
+source $::env(PROJECT_ROOT)/flow/scan_reorder.tcl
+
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets count from the mean clock arrival, so the SDC is read again
 # now that the tree exists. The flow leaves scan_en free, as at the floorplan.

@@ -1,0 +1,164 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK-AWARE CHAIN ORDER
+# Each chain keeps the flops that stitching by location gave it, and is
+# reordered once the tree exists so that the flops of one leaf clock net follow
+# each other. A shift path between two leaf nets can see the skew of the
+# whole tree. With the location order, 6,258 of the 19,273 hold buffers of the
+# first tree drove scan inputs, and most of the others fed those.
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Points in rows of the given height, alternately left to right and right to left.
+proc snake_order {points row_height} {
+  set rows {}
+  foreach {key x y} $points {
+    dict lappend rows [expr {int($y / $row_height)}] [list $key $x]
+  }
+  set order {}
+  set forward 1
+  foreach row [lsort -integer [dict keys $rows]] {
+    set members [lsort -real -index 1 [dict get $rows $row]]
+    if {!$forward} {
+      set members [lreverse $members]
+    }
+    foreach member $members {
+      lappend order [lindex $member 0]
+    }
+    set forward [expr {!$forward}]
+  }
+  return $order
+}
+
+proc leaf_order {flops} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set centers {}
+  dict for {net members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach flop $members {
+      lassign [center $flop] flop_x flop_y
+      set x [expr {$x + $flop_x / double([llength $members])}]
+      set y [expr {$y + $flop_y / double([llength $members])}]
+    }
+    lappend centers $net $x $y
+  }
+  set order {}
+  foreach net [snake_order $centers [expr {10.8 * $dbu}]] {
+    set points {}
+    foreach flop [dict get $groups $net] {
+      lappend points $flop {*}[center $flop]
+    }
+    lappend order {*}[snake_order $points [expr {1.08 * $dbu}]]
+  }
+  return $order
+}
+
+source $::env(PROJECT_ROOT)/flow/scan_connect.tcl
+
+# CHAINS FROM THE STITCHING
+set chain_file $::env(REPORTS_DIR)/scan_chains.tsv
+set stream [open $chain_file]
+gets $stream header
+set members {}
+set clock_of {}
+while {[gets $stream line] >= 0} {
+  lassign [split $line \t] chain position name master clock
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 51 "$name of chain $chain is not in the design"
+  }
+  dict lappend members $chain [list $inst $master $clock]
+  dict set clock_of [$inst getName] $clock
+}
+close $stream
+
+set chains {}
+dict for {chain elements} $members {
+  set cfg_part {}
+  set core_part {}
+  set lockup {}
+  foreach element $elements {
+    lassign $element inst master clock
+    if {[string match DLL* $master]} {
+      set lockup [list $inst]
+    } elseif {$clock eq "cfg_clk"} {
+      lappend cfg_part $inst
+    } else {
+      lappend core_part $inst
+    }
+  }
+  set order [concat [leaf_order $cfg_part] $lockup [leaf_order $core_part]]
+  set last [lindex $order end]
+  if {[string match *.meta* [$last getName]]} {
+    set order [lreplace $order end-1 end $last [lindex $order end-1]]
+  }
+  dict set chains $chain $order
+}
+
+# RECONNECTION
+# Shift inputs leave their old nets first. A buffer that repair had put on an
+# old shift net and that drives nothing now is removed.
+set old_nets {}
+dict for {chain order} $chains {
+  foreach inst $order {
+    set pin [$inst findITerm [expr {[string match DLL* [[$inst getMaster] getName]] ? "D" : "SI"}]]
+    set net [$pin getNet]
+    if {$net ne "NULL"} {
+      dict set old_nets [$net getName] $net
+      $pin disconnect
+    }
+  }
+}
+
+set report [open $chain_file w]
+puts $report "chain\tposition\tinstance\tmaster\tclock"
+foreach chain [lsort -integer [dict keys $chains]] {
+  set previous [scan_input_net "scan_in\[$chain\]"]
+  set position 0
+  foreach element [dict get $chains $chain] {
+    set master [[$element getMaster] getName]
+    if {[string match DLL* $master]} {
+      [$element findITerm D] connect $previous
+      set previous [output_net $element Q scan_lockup_15_q]
+      set clock cfg_clk
+    } else {
+      [$element findITerm SI] connect $previous
+      set previous [output_net $element QN scan_[$element getId]_qn]
+      set clock [dict get $clock_of [$element getName]]
+    }
+    puts $report "$chain\t$position\t[$element getName]\t$master\t$clock"
+    incr position
+  }
+  drive_scan_output "scan_out\[$chain\]" $previous
+}
+close $report
+
+set removed 0
+dict for {name net} $old_nets {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0 && [llength $drivers] == 1} {
+    set driver [lindex $drivers 0]
+    if {[regexp {^BUF} [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+}
+puts "Scan reorder: [dict size $chains] chains reordered by leaf clock net, $removed idle buffers removed"
