@@ -403,6 +403,22 @@ placement. Chains 0 to 14 hold ``core_clk`` flops. Chain 15 holds the
 ``cfg_clk`` flops, then core flops after a lockup latch. The SRAMs are not
 scanned, and their chip enables are held off while ``scan_en`` is 1.
 
+Once the clock tree is built, each chain keeps its flops but is reordered so
+that the flops of one leaf clock net follow each other. Only the steps
+between leaf nets then see the skew of the tree, which cut the hold misses
+after the tree from 9,154 to 3,976 endpoints (runs/first_clock_tree.rst).
+
+Clock tree
+----------
+
+The core clock tree is one tree for flops and SRAM clock pins. The tree is
+built for the flops and clock gates, and each SRAM clock pin then joins the
+ungated tree at the input of the leaf buffer nearest to it, one buffer ahead
+of the flops. The SRAM inputs need 50 ps of hold, and the early SRAM clock
+gives the flops that drive them that hold without delay cells, while setup
+into the SRAMs keeps its room. The port budgets count from the mean clock
+arrival at the registers, so the SDC is read again once the tree exists.
+
 Units
 -----
 
