@@ -85,3 +85,25 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 95,103
      - 14,405
      - ``third_placement.rst``
+   * - first clock tree, chains in location order
+     - 2e57ddc
+     - clock tree and repair
+     - -4.2
+     - 
+     - -95.2
+     - not run
+     - not run
+     - 
+     - 
+     - ``first_clock_tree.rst``
+   * - first clock tree, chains reordered by leaf clock net
+     - 514eff5
+     - clock tree and repair
+     - -0.5
+     - 
+     - +9.2
+     - not run
+     - not run
+     - 
+     - 
+     - ``first_clock_tree.rst``
