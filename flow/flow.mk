@@ -86,7 +86,8 @@ check-floorplan:
 # CLOCK TREE, AREA AND VT MIX
 # Each reads the database named by its variable, by default the flow's own.
 # Utilization may grow from the 54% of the floorplan through the tree and
-# repair, and is held below 65% to leave the router room.
+# repair, and is held below 65% to leave the router room. The core outline is
+# the one fixed at RTL freeze.
 FLOW_CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
 FLOW_FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 CLOCK_ODB ?= $(FLOW_CTS_ODB)
@@ -98,7 +99,7 @@ check-clocks:
 
 check-utilization:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_utilization.tcl) RUN_LOG_NAME_STEM=check_utilization_$(basename $(notdir $(AREA_ODB))) \
-	  CHECK_ODB=$(abspath $(AREA_ODB)) UTIL_MAX_PCT=65
+	  CHECK_ODB=$(abspath $(AREA_ODB)) UTIL_MAX_PCT=65 CORE_WIDTH=279.936 CORE_HEIGHT=174.960
 
 check-vt:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_vt.tcl) RUN_LOG_NAME_STEM=check_vt_$(basename $(notdir $(AREA_ODB))) \
