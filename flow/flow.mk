@@ -119,10 +119,14 @@ ci-flow: place
 	$(MAKE) --no-print-directory check-constraints check-floorplan early-signoff flow-times
 
 # LAYOUT PICTURE
+# Of the placed database by default, or of the one given as IMAGE_ODB.
+IMAGE_ODB ?= $(FLOW_PLACED_ODB)
+IMAGE_NAME ?= placed
+
 flow-image:
-	ODB_FILE=$(abspath $(FLOW_PLACED_ODB)) DEF_FILE=$(abspath $(FLOW_BUILD))/placed.def \
+	ODB_FILE=$(abspath $(IMAGE_ODB)) DEF_FILE=$(abspath $(FLOW_BUILD))/$(IMAGE_NAME).def \
 	  openroad -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/layout_image.py $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.png 1200
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/layout_image.py $(FLOW_BUILD)/$(IMAGE_NAME).def $(FLOW_BUILD)/$(IMAGE_NAME).png 1200
 
 flow-times:
 	@grep -H "Elapsed time" $(FLOW_LOGS)/*.log | sed -e 's|.*/||' -e 's/\.log:Elapsed time:/ /' -e 's/\[h:\]min:sec.*//'
