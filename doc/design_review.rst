@@ -53,7 +53,7 @@ First review
    * - Scan chain 15 could not be made as short as the others while the set was held in ``cfg_clk`` flops.
      - moderate
      - The set lives in ``u_solve_mem``, and chain 15 is topped up with core flops after a lockup latch.
-     - Floorplan and scan check in CI (scan ports and scan flops today). The chain lengths and the scan shift simulation come with the stitched chains and have not run yet.
+     - Floorplan and scan check in CI: 16 chains traced, 1,101 to 1,102 flops each, chain 15 with 236 ``cfg_clk`` flops, the lockup latch and core flops (runs/third_placement.rst). Scan shift simulation (``make scan-shift``) passed on the netlist after the clock tree (runs/first_clock_tree.rst).
    * - The power grid skipped M7 although M6 and M8 are both horizontal.
      - moderate
      - Vertical M7 straps join M6 to M8 at the cut pitches of the kit.
