@@ -100,3 +100,31 @@ The second run gave::
 The reordered run is the one routed. The spread of arrival between gated
 groups is unchanged, and 11,011 hold buffers is still many. The next step is
 a tree that balances the gated branches itself.
+
+Checks on the reordered run
+---------------------------
+
+``scripts/scan_shift.py`` on a netlist written from ``4_1_cts.odb``
+(116,621 instances, 6,398 physical-only left out) shifted 1,166 cycles
+through all 16 chains and compared 1,037 bits of each ``scan_out``::
+
+    chains .../scan_chains.tsv: 17619 flops and 1 lockup latches, lengths 1101 to 1102
+    times: parse and trace 6 s, compile 18 s, simulation 349 s
+    SCAN SHIFT PASS
+
+``make check-clocks`` on the same database, placement parasitics, late
+arrivals of the active edge (ps):
+
+=========== ====== ======= ===== ===== ===== =====
+Clock       Corner Sinks   Min   Mean  Max   Skew
+=========== ====== ======= ===== ===== ===== =====
+core_clk    slow   17,383  452.1 548.6 634.1 182.1
+core_clk    slow   9 SRAM  526.2 559.5 607.9 81.7
+core_clk    fast   17,383  279.7 327.1 384.2 104.5
+core_clk    fast   9 SRAM  308.5 332.8 369.6 61.1
+cfg_clk     slow   237     205.4 220.7 233.3 27.9
+cfg_clk     fast   237     113.0 124.2 131.4 18.4
+=========== ====== ======= ===== ===== ===== =====
+
+The check fails on ``core_clk``, whose skew is three times the 60 ps that it
+holds the registers to. The spread is that of the gated groups above.
