@@ -49,8 +49,9 @@ Clocks and resets
 Physical
 --------
 
-* The macro is about 281 x 179 um in the second placement (runs/second_placement.rst), long side west to east. The outline is fixed only at RTL freeze.
-  The ``in_*`` pins are on the west edge, ``out_*`` on the east edge above the
+* The macro is 284.256 x 179.280 um, with a core of 279.936 x 174.960 um
+  inset by 2.16 um, long side west to east. This outline was fixed at RTL
+  freeze (runs/third_placement.rst). The ``in_*`` pins are on the west edge, ``out_*`` on the east edge above the
   SRAM row, and the register port, clocks and resets on the north edge.
 * Signals use M1 to M7. M8 and M9 carry the supply straps, which are the
   block's power pins.

@@ -107,3 +107,14 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 
      - 
      - ``first_clock_tree.rst``
+   * - first routing, global route and repair
+     - 514eff5
+     - global routing
+     - +0.2
+     - 0.00
+     - +10.0
+     - 0
+     - not run
+     - 111,621
+     - 16,015
+     - ``first_routing.rst``
