@@ -4,26 +4,44 @@
 
 ![Placed layout](runs/placed.png)
 
-The picture shows the design after global placement in the run of `runs/second_placement.rst`: the eight statistics SRAMs along the south edge in four facing pairs, the solver SRAM on the north edge, and the west column of input buffer, classifier and difference generator.
+The picture shows the design after global placement in the run of `runs/third_placement.rst`: the eight statistics SRAMs along the south edge in four facing pairs, the solver SRAM on the north edge, and the west column of input buffer, classifier and difference generator.
 
-**Status: not signed off.** The design exists at full size, passes its own testbench and the mutation check, and is placed with scan flops on its floorplan. Setup at the slow corner after placement is 52.5 ps short, on one path of the statistics unit. Scan stitching, the clock tree, routing and the sign-off checks that need a routed database have not been run, and each stands in `signoff/pending`.
+**Status: not signed off.** The design exists at full size, passes its own testbench, coverage and the mutation check, and is placed with 16 stitched scan chains on its floorplan, with setup met after placement. The clock tree is built, the chains are reordered by leaf clock net, and global routing has no overflow with setup and hold met at both corners on global-route parasitics. Detailed routing, the GDS and the sign-off checks that need a routed database have not finished yet, and each stands in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen from commit 6087d0c (the carry-select row add of the statistics unit). The floorplan fixes the outline at 54% starting utilization:
+
+| Outline | Width (um) | Height (um) |
+|---|---|---|
+| Die | 284.256 | 179.280 |
+| Core | 279.936 | 174.960 |
+
+A later RTL change needs a reason from a report, a review or a failing test. One such reason is open: the four-state check fails when the core leaves reset before the configuration reset has reached its flops (see the integration notes and `doc/verification.rst`).
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, after placement | 1.0 GHz, WNS no worse than -50 ps | +0.1 ps after setup repair with ideal clocks (-62.4 ps after resizing) | `runs/third_placement.rst`, commit 2e57ddc |
-| Throughput within a picture (`bench_throughput_msps`) | at least 199.07 Msample/s | 200.0 | testbench `workload`, commit 6386ab4 |
-| Longest input hold at a picture end (`bench_picture_gap_cycles`) | at most 194,000 cycles | 120,420 | testbench `workload`, commit 6386ab4 |
-| Solver cycles, worst picture of the bench | at most 150,000 | 117,540 | testbench `workload`, commit 6386ab4 |
-| Standard cells | about 51,000 | 96,872 at synthesis, 95,103 placed with scan flops | `runs/first_synthesis.rst`, `runs/third_placement.rst` |
-| Utilization at the floorplan | 54% | 54.0% | `runs/third_placement.rst` |
-| Aspect ratio, long side west to east | about 1.6:1 | 1.60 (279.9 x 175.0 um core) | `runs/third_placement.rst` |
-| SLVT share of cells | at most 25% | 7.0% after placement | `runs/third_placement.rst` |
-| Line and branch coverage of the RTL by the bench | 90% each | 99.3% and 98.3% | `signoff run --only coverage`, commit 97369a7 |
-| Hold at SS and FF, IR drop, DRC, LVS, RVT share after the ECO | see `signoff/alf_est.limits.toml` | not run | |
+| Core clock after the clock tree, both corners, placement parasitics | setup and hold met | setup -0.5 ps, hold +9.2 ps with a 10 ps margin | `runs/first_clock_tree.rst`, commit 514eff5 |
+| Core clock after global routing, both corners, global-route parasitics | setup and hold met | setup +0.2 ps, hold +10.0 ps with a 10 ps margin | `runs/first_routing.rst`, commit 514eff5 |
+| Global routing overflow, M2 to M7 | 0 | 0 (24.0% of the resources used) | `runs/first_routing.rst` |
+| Clock skew over the registers of `core_clk` (own check, 60 ps) | 60 ps | 182 ps at SS, 105 ps at FF, insertion 549 ps mean at SS | `runs/first_clock_tree.rst` |
+| Throughput within a picture (`bench_throughput_msps`) | at least 199.07 Msample/s | 200.0 | testbench `workload`, commit 514eff5 |
+| Longest input hold at a picture end (`bench_picture_gap_cycles`) | at most 194,000 cycles | 120,424 | testbench `workload`, commit 514eff5 |
+| Solver cycles, worst picture of the bench | at most 150,000 | 117,544 | testbench `workload`, commit 514eff5 |
+| Standard cells | about 51,000 | 96,872 at synthesis, 95,103 placed, 111,621 after global routing | `runs/third_placement.rst`, `runs/first_routing.rst` |
+| Utilization | 54% at the floorplan | 54.0% at the floorplan, 57.1% after global routing | `runs/third_placement.rst`, `runs/first_routing.rst` |
+| Aspect ratio, long side west to east | about 1.6:1 | 1.60 | `runs/third_placement.rst` |
+| SLVT share of cells | at most 25% | 7.0% after global routing | `runs/first_routing.rst` |
+| Scan chains | 16 of near equal length | 1,101 to 1,102 flops, shift simulation passed after the clock tree | `runs/third_placement.rst`, `runs/first_clock_tree.rst` |
+| Line and branch coverage of the RTL by the bench | 90% each | 99.4% and 98.4% | `signoff run --only coverage`, commit 514eff5 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `signoff run --only mutants`, commit 514eff5 |
+| Four-state check, no control output unknown after reset | none unknown | fails when both resets are held only their 10 cycles from power-up | `make xcheck`, commit 514eff5 |
+| Hold at SS and FF after routing, IR drop, DRC, LVS, power | see `signoff/alf_est.limits.toml` | not run | |
 
-The figures of the testbench come from `signoff run signoff/alf_est.toml --only lock,design,bench`. Open items stand in `signoff/pending` with their figures.
+The figures of the testbench come from `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants,goals`, which passed all six on commit 514eff5. Open items stand in `signoff/pending` with their figures.
 
 ## Layout of the repository
 
@@ -35,14 +53,14 @@ The figures of the testbench come from `signoff run signoff/alf_est.toml --only 
 | `tests/cases/` | the cases, generated by `model/gen_cases.py` |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
-| `scripts/` | the project's own checks of constraints and floorplan |
+| `scripts/` | the project's own checks: constraints, floorplan and chains, clock skew, utilization, Vt mix, scan shift and the four-state simulation |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, design review, verification |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
 
-The project needs the installed `signoff` command (version 1.6), which is the sign-off of this block, and OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog and Python 3. Only `SIGNOFF PASS` from `signoff` means signed off.
+The project needs the installed `signoff` command (version 1.6), which is the sign-off of this block, and OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13 and Python 3. Only `SIGNOFF PASS` from `signoff` means signed off. The block is one flat level, so no script for timing across a hierarchy is needed.
 
 ## Testing
 
@@ -50,6 +68,8 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It checks the model and that the cases are up to date, runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement with the project's constraint and floorplan checks and `signoff run --early` on the placed database. It takes about 55 minutes on 15 cores, most of it in synthesis and global placement.
+It checks the model and that the cases are up to date, runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. It takes about 55 minutes on 15 cores, most of it in synthesis and global placement.
 
-Other targets: `make bench` (the testbench through sign-off), `make model-test`, `make cases`, `make lint`, `make synth`, `make place`, `make ci-flow`, and `make signoff` for a whole sign-off run.
+`make signoff` runs the flow from a clean checkout to the GDS, then the whole `signoff run` and the project's own checks on the final database and netlist: the four-state check on RTL and netlist (`make xcheck`, `make xcheck-netlist`), the scan shift through all chains (`make scan-shift`), clock skew and insertion at both corners, utilization against the frozen outline, and the Vt shares. Each check's log goes to `build/signoff_logs`, and the target fails if any of them failed.
+
+Other targets: `make bench`, `make mutants`, `make model-test`, `make cases`, `make lint`, `make synth`, `make place`, `make place-timing`, `make flow-cts`, `make flow-grt`, `make flow-route`, `make flow-final`, `make ci-flow`, `make check-clocks`, `make flow-image`.
