@@ -42,7 +42,31 @@ nets (``u_stats.g_slice[2].addend_word[3]`` at its ``SI``, -80 ps), which
 Detailed routing
 ----------------
 
-The first iteration of the detailed router ran for over 30 minutes and
-reached 37 GB of the machine's 47 GB, with 21,398 violations at 80% of the
-die. The run had not ended when this record was written, so no routed
-database, GDS or sign-off run exists from it yet.
+The first iteration of the detailed router took 45 minutes and peaked at
+39.4 GB of the machine's 47 GB. It left 40,079 violations, most of them on
+M2, where the cell pins are reached::
+
+    [INFO DRT-0199]   Number of violations = 40079.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    389      0    234      0     84      0     17      0
+    EOL                  0   1947      0    362      0    240      0     12      0      8      0      1
+    Metal Spacing      318    902      0   2041      0    651      0    110      0     40      0     11
+    Recheck             29   7643      0   4734      0   1175      0    261      0     96      0      9
+    Short                0   3715    153    908     21    554     34    130     28    245     11      3
+    eolKeepOut           0  10443      0   1298      0   1125      0     64      0     27      0      6
+    Total wire length = 849002 um.
+    Total number of vias = 1241175.
+
+The later iterations were still running when this record was written, so no
+routed database, GDS or sign-off run exists from this run yet. Global routing
+used 38.6% of M2 against 4.2% of M7. The stock adjustment of 0.25 on every
+layer leaves M2 as crowded as the upper layers, and a larger adjustment on M2
+is the first change to judge at global routing in the next run.
+
+Side run
+--------
+
+The tree builder's ``-balance_levels`` option, tried from the same placed
+database on one thread, gave the same arrivals to a tenth of a picosecond
+(``core_clk`` skew 182.1 ps at SS over the registers), so it does not address
+the spread between gated groups.
