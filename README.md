@@ -17,7 +17,7 @@ The RTL is frozen from commit 6087d0c (the carry-select row add of the statistic
 | Die | 284.256 | 179.280 |
 | Core | 279.936 | 174.960 |
 
-A later RTL change needs a reason from a report, a review or a failing test. One such reason is open: the four-state check fails when the core leaves reset before the configuration reset has reached its flops (see the integration notes and `doc/verification.rst`).
+A later RTL change needs a reason from a report, a review or a failing test. One such reason is open: the four-state check fails when the core leaves reset before the configuration reset has reached its flops (Integration notes, Clocks and resets, and Verification, Known weaknesses).
 
 ## Targets and results
 
