@@ -57,8 +57,12 @@ M2, where the cell pins are reached::
     Total wire length = 849002 um.
     Total number of vias = 1241175.
 
-The later iterations were still running when this record was written, so no
-routed database, GDS or sign-off run exists from this run yet. Global routing
+The second iteration reached 10% of the die in 8.5 minutes, still with the
+40,079 violations to work off, and the machine's free memory fell to 2 GB.
+At that rate the detailed route would have taken well over another hour, so
+the run was stopped. No routed database, GDS or sign-off run exists from it.
+The global-routing database (``5_1_grt.odb``) is the starting point of the
+next routing run. Global routing
 used 38.6% of M2 against 4.2% of M7. The stock adjustment of 0.25 on every
 layer leaves M2 as crowded as the upper layers, and a larger adjustment on M2
 is the first change to judge at global routing in the next run.

@@ -6,7 +6,7 @@
 
 The picture shows the design after global placement in the run of `runs/third_placement.rst`: the eight statistics SRAMs along the south edge in four facing pairs, the solver SRAM on the north edge, and the west column of input buffer, classifier and difference generator.
 
-**Status: not signed off.** The design exists at full size, passes its own testbench, coverage and the mutation check, and is placed with 16 stitched scan chains on its floorplan, with setup met after placement. The clock tree is built, the chains are reordered by leaf clock net, and global routing has no overflow with setup and hold met at both corners on global-route parasitics. Detailed routing, the GDS and the sign-off checks that need a routed database have not finished yet, and each stands in `signoff/pending`.
+**Status: not signed off.** The design exists at full size, passes its own testbench, coverage and the mutation check, and is placed with 16 stitched scan chains on its floorplan, with setup met after placement. The clock tree is built, the chains are reordered by leaf clock net, and global routing has no overflow with setup and hold met at both corners on global-route parasitics. The first detailed route was stopped after its first iteration (40,079 violations, most of them on M2), so there is no routed database or GDS yet, and the sign-off checks that need them stand in `signoff/pending`.
 
 ## RTL freeze
 
