@@ -63,6 +63,7 @@ export HOLD_SLACK_MARGIN = 10
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_layers.tcl
 
 # FINISHING
 # The SRAM views have no layout, so their cells stay empty in the GDS.

@@ -67,8 +67,24 @@ used 38.6% of M2 against 4.2% of M7. The stock adjustment of 0.25 on every
 layer leaves M2 as crowded as the upper layers, and a larger adjustment on M2
 is the first change to judge at global routing in the next run.
 
-Side run
---------
+Side runs
+---------
+
+Global routing alone from the clock-tree database, with layer adjustments of
+0.55 on M2 and 0.40 on M3 in place of 0.25, took 20 minutes on 6 threads and
+moved a third of the M2 demand to M4 to M6, with no overflow and 3% more wire::
+
+    M2              537286        253561           47.19%             0 /  0 /  0
+    M3             1030643        372112           36.10%             0 /  0 /  0
+    M4             1035263        377047           36.42%             0 /  0 /  0
+    M5             1102878        202388           18.35%             0 /  0 /  0
+    M6              827253        263578           31.86%             0 /  0 /  0
+    M7              836795         48257            5.77%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1079900 um
+
+The flow now sets these adjustments before global routing
+(``flow/grt_layers.tcl``). Their effect on detailed routing has not been
+run.
 
 The tree builder's ``-balance_levels`` option, tried from the same placed
 database on one thread, gave the same arrivals to a tenth of a picosecond
