@@ -1,10 +1,17 @@
 include = "signoff/alf_est.limits.toml"
 design = "design.json"
 
+# The database of another stage or another flow folder can be judged with
+# -D stage=NAME (4_cts, say) and -D flow=FOLDER, to find the stage at which a
+# check starts to fail, or to judge a side run.
+[vars]
+flow = "build/flow"
+stage = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/alf_est/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/alf_est/base/6_final.odb"
-gds = "build/flow/results/asap7/alf_est/base/6_final.gds"
+synth = "$flow/results/asap7/alf_est/base/1_2_yosys.v"
+odb = "$flow/results/asap7/alf_est/base/$stage.odb"
+gds = "$flow/results/asap7/alf_est/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -85,15 +92,22 @@ reason = "the register reset pin enters through the two-flop synchronizer of the
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.sync", "u_core_reset.late", "u_cfg_reset.sync", "u_cfg_reset.late"]
+from = ["u_cfg_reset.sync", "u_cfg_reset.late"]
 modes = ["func"]
-reason = "each domain's port reset reaches the other domain through a two-flop synchronizer, so either side sees the other in reset"
+reason = "the configuration domain's reset reaches the core domain through a two-flop synchronizer, so the core sees the configuration side in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.core_reset_held"]
+modes = ["func"]
+reason = "the core reset, registered once in the core domain, reaches the configuration domain through a two-flop synchronizer, so the register port sees the core in reset"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.core_fresh", "u_regs.core_fresh_ack", "u_regs.frame_toggle", "u_regs.read_ack", "u_regs.read_level",
-        "u_regs.release_toggle", "u_regs.snap_ack", "u_regs.snap_level", "u_solver.u_pic.wait_release"]
-reason = "request, acknowledge and toggle levels of the settings snapshot, result reads, release and status, each through a two-flop synchronizer"
+from = ["u_regs.core_fresh", "u_regs.core_fresh_ack", "u_regs.frame_req", "u_regs.frame_ack", "u_regs.read_ack",
+        "u_regs.read_busy", "u_regs.read_level", "u_regs.release_toggle", "u_regs.snap_ack", "u_regs.snap_level",
+        "u_solver.u_pic.wait_release"]
+reason = "request, acknowledge, busy and toggle levels of the settings snapshot, result reads, framing-error report, release and status, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -112,6 +126,6 @@ reason = "result word held in the core domain until the configuration domain tak
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "cfg_rst_n", "u_regs.held_*"]
+from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers and the clock gates are open while the chains shift; the tester holds both resets and no captured value is used"
+reason = "test_mode bypasses the reset synchronizers while the chains shift; the tester holds both resets and no captured value is used"
