@@ -72,7 +72,7 @@ signoff-run:
 	$(SIGNOFF) run $(CONFIG) --out build/signoff_full
 
 clocks-final:
-	$(MAKE) --no-print-directory check-clocks CLOCK_ODB=$(FLOW_FINAL_ODB)
+	$(MAKE) --no-print-directory check-clocks CLOCK_ODB=$(FLOW_FINAL_ODB) CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef
 
 utilization-final:
 	$(MAKE) --no-print-directory check-utilization AREA_ODB=$(FLOW_FINAL_ODB)

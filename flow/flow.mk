@@ -91,11 +91,13 @@ check-floorplan:
 FLOW_CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
 FLOW_FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 CLOCK_ODB ?= $(FLOW_CTS_ODB)
+CLOCK_SPEF ?=
 AREA_ODB ?= $(FLOW_PLACED_ODB)
 
 check-clocks:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report_$(basename $(notdir $(CLOCK_ODB))) \
-	  CHECK_ODB=$(abspath $(CLOCK_ODB)) CHECK_SDC=$(abspath constraints/alf_est.sdc)
+	  CHECK_ODB=$(abspath $(CLOCK_ODB)) CHECK_SDC=$(abspath constraints/alf_est.sdc) \
+	  CHECK_SPEF=$(if $(CLOCK_SPEF),$(abspath $(CLOCK_SPEF)))
 
 check-utilization:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_utilization.tcl) RUN_LOG_NAME_STEM=check_utilization_$(basename $(notdir $(AREA_ODB))) \

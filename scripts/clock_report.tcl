@@ -10,10 +10,23 @@ set corners $::env(CORNERS)
 set failures {}
 
 # PARASITICS
-# A routed database is estimated from its global routes. Without stored guides
-# the estimate stops with an error, so a routed design is never timed as placed.
+# Extracted parasitics, where CHECK_SPEF names them, are read for every corner.
+# Otherwise a routed database is estimated from its global routes. Without
+# stored guides the estimate stops with an error, so a routed design is never
+# timed as placed.
 set block [ord::get_db_block]
-set routed [grt::have_routes]
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  if {![file exists $::env(CHECK_SPEF)]} {
+    error "clock tree: parasitics $::env(CHECK_SPEF) not found"
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(CHECK_SPEF)
+  }
+  set parasitics "extraction ([file tail $::env(CHECK_SPEF)])"
+  set routed -1
+} else {
+  set routed [grt::have_routes]
+}
 if {!$routed} {
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -22,7 +35,9 @@ if {!$routed} {
     }
   }
 }
-if {$routed} {
+if {$routed < 0} {
+  # read above
+} elseif {$routed} {
   estimate_parasitics -global_routing
   set parasitics "global routing"
 } else {
