@@ -118,3 +118,36 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 111,621
      - 16,015
      - ``first_routing.rst``
+   * - second routing, global route with layer adjustments and repair
+     - 7b5bda9
+     - global routing
+     - +0.0
+     - 0.00
+     - +10.0
+     - 0
+     - not run
+     - 111,794
+     - 16,050
+     - ``second_routing.rst``
+   * - second routing, detailed route stopped after its first iteration, sign-off (extracted, SS setup, FF hold)
+     - 7b5bda9, router end iteration 0
+     - GDS and whole sign-off run
+     - -53.8
+     - -0.81
+     - -4.0
+     - 0
+     - 31,618 (router), 17 rules (deck)
+     - 111,794
+     - 16,050
+     - ``second_routing.rst``
+   * - clock tree again with the mended scan scripts (side run)
+     - ae56b86
+     - clock tree and repair
+     - +0.1
+     - 0.00
+     - +10.0
+     - not run
+     - not run
+     - 
+     - 
+     - ``second_routing.rst``

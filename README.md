@@ -2,11 +2,11 @@
 
 `alf_est` is the VVC adaptive loop filter estimator of one encoder core, hardened as one flat macro on ASAP7 for 1.0 GHz. Each 4x4 luma block enters on the west edge as twelve 128-bit beats, leaves on the east edge exactly 8 cycles after each beat with its ALF class and transpose index on the last beat, and adds its 7x7-diamond autocorrelation and cross-correlation statistics into per-class accumulators held in eight SRAMs. At the end of a picture the solver merges classes, factors each group's 12x12 system by LDL^T in 32-bit fixed point and publishes a filter set that the host reads through a four-phase register port on its own clock.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture shows the design after global placement in the run of `runs/third_placement.rst`: the eight statistics SRAMs along the south edge in four facing pairs, the solver SRAM on the north edge, and the west column of input buffer, classifier and difference generator.
+The picture shows the routed design of the second routing run (`runs/second_routing.rst`): the eight statistics SRAMs along the south edge in four facing pairs, the solver SRAM on the north edge, and the cells in a band across the middle of the core.
 
-**Status: not signed off.** The design exists at full size, passes its own testbench, coverage and the mutation check, and is placed with 16 stitched scan chains on its floorplan, with setup met after placement. The clock tree is built, the chains are reordered by leaf clock net, and global routing has no overflow with setup and hold met at both corners on global-route parasitics. The first detailed route was stopped after its first iteration (40,079 violations, most of them on M2), so there is no routed database or GDS yet, and the sign-off checks that need them stand in `signoff/pending`.
+**Status: not signed off.** The design exists at full size, passes its own testbench, coverage and the mutation check, and has been taken through scan, clock trees, global and detailed routing, fill and GDS, with the whole `signoff run` and the project's own checks run once on the result (`runs/second_routing.rst`). That layout is not usable: the detailed router was stopped after its first iteration with 31,618 violations (so DRC, LVS and the router's checks fail), and the netlist lost function at the clock-tree stage, where the reordering of the scan chains moved functional loads that shared a net with a `scan_out` port. The gate-level bench fails on it, and the sign-off equivalence check finds 60 registers changed. The stitching and reordering scripts now give every scan port a buffer of its own and rename a net that a port leaves; with them the clock-tree database is proved equal to the synthesised netlist and passes every gate-level bench run, but no routed layout has been built with them yet. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -25,23 +25,27 @@ A later RTL change needs a reason from a report, a review or a failing test. One
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, after placement | 1.0 GHz, WNS no worse than -50 ps | +0.1 ps after setup repair with ideal clocks (-62.4 ps after resizing) | `runs/third_placement.rst`, commit 2e57ddc |
 | Core clock after the clock tree, both corners, placement parasitics | setup and hold met | setup -0.5 ps, hold +9.2 ps with a 10 ps margin | `runs/first_clock_tree.rst`, commit 514eff5 |
-| Core clock after global routing, both corners, global-route parasitics | setup and hold met | setup +0.2 ps, hold +10.0 ps with a 10 ps margin | `runs/first_routing.rst`, commit 514eff5 |
-| Global routing overflow, M2 to M7 | 0 | 0 (24.0% of the resources used) | `runs/first_routing.rst` |
-| Clock skew over the registers of `core_clk` (own check, 60 ps) | 60 ps | 182 ps at SS, 105 ps at FF, insertion 549 ps mean at SS | `runs/first_clock_tree.rst` |
+| Core clock after global routing, both corners, global-route parasitics | setup and hold met | setup +0.0 ps, hold +10.0 ps with a 10 ps margin | `runs/second_routing.rst`, commit 514eff5 with the layer adjustments of 7b5bda9 |
+| Global routing overflow, M2 to M7 | 0 | 0 (28.2% of the resources used, M2 46.9% of its reduced tracks) | `runs/second_routing.rst` |
+| Detailed routing violations | 0 | 31,618 after the first iteration, where the router was stopped | `runs/second_routing.rst` |
+| Core clock at sign-off, routed database, extracted | setup and hold met at SS and FF | setup -53.8 ps at SS (27 endpoints), hold -4.0 ps at FF (41 endpoints) | `signoff run`, `runs/second_routing.rst` |
+| Clock skew over the registers of `core_clk` (own check, 60 ps) | 60 ps | 216.8 ps at SS, 131.3 ps at FF on extracted parasitics, insertion 510 ps mean at SS | `make clocks-final`, `runs/second_routing.rst` |
+| Function of the routed netlist | equal to the synthesised netlist, bench passes | 60 registers differ (from the clock-tree stage on); every gate-level bench run fails | `signoff run`, `runs/second_routing.rst` |
 | Throughput within a picture (`bench_throughput_msps`) | at least 199.07 Msample/s | 200.0 | testbench `workload`, commit 514eff5 |
 | Longest input hold at a picture end (`bench_picture_gap_cycles`) | at most 194,000 cycles | 120,424 | testbench `workload`, commit 514eff5 |
 | Solver cycles, worst picture of the bench | at most 150,000 | 117,544 | testbench `workload`, commit 514eff5 |
-| Standard cells | about 51,000 | 96,872 at synthesis, 95,103 placed, 111,621 after global routing | `runs/third_placement.rst`, `runs/first_routing.rst` |
-| Utilization | 54% at the floorplan | 54.0% at the floorplan, 57.1% after global routing | `runs/third_placement.rst`, `runs/first_routing.rst` |
+| Standard cells | about 51,000 | 96,872 at synthesis, 95,103 placed, 111,794 routed | `runs/third_placement.rst`, `runs/second_routing.rst` |
+| Utilization | 54% at the floorplan | 54.0% at the floorplan, 57.1% routed | `runs/third_placement.rst`, `runs/second_routing.rst` |
 | Aspect ratio, long side west to east | about 1.6:1 | 1.60 | `runs/third_placement.rst` |
-| SLVT share of cells | at most 25% | 7.0% after global routing | `runs/first_routing.rst` |
-| Scan chains | 16 of near equal length | 1,101 to 1,102 flops, shift simulation passed after the clock tree | `runs/third_placement.rst`, `runs/first_clock_tree.rst` |
+| SLVT share of cells | at most 25% | 7.0% routed | `runs/second_routing.rst` |
+| Scan chains | 16 of near equal length | 1,101 to 1,102 flops, shift simulation passed on the routed netlist | `runs/third_placement.rst`, `runs/second_routing.rst` |
 | Line and branch coverage of the RTL by the bench | 90% each | 99.4% and 98.4% | `signoff run --only coverage`, commit 514eff5 |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `signoff run --only mutants`, commit 514eff5 |
-| Four-state check, no control output unknown after reset | none unknown | fails when both resets are held only their 10 cycles from power-up | `make xcheck`, commit 514eff5 |
-| Hold at SS and FF after routing, IR drop, DRC, LVS, power | see `signoff/alf_est.limits.toml` | not run | |
+| Four-state check, no control output unknown after reset | none unknown | fails when both resets are held only their 10 cycles from power-up, on the RTL and the routed netlist | `make xcheck`, `make xcheck-netlist`, `runs/second_routing.rst` |
+| Static IR drop per rail | at most 3% | not judged by `signoff` (the workload fails on the routed netlist); the flow's own analysis at SS with its default activity gave 5.4% | `runs/second_routing.rst` |
+| Power, DRC, LVS | see `signoff/alf_est.limits.toml` | power not run; DRC 17 rules broken and LVS 1,427 shorts, from the unrepaired routing | `runs/second_routing.rst` |
 
-The figures of the testbench come from `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants,goals`, which passed all six on commit 514eff5. Open items stand in `signoff/pending` with their figures.
+The figures of the testbench come from `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants,goals`, which passed all six on commit 514eff5, and again in the whole sign-off run of `runs/second_routing.rst`, whose figures are in `runs/signoff.csv`. Open items stand in `signoff/pending` with their figures.
 
 ## Layout of the repository
 
@@ -53,7 +57,7 @@ The figures of the testbench come from `signoff run signoff/alf_est.toml --only 
 | `tests/cases/` | the cases, generated by `model/gen_cases.py` |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
-| `scripts/` | the project's own checks: constraints, floorplan and chains, clock skew, utilization, Vt mix, scan shift and the four-state simulation |
+| `scripts/` | the project's own checks: constraints, floorplan and chains, clock skew, utilization, Vt mix, scan shift and the four-state simulation; a map of the router's violations |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, design review, verification |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -68,7 +72,7 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It checks the model and that the cases are up to date, runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. It took 59 minutes on 15 cores in a clean clone with an empty HOME on commit 0a0a2ee, most of it in synthesis and global placement (25 minutes for global placement on 8 threads).
+It checks the model and that the cases are up to date, runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. It took 48 minutes on 15 cores in a clean clone with an empty HOME on commit 18f585b, most of it in synthesis and global placement (24 minutes for global placement on 8 threads).
 
 `make signoff` runs the flow from a clean checkout to the GDS, then the whole `signoff run` and the project's own checks on the final database and netlist: the four-state check on RTL and netlist (`make xcheck`, `make xcheck-netlist`), the scan shift through all chains (`make scan-shift`), clock skew and insertion at both corners, utilization against the frozen outline, and the Vt shares. Each check's log goes to `build/signoff_logs`, and the target fails if any of them failed.
 
