@@ -33,13 +33,13 @@ Clocks and resets
   each other. Both must run during a reset.
 * Each reset must be held for at least 10 cycles of its clock. Either can be
   asserted alone, at any time.
-* At power-up, ``core_rst_n`` must stay asserted until ``cfg_rst_n`` has been
-  asserted for at least 4 ``cfg_clk`` cycles. The core samples handshake
-  levels of the configuration domain as soon as it leaves reset, and before
-  the configuration reset has reached those flops their power-up values can
-  clear ``STATUS.CORE_RESET`` or start a stray result read. The four-state
-  check (``make xcheck``) shows this when both resets are held for only their
-  10 cycles. The block does not yet guard against it itself.
+* At power-up the two resets may be released in either order. The core
+  synchronizes the ``cfg_rst_n`` pin in its own domain as well and reads the
+  configuration domain's handshake levels as idle while that pin is
+  asserted, so their power-up values can no longer clear
+  ``STATUS.CORE_RESET`` or start a stray result read. The four-state check
+  (``make xcheck``) holds both resets for only their 10 cycles, with the
+  core released first, and passes (runs/power_up_reset.rst).
 * Scan uses 16 chains with ``scan_en`` and ``test_mode`` at 1 and both clocks
   at 100 MHz. Chains 0 to 14 hold ``core_clk`` flops. Chain 15 holds the
   ``cfg_clk`` flops, then a lockup latch (``scan_lockup_15``), then

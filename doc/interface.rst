@@ -159,4 +159,7 @@ the synchronizer output asserts, and the logic behind them is reset from the
 following edge. A beat accepted at the edge where ``in_ready`` falls is taken
 normally and leaves on the east port 8 cycles later. On release, the logic
 leaves reset first and the handshake output can rise one cycle later. A reset
-must be held for at least 10 cycles of its clock with the clock running.
+must be held for at least 10 cycles of its clock with the clock running. The
+two resets may be released in either order at power-up: the core also
+synchronizes the ``cfg_rst_n`` pin itself and reads the configuration
+domain's handshake levels as idle while it is asserted.

@@ -376,7 +376,15 @@ asynchronous reset. The port handshake output of the domain (``in_ready`` or
 reset is seen, and the logic behind it is reset from the next edge on, so no
 port accepts a transfer while the logic behind it is in reset. On release the
 logic leaves reset at least one cycle before the handshake output can rise.
-``test_mode`` bypasses both synchronizers. With ``test_mode`` at 1, in
+The configuration reset pin also has a synchronizer of the same kind in the
+core domain. From it the core reads the release, result-read, status and
+framing levels of the configuration domain as idle while that pin is
+asserted, from power-up on, before ``cfg_clk`` has clocked the reset into the
+configuration domain's flops, and until the configuration domain's own port
+reset has ended. The settings snapshot and the solver's hold follow the
+configuration domain's port reset alone, through the core's synchronizer of
+it.
+``test_mode`` bypasses the synchronizers. With ``test_mode`` at 1, in
 capture as well as in shift, each reset pin drives its domain's handshake
 output and logic reset directly, without the synchronizer delay and without
 the one-cycle order between them. The tester changes the resets only while

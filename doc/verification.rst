@@ -21,8 +21,8 @@ other and never share an edge. Both resets are asserted from time zero.
 100 ``core_clk`` cycles, so the configuration domain is running when it sees
 the first core reset.
 
-We drive every input and sample every output at the falling edge of the
-port's clock. A monitor for each clock samples first and then wakes the thread
+The bench drives every input and samples every output at the falling edge
+of the port's clock. A monitor for each clock samples first and then wakes the thread
 that drives that port, so each check sees the inputs that the last rising edge
 took. The bench has these threads:
 
@@ -167,7 +167,8 @@ handshake register sees the pin directly. The bench then requires
 ``in_ready`` and ``reg_ack`` to be 0 after edges f + 1 to r, two edges
 earlier at the fall than in functional mode. The specification does not say
 whether test mode also bypasses the flop that delays the logic's own reset.
-We therefore require nothing of edge r + 1 and later beyond the limits below.
+The bench therefore requires nothing of edge r + 1 and later beyond the limits
+below.
 
 The ``reset_phase`` run has a test-mode phase after the host's power-up checks
 and before the script. The input is idle and ``scan_en`` is 0 throughout. The
@@ -341,7 +342,7 @@ seen as asserted). The ``read_cycle`` mutant of ``alf_stats.sv`` (``step <=
 added reads of the gathering bank at steps 18 and 20 of an update,
 after the last capture, and no output uses those reads.
 
-Two mutants survive. We found no input that shows either of them at the
+Two mutants survive. No input has been found that shows either of them at the
 ports:
 
 * ``alf_solver_pic.sv:167``, ``!drop_start`` stuck at 1 in ``out_live``. It
@@ -370,8 +371,8 @@ ports:
 leaves. A second start right behind it removes the extra entry, so the first
 mutant changes nothing there. With the dropped start marked live alone
 (``out_dead`` without ``drop_start`` on line 168, tried on a copy of the
-RTL) the run fails on ``INFO`` and ``PCLIP`` of set 6. We also ran 25 short
-scripts built around the drop on the mutation check's build, once without a
+RTL) the run fails on ``INFO`` and ``PCLIP`` of set 6. Twenty-five short
+scripts built around the drop were also run on the mutation check's build, once without a
 mutant and once with the first one. They made 279 such drops, eight of them
 leaving the extra entry in the mutant, and every output matched cycle for
 cycle.
@@ -407,8 +408,14 @@ Known weaknesses
   the picture's second block, which a one-block picture does not have. Both
   the rule and the model's check should count from the next beat accepted
   after the start's block. No committed case has such a write.
-* The four-state check (``make xcheck``) fails when both resets are held for
-  only their 10 cycles from power-up and the core leaves reset before the
-  configuration reset has reached its flops. The integration notes ask for
-  the core reset to be held longer at power-up. The RTL does not guard
-  against it yet.
+* The ``cfg_reset`` run's part "held over three picture ends" asserts the
+  configuration reset right after the picture's first block, inside the
+  window where the interface leaves the outcome free (between the first beat
+  of the picture and the first beat of its second block), and its committed
+  result expects the snapshot to win. A trial RTL in which the settings
+  snapshot also followed the core's own synchronizer of the ``cfg_rst_n``
+  pin, a few cycles sooner, took the defaults there, and the run failed at
+  set 6 (``PCLIP is 001b1b17, expected 001b1b1f``). The run passes on the
+  RTL as it stands, where the snapshot follows the configuration domain's
+  port reset, but it tests an order-free outcome as if it were fixed
+  (runs/power_up_reset.rst).

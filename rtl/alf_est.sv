@@ -40,6 +40,7 @@ module alf_est #(
   logic core_rst;
   logic cfg_rst_port;
   logic cfg_rst;
+  logic cfg_pin_reset;
 
   reset_sync u_core_reset (
     .clk       (core_clk),
@@ -55,6 +56,19 @@ module alf_est #(
     .test_mode (test_mode),
     .rst_port  (cfg_rst_port),
     .rst       (cfg_rst)
+  );
+
+  // The configuration reset pin also has a synchronizer in the core domain,
+  // so that the core sees the configuration side in reset from power-up,
+  // before cfg_clk has clocked the reset into that side's flops.
+  logic cfg_pin_reset_late;
+
+  reset_sync u_cfg_reset_core (
+    .clk       (core_clk),
+    .rst_n     (cfg_rst_n),
+    .test_mode (test_mode),
+    .rst_port  (cfg_pin_reset),
+    .rst       (cfg_pin_reset_late)
   );
 
   // FRONT END
@@ -392,6 +406,7 @@ module alf_est #(
     .clk            (core_clk),
     .rst            (core_rst),
     .core_rst_port  (core_rst_port),
+    .cfg_pin_reset  (cfg_pin_reset),
     .snap_req       (snap_req),
     .snap_valid     (snap_valid),
     .snap_ctrl      (snap_ctrl),

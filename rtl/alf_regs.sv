@@ -16,6 +16,7 @@ module alf_regs (
   input  logic        clk,
   input  logic        rst,
   input  logic        core_rst_port,   // earliest sign of a core reset
+  input  logic        cfg_pin_reset,   // configuration reset pin, synchronized to this domain
   input  logic        snap_req,
   output logic        snap_valid,
   output logic [1:0]  snap_ctrl,
@@ -336,20 +337,42 @@ module alf_regs (
   // ==========================================================================
 
   // CROSSINGS INTO THIS DOMAIN
-  logic cfg_reset_seen;
-  logic snap_ack_core;
-  logic read_level_core;
-  logic release_toggle_core;
-
-  logic fresh_ack_core;
-  logic frame_ack_core;
+  logic cfg_rst_port_core;
+  logic snap_ack_sync;
+  logic read_level_sync;
+  logic release_toggle_sync;
+  logic fresh_ack_sync;
+  logic frame_ack_sync;
 
   sync_2ff #(.WIDTH(6)) u_sync_core (
     .clk (clk),
     .d   ({cfg_rst_port, snap_ack, read_level, release_toggle, core_fresh_ack, frame_ack}),
-    .q   ({cfg_reset_seen, snap_ack_core, read_level_core, release_toggle_core, fresh_ack_core, frame_ack_core})
+    .q   ({cfg_rst_port_core, snap_ack_sync, read_level_sync, release_toggle_sync, fresh_ack_sync, frame_ack_sync})
   );
 
+  // The configuration side counts as in reset from its pin, synchronized
+  // here, until its port reset has ended, as seen through the synchronizer.
+  // The pin's own path holds from power-up, before cfg_clk has reset that
+  // side's flops. Meanwhile the release, read, status and framing levels
+  // from that side are read as idle, which is what they become once its
+  // reset has reached them. The settings snapshot and the solver's release
+  // follow the port reset alone, as before, so that a reset near a picture
+  // start keeps its timing.
+  logic cfg_reset_seen;
+  logic cfg_down;
+  logic snap_ack_core;
+  logic read_level_core;
+  logic release_toggle_core;
+  logic fresh_ack_core;
+  logic frame_ack_core;
+
+  assign cfg_reset_seen = cfg_rst_port_core;
+  assign cfg_down = cfg_pin_reset || cfg_rst_port_core;
+  assign snap_ack_core = snap_ack_sync;
+  assign read_level_core = read_level_sync && !cfg_down;
+  assign release_toggle_core = release_toggle_sync && !cfg_down;
+  assign fresh_ack_core = fresh_ack_sync && !cfg_down;
+  assign frame_ack_core = frame_ack_sync && !cfg_down;
   assign cfg_in_reset = cfg_reset_seen;
 
   // CORE RESET, RELEASE AND FRAME ERROR

@@ -86,9 +86,9 @@ reason = "the core reset pin enters through the two-flop synchronizer of the cor
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-to = ["u_cfg_reset.meta"]
+to = ["u_cfg_reset.meta", "u_cfg_reset_core.meta"]
 modes = ["func"]
-reason = "the register reset pin enters through the two-flop synchronizer of the configuration domain"
+reason = "the register reset pin enters through the two-flop synchronizer of the configuration domain, and through one of the core domain that shows the core the configuration side in reset from power-up"
 
 [[crossing]]
 scheme = "reset"
