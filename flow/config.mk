@@ -32,9 +32,11 @@ export SYNTH_ARGS = -noabc
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # FLOORPLAN
-# Utilization counts the synthesized cells and the nine macros over the core.
-export FLOORPLAN_UTILIZATION = 54
-export FLOORPLAN_ASPECT = 1.6
+# The core outline is the one fixed at RTL freeze, sized then for 54%
+# utilization (the synthesized cells and the nine macros over the core) at an
+# aspect of 1.6.
+export FLOORPLAN_CORE_WIDTH = 279.936
+export FLOORPLAN_CORE_HEIGHT = 174.960
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
 # Rows reach the macro edges. The pin strips are kept by soft blockages instead.

@@ -20,14 +20,20 @@ foreach inst [$block getInsts] {
 }
 
 # CORE OUTLINE
-# The height is a whole number of 2.16 um steps (8 rows, 45 M4 tracks) and the
-# width of 0.432 um steps (8 sites, 9 M5 tracks), so that macros flush with the
-# core edges keep their pins on the routing tracks.
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set aspect $::env(FLOORPLAN_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {2.16 * round(sqrt($core_area / $aspect) / 2.16)}]
-set width [expr {0.432 * round($core_area / $height / 0.432)}]
+# The outline was sized at RTL freeze from 54% utilization at an aspect of
+# 1.6, and stays fixed from then on: FLOORPLAN_CORE_WIDTH and
+# FLOORPLAN_CORE_HEIGHT give it. The height is a whole number of 2.16 um steps
+# (8 rows, 45 M4 tracks) and the width of 0.432 um steps (8 sites, 9 M5
+# tracks), so that macros flush with the core edges keep their pins on the
+# routing tracks.
+set width $::env(FLOORPLAN_CORE_WIDTH)
+set height $::env(FLOORPLAN_CORE_HEIGHT)
+foreach {name value step} [list width $width 0.432 height $height 2.16] {
+  set steps [expr {$value / $step}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    utl::error FLW 33 "core $name $value um is not a whole number of $step um steps"
+  }
+}
 set margin 2.16
 
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]

@@ -30,10 +30,13 @@ proc layer_number {name} {
 
 # UTILIZATION
 # Held at the floorplan, where synthesized cells and macros fill the core.
-# The targets are 54% and a core 1.6 times as wide as it is high.
+# The targets are 54% and a core 1.6 times as wide as it is high, in the
+# outline fixed at RTL freeze (279.936 x 174.960 um).
 puts "Utilization"
-check [expr {$::env(FLOORPLAN_UTILIZATION) == 54 && $::env(FLOORPLAN_ASPECT) == 1.6}] \
-  "flow settings: utilization $::env(FLOORPLAN_UTILIZATION)%, aspect $::env(FLOORPLAN_ASPECT)"
+check [expr {$::env(FLOORPLAN_CORE_WIDTH) == 279.936 && $::env(FLOORPLAN_CORE_HEIGHT) == 174.960}] \
+  "flow settings: core $::env(FLOORPLAN_CORE_WIDTH) x $::env(FLOORPLAN_CORE_HEIGHT) um"
+check [expr {abs([microns [$core dx]] - 279.936) < 0.001 && abs([microns [$core dy]] - 174.960) < 0.001}] \
+  [format "core outline %.3f x %.3f um, the frozen one" [microns [$core dx]] [microns [$core dy]]]
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $::env(CHECK_FLOORPLAN_ODB)
 set floorplan_block [[$floorplan_db getChip] getBlock]
