@@ -48,7 +48,12 @@ export POST_PDN_TCL = $(PROJECT_ROOT)/flow/check_grid.tcl
 # Pin constraints live only in the placer's session, so they are given to the
 # pin placement step itself.
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
-export PLACE_DENSITY = 0.62
+# The cells take 45% of the area that the macros leave. At a density
+# of 0.62 the placer packed them into a band across the middle of the core,
+# left its north-west and south-west corners almost empty, and the detailed
+# router found 300 to 800 violations in each 20 um tile of that band, most of
+# them at the cell pins on M2. At 0.50 they spread over the whole free area.
+export PLACE_DENSITY = 0.50
 # Chains are stitched by location once the flops have their places.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 

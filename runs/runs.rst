@@ -141,7 +141,7 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 16,050
      - ``second_routing.rst``
    * - clock tree again with the mended scan scripts (side run)
-     - ae56b86
+     - 7cfb158
      - clock tree and repair
      - +0.1
      - 0.00
