@@ -33,33 +33,81 @@ proc snake_order {points row_height} {
   return $order
 }
 
+# Late arrival in ps of a flop's clock pin, the latest over the loaded corners.
+proc clock_arrival {flop} {
+  # An exact name: the flops' names hold brackets, which a pattern would read.
+  set pin [sta::find_pin "[$flop getName]/CLK"]
+  if {$pin eq "" || $pin eq "NULL"} {
+    utl::error FLW 52 "[$flop getName] has no clock pin in the timer"
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  foreach edge {rise} {
+    set paths [$vertex path_iterator $edge max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {\(clock prop\)} [$path tag]]} {
+        continue
+      }
+      set arrival [expr {1e12 * [$path arrival]}]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+    $paths finish
+  }
+  if {$latest eq ""} {
+    utl::error FLW 53 "[$flop getName] has no propagated clock arrival"
+  }
+  return $latest
+}
+
+# A shift step is safe for hold when the capturing flop's clock comes no later
+# than the launching flop's. The flops of each leaf clock net follow each
+# other, and the leaf nets go from the latest clock arrival to the earliest,
+# in bins of ARRIVAL_BIN ps; the nets of one bin follow each other in rows.
+# Within a bin a step can still see up to the bin's width of skew.
+set ::arrival_bin 20.0
+
 proc leaf_order {flops} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set groups {}
   foreach flop $flops {
     dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
   }
-  set centers {}
+  set bins {}
   dict for {net members} $groups {
     set x 0.0
     set y 0.0
+    set latest ""
     foreach flop $members {
       lassign [center $flop] flop_x flop_y
       set x [expr {$x + $flop_x / double([llength $members])}]
       set y [expr {$y + $flop_y / double([llength $members])}]
+      set arrival [clock_arrival $flop]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
     }
-    lappend centers $net $x $y
+    dict lappend bins [expr {int(floor($latest / $::arrival_bin))}] $net $x $y
   }
   set order {}
-  foreach net [snake_order $centers [expr {10.8 * $dbu}]] {
-    set points {}
-    foreach flop [dict get $groups $net] {
-      lappend points $flop {*}[center $flop]
+  foreach bin [lsort -integer -decreasing [dict keys $bins]] {
+    foreach net [snake_order [dict get $bins $bin] [expr {10.8 * $dbu}]] {
+      set points {}
+      foreach flop [dict get $groups $net] {
+        lappend points $flop {*}[center $flop]
+      }
+      lappend order {*}[snake_order $points [expr {1.08 * $dbu}]]
     }
-    lappend order {*}[snake_order $points [expr {1.08 * $dbu}]]
   }
   return $order
 }
+
+# Clock arrivals of the built tree, on placement parasitics.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::find_timing
 
 source $::env(PROJECT_ROOT)/flow/scan_connect.tcl
 
@@ -161,4 +209,4 @@ dict for {name net} $old_nets {
     }
   }
 }
-puts "Scan reorder: [dict size $chains] chains reordered by leaf clock net, $removed idle buffers removed"
+puts "Scan reorder: [dict size $chains] chains reordered by leaf clock net and clock arrival, $removed idle buffers removed"

@@ -17,7 +17,7 @@ The RTL is frozen from commit 6087d0c (the carry-select row add of the statistic
 | Die | 284.256 | 179.280 |
 | Core | 279.936 | 174.960 |
 
-A later RTL change needs a reason from a report, a review or a failing test. One such reason is open: the four-state check fails when the core leaves reset before the configuration reset has reached its flops (Integration notes, Clocks and resets, and Verification, Known weaknesses).
+A later RTL change needs a reason from a report, a review or a failing test. One has been made since: commit 8a48dca lets the core synchronize the configuration reset pin itself and read the configuration domain's handshake levels as idle while it is asserted, because the four-state check failed when the core left reset first at power-up (`runs/power_up_reset.rst`). The flow now takes the frozen outline as given instead of sizing it again from the netlist; with the changed netlist the starting utilization is 53.6%.
 
 ## Targets and results
 
