@@ -71,12 +71,12 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_layers.tcl
-# Detailed routing takes about 45 minutes an iteration at this size, peaks at
-# 40 GB of the machine's 47, and still had over 30,000 violations after its
-# first iteration, so convergence would take hours. The router stops after that
-# first iteration (an end iteration of 0), so that the whole sign-off runs on a
-# routed database; its violations stand in signoff/pending. The kit has no
-# antenna rules, so antenna repair adds no routing rounds.
+# Detailed routing took 61 minutes for its first iteration at this size in
+# the second routing run, peaking at 41 GB of the machine's 47, and left
+# over 30,000 violations, so convergence would take hours. The router stops
+# after that first iteration (an end iteration of 0), so that the whole
+# sign-off runs on a routed database; its violations stand in signoff/pending.
+# The kit has no antenna rules, so antenna repair adds no routing rounds.
 export DETAILED_ROUTE_END_ITERATION = 0
 
 # FINISHING

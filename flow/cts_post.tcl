@@ -31,9 +31,12 @@ proc leaf_buffers {root} {
         if {$output eq "NULL"} {
           continue
         }
+        # A leaf drives registers. A buffer that drives only clock gates,
+        # such as the tree's delay buffers near its root, is not one.
         set drives_sinks 0
         foreach load [$output getITerms] {
-          if {[$load isInputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+          set load_master [[[$load getInst] getMaster] getName]
+          if {[$load isInputSignal] && ([string match SDF* $load_master] || [string match DFF* $load_master])} {
             set drives_sinks 1
           }
         }
