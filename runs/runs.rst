@@ -151,3 +151,25 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 
      - 
      - ``second_routing.rst``
+   * - third routing, whole flow, clock tree and repair (placement density 0.50, chains by clock arrival)
+     - 5066c2b
+     - clock tree and repair
+     - -52.1
+     - -0.46
+     - +5.7
+     - not run
+     - not run
+     - 106,303
+     - 15,563
+     - ``third_routing.rst``
+   * - third routing, global route and setup repair
+     - 5066c2b
+     - global routing
+     - -326.6
+     - -16.1
+     - -105.9 (before hold repair)
+     - 0
+     - not run
+     - 
+     - 
+     - ``third_routing.rst``

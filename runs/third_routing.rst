@@ -1,0 +1,130 @@
+Third routing
+=============
+
+Run: the whole flow from synthesis in ``build/flow`` (``make`` through the
+flow's stages with 12 threads and ``SKIP_REPORT_METRICS=1``), with the RTL of
+commit 8a48dca (power-up reset order, ``runs/power_up_reset.rst``), the
+frozen outline (commit d89f2cc), a placement density of 0.50 (commit
+ca72797), the scan stitching and reordering that give every scan port a
+buffer of its own (commit 7cfb158) and the reordering by clock arrival
+(commit 5066c2b).
+
+Synthesis and floorplan
+-----------------------
+
+Synthesis took 7 min 15 s and gave 95,240 cells (``synth_stat.txt``), with
+14,321 um2 of standard cells after the swap to scan flops and 11,938 um2 of
+macros. In the frozen core of 279.936 x 174.960 um the starting utilization is
+53.6%::
+
+    Floorplan: cells 14321.1 um2, macros 11938.1 um2, core 279.936 x 174.960 um, utilization 53.6%
+
+``make check-floorplan`` passed every item on the placed database. Given the
+floorplan database of a first attempt that still sized the core from the
+netlist (277.776 um wide), it failed as it should::
+
+    FAIL  core outline 277.776 x 174.960 um, the frozen one
+
+Placement
+---------
+
+Global placement took 28 min 52 s, most of it in the timing-driven resizing
+inside the placer, which runs on one thread. The placer reported 44.6% of the
+free area used against the target density of 0.50::
+
+    [INFO GPL-0019] Utilization:                    44.620 %
+    [INFO GPL-0023] Placement target density:       0.5000
+
+The cells now cover the whole core outside the SRAMs, where the second
+routing run had left the north-west and south-west corners empty
+(``placed3.png`` in the flow folder; the routed picture below shows the same
+spread).
+
+Clock tree
+----------
+
+The tree and its repair took 17 min 54 s. The reordering by clock arrival
+ran on all 16 chains. Hold repair after the tree needed half the buffers of
+the first clock-tree run, with placement and chain order both changed since::
+
+    Scan reorder: 16 chains reordered by leaf clock net and clock arrival, 5 idle buffers removed
+    [INFO RSZ-0094] Found 1006 endpoints with setup violations.
+    [INFO RSZ-0046] Found 2998 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5597 hold buffers.
+    worst slack max -52.05
+    worst slack min 5.73
+
+Setup repair ended at -50.7 ps with 17 endpoints, all in the statistics
+slices (``u_stats.g_slice[2].low_word[63]`` the worst), against -0.5 ps in
+the first clock-tree run.
+
+``signoff run --only equiv -D stage=4_cts`` proved the clock-tree database
+equal to the synthesised netlist (6 of 7 items; the seventh was the pending
+row, under which nothing failed any more).
+
+``make check-utilization`` and ``make check-vt`` on ``4_cts.odb``::
+
+    ok    106303 logic cells in a core of 48977.6 um2
+    ok    utilization 56.15%, at most 65%
+    ok    SLVT is 6.84% of cells, at most 25%
+
+``make check-clocks`` on ``4_cts.odb`` (placement parasitics) failed on skew,
+as before::
+
+    core_clk   slow   registers    17386     483.9     555.3     665.5    181.6
+    core_clk   slow   macros           9     424.6     548.0     601.0    176.4
+    core_clk   fast   registers    17386     289.0     336.6     422.0    133.0
+    cfg_clk    slow   registers      237     225.3     229.6     238.6     13.3
+
+The SRAM clock of ``u_stats_b0_m2`` joined the tree ahead of a delay buffer
+at the root of the tree (``delaynet_44_core_clk``), which the post-tree hook
+takes for a leaf buffer because it drives clock gates. That SRAM is clocked
+130 ps before the others. The hook should take only buffers that drive
+registers; it has not been changed in this run.
+
+Global routing
+--------------
+
+Global routing first found overflow and took 21 extra rounds to clear it. The
+last rounds' congestion reports named only a few tiles just above the row of
+statistics SRAMs (x 110 to 140 um, y 53 um), where horizontal tracks were one
+over capacity. It then ended with no overflow. The wire is 8% longer than in
+the second routing run, as the spread placement asks, and M2 carries 17% more
+demand::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              537489        294658           54.82%             0 /  0 /  0
+    M3             1030643        413272           40.10%             0 /  0 /  0
+    M4             1035263        420978           40.66%             0 /  0 /  0
+    M5             1102878        232866           21.11%             0 /  0 /  0
+    M6              827253        256409           31.00%             0 /  0 /  0
+    M7              836795         59176            7.07%             0 /  0 /  0
+    Total          5370321       1677359           31.23%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1174450 um
+
+On global-route parasitics setup missed at 1,259 endpoints, by up to
+469 ps, in the statistics slices. The repair took it to -326.6 ps with 100
+endpoints left::
+
+    0* |  0 |    0 |   0 |  0 |   0 | +0.0% | -469.305 | -49086.6 | -64584.1 | 1259 | u_stats.g_slice\[1\].carry_kept$_DFF_P_/D
+ final | 29 | 1575 | 207 | 14 | 281 | +0.1% | -326.626 | -16086.8 |  -9703.8 |  100 | u_stats.g_slice\[1\].carry_kept$_DFF_P_/D
+
+The same path met with 1.2 ps to spare on placement parasitics after the
+tree. A global route of the clock-tree database in a side session
+(``global_route`` with the flow's layer settings, no repair) shows why: the
+nets of that slice's carry logic come out several times longer than placed,
+the register ``u_stats.g_slice[1].read_word[69]`` (an ``SDFHx1``) drives
+38 fF with a 495 ps slew, and gates along the path drive 20 to 30 fF where
+placement gave 2 to 9. The slices sit against the top edges of the
+statistics SRAMs, in the tiles where the router had to move wires to clear
+its overflow::
+
+     6   38.0  495.3  226.3  792.1 ^ u_stats.g_slice[1].read_word[69]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     2   23.7  138.5   58.9  995.0 ^ _106849_/Y (AO22x2_ASAP7_75t_SL)
+     2   24.7  109.6   48.3 1318.2 v _107007_/Y (AO211x2_ASAP7_75t_SL)
+     2   23.3  112.3   46.8 1713.8 v _161231_/Y (AO21x2_ASAP7_75t_SL)
+                           -399.5   slack (VIOLATED)
+
+Hold missed at 1,936 endpoints after the setup repair, the worst at
+``u_stats.write_word[114]`` by 105.9 ps, which is read data of the SRAM that
+joined the tree 130 ps early (above).

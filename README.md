@@ -6,7 +6,7 @@
 
 The picture shows the routed design of the second routing run (`runs/second_routing.rst`): the eight statistics SRAMs along the south edge in four facing pairs, the solver SRAM on the north edge, and the cells in a band across the middle of the core.
 
-**Status: not signed off.** The design exists at full size, passes its own testbench, coverage and the mutation check, and has been taken through scan, clock trees, global and detailed routing, fill and GDS, with the whole `signoff run` and the project's own checks run once on the result (`runs/second_routing.rst`). That layout is not usable: the detailed router was stopped after its first iteration with 31,618 violations (so DRC, LVS and the router's checks fail), and the netlist lost function at the clock-tree stage, where the reordering of the scan chains moved functional loads that shared a net with a `scan_out` port. The gate-level bench fails on it, and the sign-off equivalence check finds 60 registers changed. The stitching and reordering scripts now give every scan port a buffer of its own and rename a net that a port leaves; with them the clock-tree database is proved equal to the synthesised netlist and passes every gate-level bench run, but no routed layout has been built with them yet. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The design exists at full size, passes its own testbench, coverage and the mutation check, and has been taken once through scan, clock trees, global and detailed routing, fill and GDS, with the whole `signoff run` and the project's own checks run on the result (`runs/second_routing.rst`). That layout is not usable: the detailed router was stopped after its first iteration with 31,618 violations (so DRC, LVS and the router's checks fail), and the netlist lost function at the clock-tree stage through the scan reordering. A third run of the whole flow (`runs/third_routing.rst`) has the mended scan scripts, the power-up reset change of the RTL, the frozen outline, a lower placement density that spreads the cells over the whole core, and chains ordered by clock arrival (half the hold buffers); its clock-tree database is proved equal to the synthesised netlist. Its global routing left setup 327 ps short in the statistics slices beside the SRAM row, where the router detoured wires to clear overflow. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -24,28 +24,28 @@ A later RTL change needs a reason from a report, a review or a failing test. One
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, after placement | 1.0 GHz, WNS no worse than -50 ps | +0.1 ps after setup repair with ideal clocks (-62.4 ps after resizing) | `runs/third_placement.rst`, commit 2e57ddc |
-| Core clock after the clock tree, both corners, placement parasitics | setup and hold met | setup -0.5 ps, hold +9.2 ps with a 10 ps margin | `runs/first_clock_tree.rst`, commit 514eff5 |
-| Core clock after global routing, both corners, global-route parasitics | setup and hold met | setup +0.0 ps, hold +10.0 ps with a 10 ps margin | `runs/second_routing.rst`, commit 514eff5 with the layer adjustments of 7b5bda9 |
-| Global routing overflow, M2 to M7 | 0 | 0 (28.2% of the resources used, M2 46.9% of its reduced tracks) | `runs/second_routing.rst` |
+| Core clock after the clock tree, both corners, placement parasitics | setup and hold met | setup -52.1 ps (17 endpoints), hold +5.7 ps with a 10 ps margin, 5,597 hold buffers | `runs/third_routing.rst`, commit 5066c2b |
+| Core clock after global routing, both corners, global-route parasitics | setup and hold met | setup -326.6 ps after repair (100 endpoints, from -469.3), in the statistics slices beside the SRAM row; hold repair had not ended when this was written | `runs/third_routing.rst`, commit 5066c2b |
+| Global routing overflow, M2 to M7 | 0 | 0 after 21 extra rounds (31.2% of the resources used, M2 54.8% of its reduced tracks) | `runs/third_routing.rst` |
 | Detailed routing violations | 0 | 31,618 after the first iteration, where the router was stopped | `runs/second_routing.rst` |
 | Core clock at sign-off, routed database, extracted | setup and hold met at SS and FF | setup -53.8 ps at SS (27 endpoints), hold -4.0 ps at FF (41 endpoints) | `signoff run`, `runs/second_routing.rst` |
 | Clock skew over the registers of `core_clk` (own check, 60 ps) | 60 ps | 216.8 ps at SS, 131.3 ps at FF on extracted parasitics, insertion 510 ps mean at SS | `make clocks-final`, `runs/second_routing.rst` |
-| Function of the routed netlist | equal to the synthesised netlist, bench passes | 60 registers differ (from the clock-tree stage on); every gate-level bench run fails | `signoff run`, `runs/second_routing.rst` |
-| Throughput within a picture (`bench_throughput_msps`) | at least 199.07 Msample/s | 200.0 | testbench `workload`, commit 514eff5 |
-| Longest input hold at a picture end (`bench_picture_gap_cycles`) | at most 194,000 cycles | 120,424 | testbench `workload`, commit 514eff5 |
-| Solver cycles, worst picture of the bench | at most 150,000 | 117,544 | testbench `workload`, commit 514eff5 |
-| Standard cells | about 51,000 | 96,872 at synthesis, 95,103 placed, 111,794 routed | `runs/third_placement.rst`, `runs/second_routing.rst` |
-| Utilization | 54% at the floorplan | 54.0% at the floorplan, 57.1% routed | `runs/third_placement.rst`, `runs/second_routing.rst` |
+| Function of the routed netlist | equal to the synthesised netlist, bench passes | second routing run: 60 registers differ and every gate-level bench run fails; third routing run: the clock-tree database is proved equal to the synthesised netlist | `signoff run`, `runs/second_routing.rst`, `runs/third_routing.rst` |
+| Throughput within a picture (`bench_throughput_msps`) | at least 199.07 Msample/s | 200.0 | testbench `workload`, commit 8a48dca |
+| Longest input hold at a picture end (`bench_picture_gap_cycles`) | at most 194,000 cycles | 120,424 | testbench `workload`, commit 8a48dca |
+| Solver cycles, worst picture of the bench | at most 150,000 | 117,544 | testbench `workload`, commit 8a48dca |
+| Standard cells | about 51,000 | 95,240 at synthesis and 106,303 after the clock tree (third routing run); 111,794 routed in the second routing run | `runs/third_routing.rst`, `runs/second_routing.rst` |
+| Utilization | 54% at the floorplan | 53.6% at the floorplan in the frozen outline, 56.2% after the clock tree | `runs/third_routing.rst` |
 | Aspect ratio, long side west to east | about 1.6:1 | 1.60 | `runs/third_placement.rst` |
-| SLVT share of cells | at most 25% | 7.0% routed | `runs/second_routing.rst` |
-| Scan chains | 16 of near equal length | 1,101 to 1,102 flops, shift simulation passed on the routed netlist | `runs/third_placement.rst`, `runs/second_routing.rst` |
-| Line and branch coverage of the RTL by the bench | 90% each | 99.4% and 98.4% | `signoff run --only coverage`, commit 514eff5 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `signoff run --only mutants`, commit 514eff5 |
-| Four-state check, no control output unknown after reset | none unknown | fails when both resets are held only their 10 cycles from power-up, on the RTL and the routed netlist | `make xcheck`, `make xcheck-netlist`, `runs/second_routing.rst` |
+| SLVT share of cells | at most 25% | 6.8% after the clock tree | `runs/third_routing.rst` |
+| Scan chains | 16 of near equal length | 1,101 to 1,103 cells a chain, 17,622 flops and the lockup latch (third routing run); shift simulation passed on the routed netlist of the second routing run | `runs/third_routing.rst`, `runs/second_routing.rst` |
+| Line and branch coverage of the RTL by the bench | 90% each | 99.4% and 98.4% | `signoff run --only coverage`, commit 8a48dca |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `signoff run --only mutants`, commit 8a48dca |
+| Four-state check, no control output unknown after reset | none unknown | passes on the RTL and the synthesised netlist with both resets released in either order | `make xcheck`, `scripts/xcheck.py --netlist`, `runs/power_up_reset.rst` |
 | Static IR drop per rail | at most 3% | not judged by `signoff` (the workload fails on the routed netlist); the flow's own analysis at SS with its default activity gave 5.4% | `runs/second_routing.rst` |
 | Power, DRC, LVS | see `signoff/alf_est.limits.toml` | power not run; DRC 17 rules broken and LVS 1,427 shorts, from the unrepaired routing | `runs/second_routing.rst` |
 
-The figures of the testbench come from `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants,goals`, which passed all six on commit 514eff5, and again in the whole sign-off run of `runs/second_routing.rst`, whose figures are in `runs/signoff.csv`. Open items stand in `signoff/pending` with their figures.
+The figures of the testbench come from `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, which passed all five on commit 8a48dca (`runs/power_up_reset.rst`); the whole sign-off run of `runs/second_routing.rst`, on the RTL before that change, gave the same figures, which are in `runs/signoff.csv`. Open items stand in `signoff/pending` with their figures.
 
 ## Layout of the repository
 
