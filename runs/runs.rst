@@ -155,7 +155,7 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 5066c2b
      - clock tree and repair
      - -52.1
-     - -0.46
+     - -0.33
      - +5.7
      - not run
      - not run
@@ -166,7 +166,7 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 5066c2b
      - global routing
      - -326.6
-     - -16.1
+     - -9.70
      - -105.9 (before hold repair)
      - 0
      - not run
