@@ -85,10 +85,13 @@ registers; it has not been changed in this run.
 Global routing
 --------------
 
-Global routing first found overflow and took 21 extra rounds to clear it. The
-last rounds' congestion reports named only a few tiles just above the row of
-statistics SRAMs (x 110 to 140 um, y 53 um), where horizontal tracks were one
-over capacity. It then ended with no overflow. The wire is 8% longer than in
+Global routing first found overflow and took 21 extra rounds to clear it.
+After five rounds its congestion report still named 458 tiles, all but one
+short of horizontal tracks, nearly all inside the row of statistics SRAMs
+(x 120 to 200 um, y 12 to 37 um): the 12 um channels between facing SRAM
+pairs, where the update slices meet the SRAM pins. The last rounds named only
+a few tiles at the top edges of the SRAMs (x 110 to 140 um, y 53 um), one
+track over capacity. It then ended with no overflow. The wire is 8% longer than in
 the second routing run, as the spread placement asks, and M2 carries 17% more
 demand::
 
@@ -128,3 +131,32 @@ its overflow::
 Hold missed at 1,936 endpoints after the setup repair, the worst at
 ``u_stats.write_word[114]`` by 105.9 ps, which is read data of the SRAM that
 joined the tree 130 ps early (above).
+
+Where the run stopped
+---------------------
+
+The hold repair at global routing took buffers slowly against the SRAM's
+early clock: after 1,300 rounds it had inserted 3,537 buffers, the worst
+endpoint was still at -105.9 ps, and the total was down from -34.5 ns to
+-7.4 ns. At that rate global routing would have ended too late for the
+detailed route (61 minutes for one iteration in the second routing run), the
+finishing steps and the whole sign-off run to follow within the session, so
+no routed layout of this run exists.
+
+What the next run starts from
+-----------------------------
+
+- The SRAM clock pins now join the tree only ahead of buffers that drive
+  registers (commit 75dc59d). On this run's clock-tree snapshot that puts
+  ``u_stats_b0_m2`` on a leaf net beside the others; it has not been run
+  through the flow yet. That SRAM's early clock is the worst hold endpoint
+  at global routing.
+- The statistics slices in and beside the SRAM pair channels: global routing
+  moved their wires to clear overflow there, and their carry logic lost 330
+  to 470 ps against its placed estimate. With the density of 0.50 the placer
+  fills those channels as evenly as the rest of the core. The channel width,
+  a lower density there, or the routing resources that the layer adjustments
+  take away on M2 and M3, is the next thing to judge at global routing.
+- ``rtl``: the unmatched registers come from registers of the RTL that have
+  no partner in the netlist, although a register of the same name exists
+  there (``u_solver.count`` among them); the cause is not found yet.
