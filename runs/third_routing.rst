@@ -132,16 +132,60 @@ Hold missed at 1,936 endpoints after the setup repair, the worst at
 ``u_stats.write_word[114]`` by 105.9 ps, which is read data of the SRAM that
 joined the tree 130 ps early (above).
 
+Layer adjustments judged at global routing
+------------------------------------------
+
+Three global routes of the clock-tree database (``4_cts.odb``) in side
+sessions of three threads each, with ``global_route -congestion_iterations
+30`` and no repair, differing only in the layer adjustments, then timed at SS
+on global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustments
+     - Extra rounds
+     - Wire (um)
+     - M2 demand
+     - ``u_stats.g_slice[2].low_word[63]`` (ps)
+     - Worst, TNS (ps)
+   * - M2 0.55, M3 0.40, M4 to M7 0.25 (as in the flow)
+     - 21
+     - 1,172,249
+     - 293,796
+     - -467.3
+     - -554.5 (``scan_out[14]``)
+   * - M2 0.55, M3 0.40, M4 to M7 0.10
+     - 10
+     - 1,065,421
+     - 283,678
+     - -199.9
+     - -498.4 (``scan_out[14]``), -52,203
+   * - M2 0.45, M3 0.30, M4 to M7 0.25
+     - 17
+     - 1,156,781
+     - 348,594
+     - -613.0
+     - -613.0, -105,354
+
+More room on the upper layers cleared the overflow with fewer detours, less
+wire and less M2 demand, and took 267 ps off the worst slice path; more room
+on M2 and M3 made all three worse. ``flow/grt_layers.tcl`` now sets M4 to M7
+to 0.10 (commit 48a07da). The worst endpoints left are the
+``scan_out`` ports and ``in_ready``, whose long wires the repair buffers.
+
 Where the run stopped
 ---------------------
 
 The hold repair at global routing took buffers slowly against the SRAM's
 early clock: after 1,300 rounds it had inserted 3,537 buffers, the worst
 endpoint was still at -105.9 ps, and the total was down from -34.5 ns to
--7.4 ns. At that rate global routing would have ended too late for the
-detailed route (61 minutes for one iteration in the second routing run), the
-finishing steps and the whole sign-off run to follow within the session, so
-no routed layout of this run exists.
+-7.4 ns. A second pass was at -97.0 ps and -4.0 ns when the stage was
+stopped, 78 minutes after it began: with the detailed route (61 minutes for
+one iteration in the second routing run), the finishing steps and the whole
+sign-off run still to come, no routed layout of this run could be judged
+within the session. The clock tree and global routing were started again
+with the SRAM clock fix and the new layer adjustments (below).
 
 What the next run starts from
 -----------------------------
