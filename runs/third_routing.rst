@@ -181,7 +181,7 @@ The hold repair at global routing took buffers slowly against the SRAM's
 early clock: after 1,300 rounds it had inserted 3,537 buffers, the worst
 endpoint was still at -105.9 ps, and the total was down from -34.5 ns to
 -7.4 ns. A second pass was at -97.0 ps and -4.0 ns when the stage was
-stopped, 78 minutes after it began: with the detailed route (61 minutes for
+stopped, 2 hours 40 minutes after the stage began: with the detailed route (61 minutes for
 one iteration in the second routing run), the finishing steps and the whole
 sign-off run still to come, no routed layout of this run could be judged
 within the session. The clock tree and global routing were started again
