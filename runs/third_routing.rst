@@ -187,14 +187,34 @@ sign-off run still to come, no routed layout of this run could be judged
 within the session. The clock tree and global routing were started again
 with the SRAM clock fix and the new layer adjustments (below).
 
+Second clock tree and global routing
+------------------------------------
+
+From the same placed database, with the SRAM clock fix (commit 75dc59d) and
+the layer adjustments of commit 48a07da. The tree and its repair::
+
+    Clock tree: u_stats_b0_m2.u_ram on clknet_6_40_0_core_clk_regs ahead of clkbuf_leaf_459_core_clk_regs, 12.3 um away
+    Scan reorder: 16 chains reordered by leaf clock net and clock arrival, 5 idle buffers removed
+    final | 4 | 1343 | 113 | 6 | 143 | +0.1% | -49.562 | -443.3 | -258.3 | 15 | u_stats.g_slice\[2\].low_word\[63\]$_DFF_P_/D
+    [INFO RSZ-0046] Found 3083 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5538 hold buffers.
+    worst slack max -50.31
+    worst slack min 5.76
+
+All nine SRAMs now join leaf nets, and their clocks spread over 65.3 ps at SS
+in place of 176.4 (``make check-clocks``, placement parasitics)::
+
+    core_clk   slow   registers    17386     483.9     554.8     665.5    181.6
+    core_clk   slow   macros           9     535.7     560.4     601.0     65.3
+    core_clk   fast   registers    17386     289.0     336.4     422.0    133.0
+    core_clk   fast   macros           9     322.5     344.6     385.7     63.1
+
+``signoff run --only equiv -D stage=4_cts`` proved this clock-tree database
+equal to the synthesised netlist as well.
+
 What the next run starts from
 -----------------------------
 
-- The SRAM clock pins now join the tree only ahead of buffers that drive
-  registers (commit 75dc59d). On this run's clock-tree snapshot that puts
-  ``u_stats_b0_m2`` on a leaf net beside the others; it has not been run
-  through the flow yet. That SRAM's early clock is the worst hold endpoint
-  at global routing.
 - The statistics slices in and beside the SRAM pair channels: global routing
   moved their wires to clear overflow there, and their carry logic lost 330
   to 470 ps against its placed estimate. With the density of 0.50 the placer
