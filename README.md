@@ -72,7 +72,7 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It checks the model and that the cases are up to date, runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. It took 51 minutes on 15 cores in a clean clone with an empty HOME on commit ca72797, most of it in synthesis (6 minutes) and global placement (27 minutes on 8 threads, most of it in the placer's one-thread timing-driven resizing).
+It checks the model and that the cases are up to date, runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. It passed all four steps in a clean clone with an empty HOME on 15 cores: in 51 minutes on commit ca72797, most of it in synthesis (6 minutes) and global placement (27 minutes on 8 threads, most of it in the placer's one-thread timing-driven resizing), and in 56 minutes on commit ca898de with flow runs beside it. Later commits change only the stages after placement and the records.
 
 `make signoff` runs the flow from a clean checkout to the GDS, then the whole `signoff run` and the project's own checks on the final database and netlist: the four-state check on RTL and netlist (`make xcheck`, `make xcheck-netlist`), the scan shift through all chains (`make scan-shift`), clock skew and insertion at both corners, utilization against the frozen outline, and the Vt shares. Each check's log goes to `build/signoff_logs`, and the target fails if any of them failed.
 
