@@ -173,3 +173,25 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 
      - 
      - ``third_routing.rst``
+   * - third routing, second clock tree (SRAM clock fix) and repair
+     - 48a07da
+     - clock tree and repair
+     - -50.3
+     - -0.26
+     - +5.8
+     - not run
+     - not run
+     - 
+     - 
+     - ``third_routing.rst``
+   * - third routing, second global route (M4 to M7 at 0.10) and setup repair
+     - 48a07da
+     - global routing
+     - -95.3
+     - -0.75
+     - -45.3 (before hold repair)
+     - 0
+     - not run
+     - 
+     - 
+     - ``third_routing.rst``

@@ -36,9 +36,12 @@ free area used against the target density of 0.50::
     [INFO GPL-0023] Placement target density:       0.5000
 
 The cells now cover the whole core outside the SRAMs, where the second
-routing run had left the north-west and south-west corners empty
-(``placed3.png`` in the flow folder; the routed picture below shows the same
-spread).
+routing run had left the north-west and south-west corners empty. The
+picture of the globally placed database (``make flow-image
+IMAGE_ODB=.../3_3_place_gp.odb IMAGE_NAME=placed3``, committed as
+``third_routing_placed.png``; cells grey, SRAMs blue):
+
+.. image:: third_routing_placed.png
 
 Clock tree
 ----------
@@ -212,15 +215,55 @@ in place of 176.4 (``make check-clocks``, placement parasitics)::
 ``signoff run --only equiv -D stage=4_cts`` proved this clock-tree database
 equal to the synthesised netlist as well.
 
+Global routing with the new adjustments ended with no overflow after 10
+extra rounds, with 9% less wire than the first and less M2 demand::
+
+    M2              537501        285069           53.04%             0 /  0 /  0
+    M3             1030643        375465           36.43%             0 /  0 /  0
+    M4             1165458        408380           35.04%             0 /  0 /  0
+    M5             1251962        162259           12.96%             0 /  0 /  0
+    M6             1072340        261796           24.41%             0 /  0 /  0
+    M7             1089151         22850            2.10%             0 /  0 /  0
+    Total          6147055       1515819           24.66%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1065812 um
+
+Setup on global-route parasitics started at -210.7 ps (886 endpoints) in
+place of -469.3 ps (1,259), and the repair ended at -95.3 ps with 25
+endpoints and -0.75 ns in place of -326.6 ps, 100 and -9.7 ns. Hold then
+missed at 1,076 endpoints by up to 45.3 ps, in place of 1,936 by up to
+105.9::
+
+    0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -210.717 | -15585.6 | -19333.0 | 886 | u_stats.g_slice\[1\].carry_kept$_DFF_P_/D
+ final | 21 | 1054 | 153 | 15 | 231 | +0.1% | -95.337 | -2303.1 | -748.0 | 25 | u_stats.g_slice\[1\].carry_kept$_DFF_P_/D
+    [INFO RSZ-0046] Found 1076 endpoints with hold violations.
+
+The hold repair was still running when this record was written, at the end
+of the session; its result and the detailed route of this database are for
+the next run.
+
 What the next run starts from
 -----------------------------
 
-- The statistics slices in and beside the SRAM pair channels: global routing
-  moved their wires to clear overflow there, and their carry logic lost 330
-  to 470 ps against its placed estimate. With the density of 0.50 the placer
-  fills those channels as evenly as the rest of the core. The channel width,
-  a lower density there, or the routing resources that the layer adjustments
-  take away on M2 and M3, is the next thing to judge at global routing.
+- The global-routing database of the second attempt, once its hold repair
+  ends, goes to detailed routing. How the spread placement changes the
+  router's violations (31,618 after the first iteration of the second
+  routing run) is not known yet.
+- Setup at global routing is still 95 ps short in the statistics slices
+  (``u_stats.g_slice[1].carry_kept`` and its neighbours), whose carry logic
+  sits in and beside the 12 um SRAM pair channels. With the density of 0.50
+  the placer fills those channels as evenly as the rest of the core. The
+  channel width or a lower density there is the next thing to judge at
+  global routing.
+- The scan chains now end on the flop with the earliest clock, wherever it
+  lies, and the ``scan_out`` ports on the north edge then have long wires
+  (``scan_out[14]`` -498 ps before repair on global-route parasitics), which
+  the repair buffers. Ending each chain near its port would save those.
+- ``core_clk`` skew over the registers stays at 181.6 ps at SS after the
+  tree, from the spread between clock-gated groups. A side analysis of the
+  first tree's snapshot before its repair (placement parasitics, a script
+  kept out of the repository) put the registers on port paths within 47 ps
+  of the mean at SS, against the 50 ps of the ``clocks`` check, which the
+  second routing run missed at 84 ps after routing.
 - ``rtl``: the unmatched registers come from registers of the RTL that have
-  no partner in the netlist, although a register of the same name exists
+  no partner in the netlist although a register of the same name exists
   there (``u_solver.count`` among them); the cause is not found yet.

@@ -6,7 +6,7 @@
 
 The picture shows the routed design of the second routing run (`runs/second_routing.rst`): the eight statistics SRAMs along the south edge in four facing pairs, the solver SRAM on the north edge, and the cells in a band across the middle of the core.
 
-**Status: not signed off.** The design exists at full size, passes its own testbench, coverage and the mutation check, and has been taken once through scan, clock trees, global and detailed routing, fill and GDS, with the whole `signoff run` and the project's own checks run on the result (`runs/second_routing.rst`). That layout is not usable: the detailed router was stopped after its first iteration with 31,618 violations (so DRC, LVS and the router's checks fail), and the netlist lost function at the clock-tree stage through the scan reordering. A third run of the whole flow (`runs/third_routing.rst`) has the mended scan scripts, the power-up reset change of the RTL, the frozen outline, a lower placement density that spreads the cells over the whole core, and chains ordered by clock arrival (half the hold buffers); its clock-tree database is proved equal to the synthesised netlist. Its global routing left setup 327 ps short in the statistics slices beside the SRAM row, where the router detoured wires to clear overflow. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The design exists at full size, passes its own testbench, coverage and the mutation check, and has been taken once through scan, clock trees, global and detailed routing, fill and GDS, with the whole `signoff run` and the project's own checks run on the result (`runs/second_routing.rst`). That layout is not usable: the detailed router was stopped after its first iteration with 31,618 violations (so DRC, LVS and the router's checks fail), and the netlist lost function at the clock-tree stage through the scan reordering. A third run of the whole flow (`runs/third_routing.rst`) has the mended scan scripts, the power-up reset change of the RTL, the frozen outline, a lower placement density that spreads the cells over the whole core, and chains ordered by clock arrival (half the hold buffers); its clock-tree database is proved equal to the synthesised netlist. Its first global routing left setup 327 ps short in the statistics slices beside the SRAM row, where the router detoured wires to clear overflow in the SRAM pair channels; with more room on M4 to M7, judged at global routing, and the SRAM clocks on leaf nets, the second attempt ended its setup repair at -95 ps (25 endpoints) with 9% less wire. No routed layout of this run exists yet. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -24,9 +24,9 @@ A later RTL change needs a reason from a report, a review or a failing test. One
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, after placement | 1.0 GHz, WNS no worse than -50 ps | +0.1 ps after setup repair with ideal clocks (-62.4 ps after resizing) | `runs/third_placement.rst`, commit 2e57ddc |
-| Core clock after the clock tree, both corners, placement parasitics | setup and hold met | setup -52.1 ps (17 endpoints), hold +5.7 ps with a 10 ps margin, 5,597 hold buffers | `runs/third_routing.rst`, commit 5066c2b |
-| Core clock after global routing, both corners, global-route parasitics | setup and hold met | setup -326.6 ps after repair (100 endpoints, from -469.3), in the statistics slices beside the SRAM row; hold repair had not ended when this was written | `runs/third_routing.rst`, commit 5066c2b |
-| Global routing overflow, M2 to M7 | 0 | 0 after 21 extra rounds (31.2% of the resources used, M2 54.8% of its reduced tracks) | `runs/third_routing.rst` |
+| Core clock after the clock tree, both corners, placement parasitics | setup and hold met | setup -50.3 ps (15 endpoints), hold +5.8 ps with a 10 ps margin, 5,538 hold buffers | `runs/third_routing.rst`, commit 48a07da |
+| Core clock after global routing, both corners, global-route parasitics | setup and hold met | setup -95.3 ps after repair (25 endpoints, from -210.7), in the statistics slices; hold -45.3 ps before its repair, which had not ended at the end of the session | `runs/third_routing.rst`, commit 48a07da |
+| Global routing overflow, M2 to M7 | 0 | 0 after 10 extra rounds (24.7% of the resources used, M2 53.0% of its reduced tracks) | `runs/third_routing.rst`, commit 48a07da |
 | Detailed routing violations | 0 | 31,618 after the first iteration, where the router was stopped | `runs/second_routing.rst` |
 | Core clock at sign-off, routed database, extracted | setup and hold met at SS and FF | setup -53.8 ps at SS (27 endpoints), hold -4.0 ps at FF (41 endpoints) | `signoff run`, `runs/second_routing.rst` |
 | Clock skew over the registers of `core_clk` (own check, 60 ps) | 60 ps | 216.8 ps at SS, 131.3 ps at FF on extracted parasitics, insertion 510 ps mean at SS | `make clocks-final`, `runs/second_routing.rst` |
