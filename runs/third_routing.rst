@@ -238,14 +238,23 @@ missed at 1,076 endpoints by up to 45.3 ps, in place of 1,936 by up to
     [INFO RSZ-0046] Found 1076 endpoints with hold violations.
 
 The hold repair was still running when this record was written, at the end
-of the session; its result and the detailed route of this database are for
-the next run.
+of the session. After 720 rounds it had inserted 1,351 buffers and the total
+had fallen from -2.7 ns to -0.18 ns, but the worst endpoint had stayed at
+-28.4 ps for the last 350 rounds (``u_stats.write_word[114]``, fed by read
+data of a statistics SRAM)::
+
+    720 | 0 | 1351 | 0 | +0.4% | -28.437 | -181.665 | u_stats.write_word[114]$_DFF_P_/D
+
+No global-routing database of this attempt was written; the stage, and the
+detailed route after it, are for the next run.
 
 What the next run starts from
 -----------------------------
 
-- The global-routing database of the second attempt, once its hold repair
-  ends, goes to detailed routing. How the spread placement changes the
+- The second attempt's global routing, run again to its end, goes to
+  detailed routing. Its hold repair stalled on the SRAM read data into
+  ``u_stats.write_word``, which the repair could not mend by buffers in 350
+  rounds; the path wants reading before the stage is run again. How the spread placement changes the
   router's violations (31,618 after the first iteration of the second
   routing run) is not known yet.
 - Setup at global routing is still 95 ps short in the statistics slices

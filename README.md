@@ -25,7 +25,7 @@ A later RTL change needs a reason from a report, a review or a failing test. One
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, after placement | 1.0 GHz, WNS no worse than -50 ps | +0.1 ps after setup repair with ideal clocks (-62.4 ps after resizing) | `runs/third_placement.rst`, commit 2e57ddc |
 | Core clock after the clock tree, both corners, placement parasitics | setup and hold met | setup -50.3 ps (15 endpoints), hold +5.8 ps with a 10 ps margin, 5,538 hold buffers | `runs/third_routing.rst`, commit 48a07da |
-| Core clock after global routing, both corners, global-route parasitics | setup and hold met | setup -95.3 ps after repair (25 endpoints, from -210.7), in the statistics slices; hold -45.3 ps before its repair, which had not ended at the end of the session | `runs/third_routing.rst`, commit 48a07da |
+| Core clock after global routing, both corners, global-route parasitics | setup and hold met | setup -95.3 ps after repair (25 endpoints, from -210.7), in the statistics slices; hold -45.3 ps before its repair, which was at -28.4 ps (total -0.18 ns) and stalled on SRAM read data when the session ended | `runs/third_routing.rst`, commit 48a07da |
 | Global routing overflow, M2 to M7 | 0 | 0 after 10 extra rounds (24.7% of the resources used, M2 53.0% of its reduced tracks) | `runs/third_routing.rst`, commit 48a07da |
 | Detailed routing violations | 0 | 31,618 after the first iteration, where the router was stopped | `runs/second_routing.rst` |
 | Core clock at sign-off, routed database, extracted | setup and hold met at SS and FF | setup -53.8 ps at SS (27 endpoints), hold -4.0 ps at FF (41 endpoints) | `signoff run`, `runs/second_routing.rst` |
