@@ -16,19 +16,3 @@
 set_global_routing_layer_adjustment M2 0.55
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M7 0.10
-
-# HOLD REPAIR AT GLOBAL ROUTING
-# In the third routing run the hold repair after global routing brought the
-# total from -2.75 ns to -0.18 ns in 500 rounds and then went on inserting
-# buffers for over 300 more rounds without changing the worst endpoint
-# (u_stats.write_word[114], -28.4 ps), whose path has no setup slack to give.
-# The stage's repair therefore runs setup first, then hold for at most 500
-# rounds. Hold misses left after it are for the ECO stage on the routed
-# database, with extracted parasitics.
-proc repair_timing_helper { args } {
-  set margins {}
-  append_env_var margins SETUP_SLACK_MARGIN -setup_margin 1
-  append_env_var margins HOLD_SLACK_MARGIN -hold_margin 1
-  log_cmd repair_timing -setup {*}$margins -verbose
-  log_cmd repair_timing -hold {*}$margins -max_passes 500 -max_iterations 500 -verbose
-}
