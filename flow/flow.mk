@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place resize flow-cts flow-grt flow-route flow-final place-timing report-units ci-flow check-constraints check-floorplan check-clocks check-utilization check-vt early-signoff \
+.PHONY: synth floorplan place resize flow-cts flow-grt flow-route flow-eco flow-final place-timing report-units ci-flow check-constraints check-floorplan check-clocks check-utilization check-vt early-signoff \
   flow-image flow-times flow-clean
 
 # STAGES
@@ -52,6 +52,12 @@ flow-route:
 
 flow-final:
 	$(ORFS) finish
+
+# The ECO stage alone, from the routed database that detailed routing saved
+# (5_2_route_drt.odb), writing the step's 5_2_route.odb again. The finishing
+# stages then start from it.
+flow-eco:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_run.tcl) RUN_LOG_NAME_STEM=5_2_route_eco
 
 # PLACED TIMING
 # Setup repair with ideal clocks at the slow corner, after the resizer, to judge

@@ -1,0 +1,116 @@
+# ECO ON THE ROUTED DATABASE
+# Sourced after detailed routing (POST_DETAIL_ROUTE_TCL), and by
+# flow/eco_run.tcl to run the stage alone from the saved route. The routed
+# database is first saved as 5_2_route_drt.odb. Then, on extracted
+# parasitics: slew and capacitance repair, setup repair, and hold repair that
+# takes no setup slack. Only new and resized cells move, only the nets on
+# their pins lose their wires, and the detailed router takes those again.
+# The stage's output is the step's own 5_2_route.odb, which the flow writes.
+set block [ord::get_db_block]
+
+if {![info exists ::eco_from_saved_route]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+}
+
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# EXTRACTED PARASITICS
+# One set of extraction rules serves both corners, as in the final report.
+# M8 and M9 get the extraction rules' resistance (flow/final_rc.tcl).
+source $::env(PROJECT_ROOT)/flow/final_rc.tcl
+proc eco_extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+}
+
+proc eco_report {label} {
+  puts "ECO $label, worst over both corners"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+
+eco_extract
+eco_report before
+
+# STARTING STATE
+set start_master [dict create]
+foreach inst [$block getInsts] {
+  dict set start_master [$inst getName] [[$inst getMaster] getName]
+}
+set start_pins [dict create]
+foreach net [$block getNets] {
+  dict set start_pins [$net getName] [llength [$net getITerms]]
+}
+
+# REPAIR
+# The repair sees the extracted parasitics of every net it leaves alone.
+global_route -start_incremental
+set margins {}
+append_env_var margins SETUP_SLACK_MARGIN -setup_margin 1
+append_env_var margins HOLD_SLACK_MARGIN -hold_margin 1
+repair_design -verbose
+repair_timing -setup {*}$margins -verbose
+repair_timing -hold {*}$margins -verbose
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_master $name] && [dict get $start_master $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+set removed 0
+dict for {name master} $start_master {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "ECO: [llength $changed] cells new or resized, $removed removed"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+# Every net on a new or resized cell loses its wires, and so does every net
+# whose pins the repair changed, such as one that lost a buffer.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $start_pins $name] || [dict get $start_pins $name] != [llength [$net getITerms]])} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+set eco_route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1]
+append_env_var eco_route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$eco_route_args
