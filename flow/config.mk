@@ -76,16 +76,15 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_layers.tcl
 # Detailed routing is slow at this size: with the spread placement of the
-# third routing run its first iteration took 40 minutes on 14 threads and
-# 38 minutes on 8, and left 29,785 violations, at a peak of 28 to 39 GB of
-# the machine's 47. The router is given up to 40 iterations and stops
+# third routing run its first iteration took 37 minutes on 14 threads and
+# 58 on 8, and left 29,785 violations, at a peak of 37 to 39 GB of the
+# machine's 47. The router is given up to 40 iterations and stops
 # earlier once clean.
 export DETAILED_ROUTE_END_ITERATION = 40
 # The ECO stage runs on the routed database in the same session
 # (flow/eco.tcl); `make flow-eco` runs it again alone from the saved route.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/eco.tcl
 # The kit has no antenna rules, so antenna repair adds no routing rounds.
-export DETAILED_ROUTE_END_ITERATION = 0
 
 # FINISHING
 # The SRAM views have no layout, so their cells stay empty in the GDS.
