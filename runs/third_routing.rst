@@ -407,6 +407,43 @@ IMAGE_NAME=final3``, committed as ``third_routing_routed.png``):
 
 .. image:: third_routing_routed.png
 
+Later: the ECO repair and the router's second iteration
+--------------------------------------------------------
+
+The ECO stage (``flow/eco.tcl``, commit 888f29d) was first run alone
+(``flow/eco_run.tcl``, one thread) on a copy of this run's routed database,
+before its own detailed route. On the flow's extraction it read the same
+worst slacks as the sign-off run (setup -107.7 ps, hold -35.5 against -36.8).
+Slew and capacitance repair, setup repair and hold repair with the 10 ps
+margin then gave, on extracted parasitics for the nets they left alone and
+estimates for the nets they made::
+
+    ECO before, worst over both corners
+    worst slack max -107.7
+    worst slack min -35.5
+    [INFO RSZ-0034] Found 25 slew violations.
+    [INFO RSZ-0038] Inserted 17 buffers in 25 nets.
+        final |       0 |      44 |        0 |      0 |    69 |    +0.0% |  -23.002 |     -172.2 |     -116.4 |      9 | u_stats.g_slice\[2\].low_word\[63\]$_DFF_P_/D
+    [INFO RSZ-0051] Resized 44 instances: 8 up, 0 up match, 0 down, 36 VT
+    [INFO RSZ-0046] Found 1098 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1393 hold buffers.
+    ECO: 1454 cells new or resized, 0 removed
+    ECO: 2876 nets to route again
+
+The trial was stopped when its detailed route began, since the database
+still held the first iteration's 29,785 violations, which that route would
+have had to clear as well. How much of the setup gain survives routing was
+not measured.
+
+The detailed route of this run's global-routing database was then started
+again with up to 40 iterations on 8 threads, beside the fourth routing run's
+first stages. Its first iteration took 58 min 16 s on 8 threads (37 min on
+14) and left the same 29,785 violations, at a peak of 37.1 GB. It was
+stopped halfway through the second iteration, at 21,704 counted violations
+after 35 minutes, when the fourth routing run's global route was ready, so
+that the machine's memory served that run's detailed route
+(``runs/fourth_routing.rst``).
+
 What the next run starts from
 -----------------------------
 
