@@ -81,9 +81,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_layers.tcl
 # machine's 47. The router is given up to 40 iterations and stops
 # earlier once clean.
 export DETAILED_ROUTE_END_ITERATION = 40
-# The ECO stage runs on the routed database in the same session
-# (flow/eco.tcl); `make flow-eco` runs it again alone from the saved route.
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/eco.tcl
+# The ECO stage on the routed database is a stage of its own
+# (`make flow-eco`, flow/eco.tcl), between detailed routing and the
+# finishing stages.
 # The kit has no antenna rules, so antenna repair adds no routing rounds.
 
 # FINISHING

@@ -1,16 +1,10 @@
 # ECO ON THE ROUTED DATABASE
-# Sourced after detailed routing (POST_DETAIL_ROUTE_TCL), and by
-# flow/eco_run.tcl to run the stage alone from the saved route. The routed
-# database is first saved as 5_2_route_drt.odb. Then, on extracted
-# parasitics: slew and capacitance repair, setup repair, and hold repair that
-# takes no setup slack. Only new and resized cells move, only the nets on
-# their pins lose their wires, and the detailed router takes those again.
-# The stage's output is the step's own 5_2_route.odb, which the flow writes.
+# Sourced by flow/eco_run.tcl (make flow-eco) on the database that detailed
+# routing wrote. On extracted parasitics: slew and capacitance repair, setup
+# repair, and hold repair that takes no setup slack. Only new and resized
+# cells move, only the nets on their pins or with changed pins lose their
+# wires, and the detailed router takes those again.
 set block [ord::get_db_block]
-
-if {![info exists ::eco_from_saved_route]} {
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
-}
 
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)

@@ -1,9 +1,8 @@
-# ECO STAGE ALONE
-# Runs flow/eco.tcl on the routed database that detailed routing saved, and
-# writes the step's output as detailed routing would have.
+# ECO STAGE
+# Runs flow/eco.tcl on the detailed route saved as 5_2_route_drt.odb and
+# writes the step's 5_2_route.odb again, which the finishing stages read.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
-set ::eco_from_saved_route 1
 source $::env(PROJECT_ROOT)/flow/eco.tcl
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {

@@ -53,11 +53,22 @@ flow-route:
 flow-final:
 	$(ORFS) finish
 
-# The ECO stage alone, from the routed database that detailed routing saved
-# (5_2_route_drt.odb), writing the step's 5_2_route.odb again. The finishing
-# stages then start from it.
+# ECO STAGE
+# Between detailed routing and the finishing stages. A detailed route newer
+# than the last ECO is first saved as 5_2_route_drt.odb; the ECO reads that
+# and writes 5_2_route.odb again, so that it can be repeated from the same
+# route. `make signoff` leaves it out until its routing half has run on a
+# clean route; so far only its repair has run (runs/third_routing.rst).
+FLOW_ROUTE_ODB = $(FLOW_RESULTS)/5_2_route.odb
+FLOW_DRT_ODB = $(FLOW_RESULTS)/5_2_route_drt.odb
+FLOW_ECO_DONE = $(FLOW_RESULTS)/5_2_route_eco.done
+
 flow-eco:
+	test -f $(FLOW_ROUTE_ODB)
+	if [ ! -f $(FLOW_ECO_DONE) ] || [ $(FLOW_ROUTE_ODB) -nt $(FLOW_ECO_DONE) ]; then \
+	  cp $(FLOW_ROUTE_ODB) $(FLOW_DRT_ODB); fi
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_run.tcl) RUN_LOG_NAME_STEM=5_2_route_eco
+	touch $(FLOW_ECO_DONE)
 
 # PLACED TIMING
 # Setup repair with ideal clocks at the slow corner, after the resizer, to judge
