@@ -105,3 +105,158 @@ rather than a proof::
 
     FAIL  rtl          7 of 8 items passed, 576 s
             fail pending/*: nothing fails under the pending row alf_est:rtl: remove the row
+
+Detailed routing
+----------------
+
+The router ran from the global-routing database on 14 threads with up to 40
+iterations (commit 239d6d8) and no ECO after it. It ended clean after five
+iterations, in 1 h 52 min 48 s of routing and 1 h 59 min for the whole step,
+at a peak of 42.2 GB of the machine's 47::
+
+    [INFO DRT-0199]   Number of violations = 28864.     (first iteration, 31 min 14 s)
+    [INFO DRT-0199]   Number of violations = 2930.      (second, 46 min 38 s)
+    [INFO DRT-0199]   Number of violations = 1631.      (third, 24 min 31 s)
+    [INFO DRT-0199]   Number of violations = 15.        (fourth, 9 min 49 s)
+    [INFO DRT-0199]   Number of violations = 0.         (fifth, 31 s)
+
+The first iteration left about as many violations as in the third routing
+run (29,785), most of them end-of-line and recheck markers on M2; the second
+cleared nine in ten of them. The third routing run's router had been stopped
+during its second iteration, so it never reached this point. The routed wire
+is 866,379 um with 1,103,715 vias.
+
+Finishing and sign-off
+----------------------
+
+Fill, the final report and the GDS took 12 minutes (``make`` target
+``finish`` on 8 threads). ``signoff run --record -j 10`` then ran for
+47 minutes beside a clean-clone CI run, with the pending rows of the third
+routing run, less the ``rtl`` row::
+
+    SIGNOFF FAIL alf_est (not signed off): 22 passed; failed: routing, drc, lvs; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The three failures are pending rows under which nothing fails any more::
+
+    FAIL  routing      6 of 7 items passed, 2532 s
+            fail pending/*: nothing fails under the pending row alf_est:routing: remove the row
+    FAIL  drc          3 of 4 items passed, 2754 s
+            fail pending/*: nothing fails under the pending row alf_est:drc: remove the row
+            note: the deck ran on 105 of the die's 522 windows; --seed draws others
+            note: 60135 markers lie in 16 rules that stock blocks break too, and are not judged
+    FAIL  lvs          7 of 8 items passed, 622 s
+            fail pending/*: nothing fails under the pending row alf_est:lvs: remove the row
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+These rows are removed, which leaves the run open on slack, clocks and
+electrical. ``rtl``, ``equiv`` and ``gatesim`` pass, so the routed netlist
+equals the RTL as well as the synthesised netlist. The figures, against the
+third routing run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Third routing run
+     - Fourth routing run
+   * - router's violations
+     - 29,785 (stopped after one iteration)
+     - 0
+   * - ``routing``, ``drc``, ``lvs``
+     - fail (16,786 by the check, 13 rules, 1,369 shorts)
+     - pass
+   * - ``rtl``
+     - 3,422 registers differ
+     - pass
+   * - setup at SS
+     - -107.7 ps, 56 endpoints, -1.75 ns
+     - -36.7 ps, 34 endpoints, -0.67 ns
+   * - hold at FF
+     - -36.8 ps, 123 endpoints
+     - -2.4 ps, 13 endpoints, -0.02 ns
+   * - hold at TT
+     - -14.7 ps, 6 endpoints
+     - met
+   * - slew over the limit at SS
+     - 53 pins, worst 601 ps
+     - 77 pins, worst 570 ps
+   * - port registers from the mean at SS
+     - 108 ps, 145 of 303 over 50 ps
+     - 107 ps, 20 of 303 over
+   * - clock-pin slew at TT
+     - 183 ps, 60 pins
+     - 228 ps, 64 pins
+   * - power in the workload, TT
+     - 67.4 mW
+     - 67.1 mW
+   * - static IR drop, VDD
+     - 1.07%
+     - 1.01% (7.1 mV)
+
+The worst setup path is again the adder of a statistics slice: from
+``u_stats.g_slice[2].addend_word[66]`` into ``u_stats.write_word[367]``,
+with the capture clock 26 ps before the launch clock::
+
+    0.4588 ^ u_stats.g_slice[2].addend_word[66]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    0.7275 v _102310_/Y (MAJx2_ASAP7_75t_SL)
+    1.4486 v u_stats.write_word[367]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+    1.4328 ^ u_stats.write_word[367]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   -0.0367   slack (VIOLATED)
+
+The worst clock-pin slew is on a leaf net of the capture clock of statistics
+slice 2: one ``BUFx8`` at x = 99 um drives 15 flops spread from x = 99 to
+211 um along the SRAM row (odb query of ``6_final.odb``). The tree builder
+clustered that gated group's sinks over 112 um.
+
+The project's own checks (``make clocks-final``, ``utilization-final``,
+``vt-final``, ``scan-shift``, ``xcheck-netlist``) were not run on this
+run's routed database in this session.
+
+The routed picture (``make flow-image IMAGE_ODB=.../6_final.odb
+IMAGE_NAME=final4``, committed as ``fourth_routing_routed.png``):
+
+.. image:: fourth_routing_routed.png
+
+ECO stage
+---------
+
+``make flow-eco FLOW_CORES=12`` was started on the routed database once the
+sign-off run's timing was in. On the flow's extraction it read the sign-off
+run's slacks (setup -36.7 ps, hold -4.7 ps against -2.4). Its repair then
+met both, on the flow's extraction for the nets it left alone and estimates
+for the nets it made, and gave 1,338 nets to the router::
+
+    ECO before, worst over both corners
+    worst slack max -36.7
+    worst slack min -4.7
+    [INFO RSZ-0034] Found 19 slew violations.
+    [INFO RSZ-0038] Inserted 23 buffers in 19 nets.
+        final |       0 |      17 |        0 |      0 |     7 |    +0.0% |    1.494 |        0.0 |        0.0 |      0 | u_stats.write_word\[367\]$_DFF_P_/D
+    [INFO RSZ-0046] Found 611 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 618 hold buffers.
+    ECO: 660 cells new or resized, 0 removed
+    ECO: 1338 nets to route again
+
+ECOROUTE
+
+What the next run starts from
+-----------------------------
+
+- The ECO stage on this run's routed database (``make flow-eco``, which
+  keeps the detailed route as ``5_2_route_drt.odb``), then the finishing
+  stages and a sign-off run. Once its incremental route has run clean,
+  ``make signoff`` should run it between the route and the finishing stages.
+- The clock-pin slew comes from leaf nets of clock-gated groups that the tree
+  builder clustered over up to 112 um (the statistics slices' capture and
+  write-word groups along the SRAM row). A smaller sink-cluster diameter for
+  the tree, or leaf buffers added after it on the long leaf nets, are to be
+  judged on the clock-tree database with the own clock check.
+- The port registers' spread (107 ps at SS) and the skew over the registers
+  (152 ps after the tree) still come from the balance between clock-gated
+  groups.
+- Detailed routing takes about two hours on 14 threads at 42 GB, which
+  leaves no room on this machine for a second routing run beside it. Most
+  of the first iteration's violations are end-of-line and recheck markers on
+  M2 at the cell pins.
+- The project's own checks on the routed database (clock skew, utilization,
+  Vt shares, scan shift, four-state check) are still to run for this run.

@@ -239,3 +239,47 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 93,362
      - 14,197
      - ``adder_blocks.rst``
+   * - fourth routing, synthesis keeping the RTL's registers, placement and resizing
+     - d245544 settings, f7abdce
+     - global placement and resizing
+     - -98.8
+     - -5.33
+     - not run
+     - not run
+     - not run
+     - 94,869
+     - 14,347
+     - ``fourth_routing.rst``
+   * - fourth routing, clock tree and repair
+     - f7abdce
+     - clock tree and repair
+     - -3.7
+     - 
+     - +6.5
+     - not run
+     - not run
+     - 104,490
+     - 
+     - ``fourth_routing.rst``
+   * - fourth routing, global route and repair
+     - f7abdce
+     - global routing
+     - -16.5
+     - -0.13
+     - +10.0
+     - 0
+     - not run
+     - 
+     - 
+     - ``fourth_routing.rst``
+   * - fourth routing, detailed route to the end (five iterations), fill, GDS and sign-off (extracted, SS setup, FF hold)
+     - 239d6d8
+     - GDS, ``signoff run``
+     - -36.7
+     - -0.67
+     - -2.4 (FF)
+     - 0
+     - 0 (router), deck passes (sampled)
+     - 
+     - 15,484
+     - ``fourth_routing.rst``

@@ -2,11 +2,11 @@
 
 `alf_est` is the VVC adaptive loop filter estimator of one encoder core, hardened as one flat macro on ASAP7 for 1.0 GHz. Each 4x4 luma block enters on the west edge as twelve 128-bit beats, leaves on the east edge exactly 8 cycles after each beat with its ALF class and transpose index on the last beat, and adds its 7x7-diamond autocorrelation and cross-correlation statistics into per-class accumulators held in eight SRAMs. At the end of a picture the solver merges classes, factors each group's 12x12 system by LDL^T in 32-bit fixed point and publishes a filter set that the host reads through a four-phase register port on its own clock.
 
-![Routed layout](runs/third_routing_routed.png)
+![Routed layout](runs/fourth_routing_routed.png)
 
-The picture shows the routed design of the third routing run (`runs/third_routing.rst`): the eight statistics SRAMs along the south edge in four facing pairs, the SRAM of the solver on the north edge, and the cells spread over the rest of the core.
+The picture shows the routed design of the fourth routing run (`runs/fourth_routing.rst`): the eight statistics SRAMs along the south edge in four facing pairs, the SRAM of the solver on the north edge, and the cells spread over the rest of the core.
 
-**Status: not signed off.** The design exists at full size, passes its own testbench, coverage and the mutation check, and has been taken through scan, clock trees, global and detailed routing, fill and GDS in the third routing run (`runs/third_routing.rst`), with the whole `signoff run` and the project's own checks run on the result. The routed netlist now passes every gate-level bench run, is proved equal to the synthesised netlist, and gives the workload's power and a static IR drop that `signoff` accepts; the scan shift, the four-state check, utilization and the Vt shares pass as well. The layout is still not clean, because the detailed router was stopped after its first iteration with 29,785 violations (its second iteration was half done after 23 minutes on this machine), so routing, DRC and LVS fail. Setup misses by 108 ps at SS in the carry-select adders of the statistics slices and hold by 37 ps at FF between the same slices' clock-gated groups, and `core_clk` skew and the port registers' spread are over their limits. The `rtl` comparison fails because synthesis recoded the state machines and moved or removed some registers; with the synthesis settings of commit d245544 it passes on the synthesized netlist (`runs/register_names.rst`). No layout has been built with those settings yet. A statistics adder built from 4-bit blocks was tried against the setup miss and taken back, because it came out worse at placement (`runs/adder_blocks.rst`). Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The design exists at full size, passes its own testbench, coverage and the mutation check, and has been taken through scan, clock trees, global and detailed routing, fill and GDS in the fourth routing run (`runs/fourth_routing.rst`), with the synthesis settings that keep the RTL's registers, and the whole `signoff run` on the result. The detailed router ended clean after five iterations (about two hours on 14 threads), and the `routing`, `lvs`, `rtl`, `equiv`, `gatesim`, `power` and `ir` checks pass. Setup misses by 36.7 ps at SS in the adders of the statistics slices and hold by 2.4 ps at FF, slew is over the limit on 77 pins, the port registers of `core_clk` spread 107 ps from their mean and clock pins see up to 228 ps of slew at TT on long leaf nets of clock-gated groups. The ECO stage (`make flow-eco`) met setup and hold on the same routed database in its repair, on the flow's extraction and its estimates for the nets it made; its incremental route and a sign-off run after it are still to come. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -24,28 +24,28 @@ A later RTL change needs a reason from a report, a review or a failing test. One
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, after placement | 1.0 GHz, WNS no worse than -50 ps | +0.1 ps after setup repair with ideal clocks (-62.4 ps after resizing) | `runs/third_placement.rst`, commit 2e57ddc |
-| Core clock after the clock tree, both corners, placement parasitics | setup and hold met | setup -50.3 ps (15 endpoints), hold +5.8 ps with a 10 ps margin, 5,538 hold buffers | `runs/third_routing.rst`, commit 48a07da |
-| Core clock after global routing, both corners, global-route parasitics | setup and hold met | setup -95.3 ps after repair (25 endpoints, from -210.7), in the statistics slices; hold -28.4 ps after its repair (total -0.18 ns, from -45.3 ps and -2.75 ns), in the same slices | `runs/third_routing.rst`, commit e0051ba |
-| Global routing overflow, M2 to M7 | 0 | 0 after 10 extra rounds (24.7% of the resources used, M2 53.0% of its reduced tracks) | `runs/third_routing.rst`, commit 48a07da |
-| Detailed routing violations | 0 | 29,785 after the first iteration, where the router was stopped (16,786 by the `routing` check) | `runs/third_routing.rst` |
-| Core clock at sign-off, routed database, extracted | setup and hold met at SS and FF | setup -107.7 ps at SS (56 endpoints, TNS -1.75 ns), hold -36.8 ps at FF (123 endpoints) and -14.7 ps at TT (6) | `signoff run`, `runs/third_routing.rst` |
-| Clock skew over the registers of `core_clk` (own check, 60 ps) | 60 ps | 193.0 ps at SS, 135.4 ps at FF on extracted parasitics, insertion 501 ps mean at SS | `make clocks-final`, `runs/third_routing.rst` |
-| Function of the routed netlist | equal to the synthesised netlist, bench passes | proved equal to the synthesised netlist, and every bench run passes on it (`equiv`, `gatesim`); against the RTL 3,422 registers differ, from synthesis (`rtl`) | `signoff run`, `runs/third_routing.rst`, `runs/register_names.rst` |
+| Core clock after the clock tree, both corners, placement parasitics | setup and hold met | setup -3.7 ps after hold repair (+0.1 ps after setup repair), hold +6.5 ps with a 10 ps margin, 4,315 hold buffers | `runs/fourth_routing.rst`, commit f7abdce |
+| Core clock after global routing, both corners, global-route parasitics | setup and hold met | setup -16.5 ps after repair (1 endpoint, from -93.4 ps and 599), in a statistics slice; hold met with the 10 ps margin after 161 buffers | `runs/fourth_routing.rst`, commit f7abdce |
+| Global routing overflow, M2 to M7 | 0 | 0 after 5 extra rounds (24.5% of the resources used, M2 53.1% of its reduced tracks) | `runs/fourth_routing.rst`, commit f7abdce |
+| Detailed routing violations | 0 | 0 after five iterations (28,864 after the first), 1 h 53 min on 14 threads; the `routing` check passes | `runs/fourth_routing.rst`, commit 239d6d8 |
+| Core clock at sign-off, routed database, extracted | setup and hold met at SS and FF | setup -36.7 ps at SS (34 endpoints, TNS -0.67 ns), hold -2.4 ps at FF (13 endpoints); TT hold met | `signoff run`, `runs/fourth_routing.rst` |
+| Clock skew over the registers of `core_clk` (own check, 60 ps) | 60 ps | 152.3 ps at SS, 143.6 ps at FF on placement parasitics after the tree; not run on the routed database of the fourth routing run (193.0 ps at SS extracted in the third) | `make check-clocks`, `runs/fourth_routing.rst`, `runs/third_routing.rst` |
+| Function of the routed netlist | equal to the synthesised netlist and the RTL, bench passes | proved equal to the synthesised netlist (`equiv`) and to the RTL (`rtl`, 45 of 54,162 compare points by 20,000 random cycles), and every bench run passes on it (`gatesim`) | `signoff run`, `runs/fourth_routing.rst` |
 | Throughput within a picture (`bench_throughput_msps`) | at least 199.07 Msample/s | 200.0 | testbench `workload`, commit 8a48dca |
 | Longest input hold at a picture end (`bench_picture_gap_cycles`) | at most 194,000 cycles | 120,424 | testbench `workload`, commit 8a48dca |
 | Solver cycles, worst picture of the bench | at most 150,000 | 117,544 | testbench `workload`, commit 8a48dca |
-| Standard cells | about 51,000 | 95,240 at synthesis, 108,542 routed (third routing run); 96,456 at synthesis with the settings of commit d245544 | `runs/third_routing.rst`, `runs/register_names.rst` |
-| Utilization | 54% at the floorplan | 53.6% at the floorplan in the frozen outline, 56.5% routed (own check) | `runs/third_routing.rst` |
+| Standard cells | about 51,000 | 96,456 at synthesis in the fourth routing run, 104,490 logic cells after the tree | `runs/fourth_routing.rst`, `runs/first_synthesis.rst` |
+| Utilization | 54% at the floorplan | 53.7% at the floorplan in the frozen outline, 55.9% after the tree (own check); the own check has not run on the routed database of the fourth routing run | `runs/fourth_routing.rst` |
 | Aspect ratio, long side west to east | about 1.6:1 | 1.60 | `runs/third_placement.rst` |
-| SLVT share of cells | at most 25% | 7.4% routed | `make vt-final`, `runs/third_routing.rst` |
-| Scan chains | 16 of near equal length | 1,101 to 1,103 cells a chain, 17,622 flops and the lockup latch; the shift simulation passes on the routed netlist | `make scan-shift`, `runs/third_routing.rst` |
+| SLVT share of cells | at most 25% | 7.35% after the tree in the fourth routing run (own check), 7.4% routed in the third | `make check-vt`, `runs/fourth_routing.rst`, `runs/third_routing.rst` |
+| Scan chains | 16 of near equal length | 1,101 to 1,103 cells a chain, 17,622 flops and the lockup latch; the shift simulation passed on the routed netlist of the third routing run and has not run on the fourth's | `make scan-shift`, `runs/third_routing.rst` |
 | Line and branch coverage of the RTL by the bench | 90% each | 99.4% and 98.4% | `signoff run`, `runs/third_routing.rst` |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `signoff run`, `runs/third_routing.rst` |
-| Four-state check, no control output unknown after reset | none unknown | passes on the RTL and on the routed netlist with both resets released in either order | `make xcheck`, `make xcheck-netlist`, `runs/power_up_reset.rst`, `runs/third_routing.rst` |
-| Static IR drop per rail | at most 3% | 1.07% (7.5 mV), fed at the M9 supply pins, with the workload's power | `signoff run`, `runs/third_routing.rst` |
-| Power, DRC, LVS | see `signoff/alf_est.limits.toml` | 67.4 mW in the workload at TT, 51.4 mW of it in the SRAMs (an estimate, from typical-only SRAM views); DRC 13 rules broken by 592 markers in the sampled windows and LVS 1,369 shorts, from the unrepaired routing | `signoff run`, `runs/third_routing.rst` |
+| Four-state check, no control output unknown after reset | none unknown | passes on the RTL, and on the routed netlist of the third routing run with both resets released in either order; not run on the fourth's netlist | `make xcheck`, `make xcheck-netlist`, `runs/power_up_reset.rst`, `runs/third_routing.rst` |
+| Static IR drop per rail | at most 3% | 1.01% (7.1 mV) on VDD, fed at the M9 supply pins, with the workload's power | `signoff run`, `runs/fourth_routing.rst` |
+| Power, DRC, LVS | see `signoff/alf_est.limits.toml` | 67.1 mW in the workload at TT (an estimate, from typical-only SRAM views); LVS passes (metal traced to the cells' pins, no device extraction in the kit); the deck passes on the 105 of the die's 522 windows that it ran on | `signoff run`, `runs/fourth_routing.rst` |
 
-The figures of the testbench come from the whole `signoff run` of the third routing run on the RTL of commit 8a48dca, which gave the same bench, coverage and mutant figures as `--only lock,design,bench,coverage,mutants` on that commit (`runs/power_up_reset.rst`); its recorded figures are in `runs/signoff.csv`. Open items stand in `signoff/pending` with their figures.
+The figures of the testbench come from the whole `signoff run` of the fourth routing run, and before it of the third, on the RTL of commit 8a48dca, which gave the same bench, coverage and mutant figures as `--only lock,design,bench,coverage,mutants` on that commit (`runs/power_up_reset.rst`); its recorded figures are in `runs/signoff.csv`. Open items stand in `signoff/pending` with their figures.
 
 ## Layout of the repository
 
@@ -72,7 +72,7 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It checks the model and that the cases are up to date, runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. It passed all four steps in a clean clone with an empty HOME on 15 cores: in 51 minutes on commit ca72797, most of it in synthesis (6 minutes) and global placement (27 minutes on 8 threads, most of it in the placer's one-thread timing-driven resizing), in 56 minutes on commit ca898de with flow runs beside it, and in 54 minutes on commit d245544, whose synthesis keeps the RTL's registers (96,456 cells), beside the finishing stages and the sign-off run of the third routing run. Later commits change only the records.
+It checks the model and that the cases are up to date, runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. It passed all four steps in a clean clone with an empty HOME on 15 cores: in 51 minutes on commit ca72797, most of it in synthesis (6 minutes) and global placement (27 minutes on 8 threads, most of it in the placer's one-thread timing-driven resizing), in 56 minutes on commit ca898de with flow runs beside it, in 54 minutes on commit d245544, whose synthesis keeps the RTL's registers (96,456 cells), beside the finishing stages and the sign-off run of the third routing run, and in 51 minutes on commit 8a61694 (the ECO stage) beside the finishing stages and the sign-off run of the fourth routing run. Later commits change only the records.
 
 `make signoff` runs the flow from a clean checkout to the GDS, then the whole `signoff run` and the project's own checks on the final database and netlist: the four-state check on RTL and netlist (`make xcheck`, `make xcheck-netlist`), the scan shift through all chains (`make scan-shift`), clock skew and insertion at both corners, utilization against the frozen outline, and the Vt shares. Each check's log goes to `build/signoff_logs`, and the target fails if any of them failed.
 
