@@ -237,7 +237,9 @@ for the nets it made, and gave 1,338 nets to the router::
     ECO: 660 cells new or resized, 0 removed
     ECO: 1338 nets to route again
 
-ECOROUTE
+The stage's detailed route of those nets had not ended when this record was
+written; its outcome, and the finishing stages and sign-off run after it,
+are for the next run.
 
 What the next run starts from
 -----------------------------
