@@ -58,7 +58,8 @@ flow-final:
 # than the last ECO is first saved as 5_2_route_drt.odb; the ECO reads that
 # and writes 5_2_route.odb again, so that it can be repeated from the same
 # route. `make signoff` leaves it out until its routing half has run on a
-# clean route; so far only its repair has run (runs/third_routing.rst).
+# clean route. So far only its repair has run to its end; its route, in the
+# same session, outgrew the machine's memory (runs/fourth_routing.rst).
 FLOW_ROUTE_ODB = $(FLOW_RESULTS)/5_2_route.odb
 FLOW_DRT_ODB = $(FLOW_RESULTS)/5_2_route_drt.odb
 FLOW_ECO_DONE = $(FLOW_RESULTS)/5_2_route_eco.done

@@ -208,9 +208,19 @@ slice 2: one ``BUFx8`` at x = 99 um drives 15 flops spread from x = 99 to
 211 um along the SRAM row (odb query of ``6_final.odb``). The tree builder
 clustered that gated group's sinks over 112 um.
 
-The project's own checks (``make clocks-final``, ``utilization-final``,
-``vt-final``, ``scan-shift``, ``xcheck-netlist``) were not run on this
-run's routed database in this session.
+The project's own checks on the final database and netlist, run one after
+the other after the sign-off run (one thread each)::
+
+    scan-shift: passed          (16 chains of 1,096 to 1,097 flops and the lockup latch, 1,161 shift cycles, 1,025 scan_out bits compared)
+    xcheck-netlist: passed      (both resets released in either order)
+    utilization-final: passed   (105,161 logic cells, 55.99%)
+    vt-final: passed            (SLVT 7.73% of cells)
+    clocks-final: FAILED        (core_clk 198.3 ps at SS and 124.2 ps at FF over registers)
+
+    core_clk   slow   registers    17316     423.9     508.9     622.2    198.3
+    core_clk   slow   macros           9     497.0     510.4     530.0     33.0
+    core_clk   fast   registers    17316     249.2     290.6     373.3    124.2
+    cfg_clk    slow   registers      236     174.1     190.1     202.1     27.9
 
 The routed picture (``make flow-image IMAGE_ODB=.../6_final.odb
 IMAGE_NAME=final4``, committed as ``fourth_routing_routed.png``):
@@ -237,28 +247,33 @@ for the nets it made, and gave 1,338 nets to the router::
     ECO: 660 cells new or resized, 0 removed
     ECO: 1338 nets to route again
 
-The stage's detailed route of those nets had not ended when this record was
-written; its outcome, and the finishing stages and sign-off run after it,
-are for the next run.
+Its detailed route then ran in the same session on 12 threads. Twelve
+minutes into the router's first iteration (20% of it, no violations yet
+counted) the session held 46.7 GB of the machine's 47, against the 42.2 GB
+peak of the detailed route alone, since the extracted parasitics and the
+timer stay loaded beside the router. It was stopped there; the routed
+database of the detailed route is unchanged. The stage needs to route in a
+session of its own, without the timer and the parasitics, or with fewer
+router threads, before it can run on this machine.
 
 What the next run starts from
 -----------------------------
 
 - The ECO stage on this run's routed database (``make flow-eco``, which
-  keeps the detailed route as ``5_2_route_drt.odb``), then the finishing
-  stages and a sign-off run. Once its incremental route has run clean,
-  ``make signoff`` should run it between the route and the finishing stages.
+  keeps the detailed route as ``5_2_route_drt.odb``), with its route moved
+  into a session of its own so that it fits in the machine's memory, then
+  the finishing stages and a sign-off run. Once its incremental route has
+  run clean, ``make signoff`` should run it between the route and the
+  finishing stages.
 - The clock-pin slew comes from leaf nets of clock-gated groups that the tree
   builder clustered over up to 112 um (the statistics slices' capture and
   write-word groups along the SRAM row). A smaller sink-cluster diameter for
   the tree, or leaf buffers added after it on the long leaf nets, are to be
   judged on the clock-tree database with the own clock check.
 - The port registers' spread (107 ps at SS) and the skew over the registers
-  (152 ps after the tree) still come from the balance between clock-gated
+  (198 ps at SS routed) still come from the balance between clock-gated
   groups.
 - Detailed routing takes about two hours on 14 threads at 42 GB, which
   leaves no room on this machine for a second routing run beside it. Most
   of the first iteration's violations are end-of-line and recheck markers on
   M2 at the cell pins.
-- The project's own checks on the routed database (clock skew, utilization,
-  Vt shares, scan shift, four-state check) are still to run for this run.

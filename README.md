@@ -6,7 +6,7 @@
 
 The picture shows the routed design of the fourth routing run (`runs/fourth_routing.rst`): the eight statistics SRAMs along the south edge in four facing pairs, the SRAM of the solver on the north edge, and the cells spread over the rest of the core.
 
-**Status: not signed off.** The design exists at full size, passes its own testbench, coverage and the mutation check, and has been taken through scan, clock trees, global and detailed routing, fill and GDS in the fourth routing run (`runs/fourth_routing.rst`), with the synthesis settings that keep the RTL's registers, and the whole `signoff run` on the result. The detailed router ended clean after five iterations (about two hours on 14 threads), and the `routing`, `lvs`, `rtl`, `equiv`, `gatesim`, `power` and `ir` checks pass. Setup misses by 36.7 ps at SS in the adders of the statistics slices and hold by 2.4 ps at FF, slew is over the limit on 77 pins, the port registers of `core_clk` spread 107 ps from their mean and clock pins see up to 228 ps of slew at TT on long leaf nets of clock-gated groups. The ECO stage (`make flow-eco`) met setup and hold on the same routed database in its repair, on the flow's extraction and its estimates for the nets it made; its incremental route and a sign-off run after it are still to come. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The design exists at full size, passes its own testbench, coverage and the mutation check, and has been taken through scan, clock trees, global and detailed routing, fill and GDS in the fourth routing run (`runs/fourth_routing.rst`), with the synthesis settings that keep the RTL's registers, and the whole `signoff run` on the result. The detailed router ended clean after five iterations (about two hours on 14 threads), and the `routing`, `lvs`, `rtl`, `equiv`, `gatesim`, `power` and `ir` checks pass. Setup misses by 36.7 ps at SS in the adders of the statistics slices and hold by 2.4 ps at FF, slew is over the limit on 77 pins, the port registers of `core_clk` spread 107 ps from their mean and clock pins see up to 228 ps of slew at TT on long leaf nets of clock-gated groups. The ECO stage (`make flow-eco`) met setup and hold on the same routed database in its repair, on the flow's extraction and its estimates for the nets it made; its incremental route, in the same session as the timer and the extracted parasitics, outgrew the machine's 47 GB and was stopped, so the route is to move into a session of its own before a sign-off run after the ECO. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -29,19 +29,19 @@ A later RTL change needs a reason from a report, a review or a failing test. One
 | Global routing overflow, M2 to M7 | 0 | 0 after 5 extra rounds (24.5% of the resources used, M2 53.1% of its reduced tracks) | `runs/fourth_routing.rst`, commit f7abdce |
 | Detailed routing violations | 0 | 0 after five iterations (28,864 after the first), 1 h 53 min on 14 threads; the `routing` check passes | `runs/fourth_routing.rst`, commit 239d6d8 |
 | Core clock at sign-off, routed database, extracted | setup and hold met at SS and FF | setup -36.7 ps at SS (34 endpoints, TNS -0.67 ns), hold -2.4 ps at FF (13 endpoints); TT hold met | `signoff run`, `runs/fourth_routing.rst` |
-| Clock skew over the registers of `core_clk` (own check, 60 ps) | 60 ps | 152.3 ps at SS, 143.6 ps at FF on placement parasitics after the tree; not run on the routed database of the fourth routing run (193.0 ps at SS extracted in the third) | `make check-clocks`, `runs/fourth_routing.rst`, `runs/third_routing.rst` |
+| Clock skew over the registers of `core_clk` (own check, 60 ps) | 60 ps | 198.3 ps at SS, 124.2 ps at FF on extracted parasitics, insertion 509 ps mean at SS | `make clocks-final`, `runs/fourth_routing.rst` |
 | Function of the routed netlist | equal to the synthesised netlist and the RTL, bench passes | proved equal to the synthesised netlist (`equiv`) and to the RTL (`rtl`, 45 of 54,162 compare points by 20,000 random cycles), and every bench run passes on it (`gatesim`) | `signoff run`, `runs/fourth_routing.rst` |
 | Throughput within a picture (`bench_throughput_msps`) | at least 199.07 Msample/s | 200.0 | testbench `workload`, commit 8a48dca |
 | Longest input hold at a picture end (`bench_picture_gap_cycles`) | at most 194,000 cycles | 120,424 | testbench `workload`, commit 8a48dca |
 | Solver cycles, worst picture of the bench | at most 150,000 | 117,544 | testbench `workload`, commit 8a48dca |
-| Standard cells | about 51,000 | 96,456 at synthesis in the fourth routing run, 104,490 logic cells after the tree | `runs/fourth_routing.rst`, `runs/first_synthesis.rst` |
-| Utilization | 54% at the floorplan | 53.7% at the floorplan in the frozen outline, 55.9% after the tree (own check); the own check has not run on the routed database of the fourth routing run | `runs/fourth_routing.rst` |
+| Standard cells | about 51,000 | 96,456 at synthesis in the fourth routing run, 105,161 logic cells routed | `runs/fourth_routing.rst`, `runs/first_synthesis.rst` |
+| Utilization | 54% at the floorplan | 53.7% at the floorplan in the frozen outline, 56.0% routed (own check) | `runs/fourth_routing.rst` |
 | Aspect ratio, long side west to east | about 1.6:1 | 1.60 | `runs/third_placement.rst` |
-| SLVT share of cells | at most 25% | 7.35% after the tree in the fourth routing run (own check), 7.4% routed in the third | `make check-vt`, `runs/fourth_routing.rst`, `runs/third_routing.rst` |
-| Scan chains | 16 of near equal length | 1,101 to 1,103 cells a chain, 17,622 flops and the lockup latch; the shift simulation passed on the routed netlist of the third routing run and has not run on the fourth's | `make scan-shift`, `runs/third_routing.rst` |
+| SLVT share of cells | at most 25% | 7.7% routed | `make vt-final`, `runs/fourth_routing.rst` |
+| Scan chains | 16 of near equal length | 1,096 to 1,097 flops a chain and the lockup latch (17,551 flops); the shift simulation passes on the routed netlist | `make scan-shift`, `runs/fourth_routing.rst` |
 | Line and branch coverage of the RTL by the bench | 90% each | 99.4% and 98.4% | `signoff run`, `runs/third_routing.rst` |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `signoff run`, `runs/third_routing.rst` |
-| Four-state check, no control output unknown after reset | none unknown | passes on the RTL, and on the routed netlist of the third routing run with both resets released in either order; not run on the fourth's netlist | `make xcheck`, `make xcheck-netlist`, `runs/power_up_reset.rst`, `runs/third_routing.rst` |
+| Four-state check, no control output unknown after reset | none unknown | passes on the RTL and on the routed netlist with both resets released in either order | `make xcheck`, `make xcheck-netlist`, `runs/power_up_reset.rst`, `runs/fourth_routing.rst` |
 | Static IR drop per rail | at most 3% | 1.01% (7.1 mV) on VDD, fed at the M9 supply pins, with the workload's power | `signoff run`, `runs/fourth_routing.rst` |
 | Power, DRC, LVS | see `signoff/alf_est.limits.toml` | 67.1 mW in the workload at TT (an estimate, from typical-only SRAM views); LVS passes (metal traced to the cells' pins, no device extraction in the kit); the deck passes on the 105 of the die's 522 windows that it ran on | `signoff run`, `runs/fourth_routing.rst` |
 
