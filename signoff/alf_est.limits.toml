@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 102000                     # ceiling: twice the planned 51,000
+cells = 102000                     # planned size with margin; synthesis at LANES 18 gave 96,456
 
 [timing]
 max_delay_ns = 1.0                 # crossings between core_clk and cfg_clk, asynchronous resets
@@ -79,3 +79,8 @@ min = 199.07
 [[goal]]
 figure = "bench_picture_gap_cycles"   # longest input hold at a picture end; 2160p24 leaves 194,667
 max = 194000
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # die fixed at RTL freeze, 284.256 x 179.280 um at 54% starting utilization
+max = 50962
