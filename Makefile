@@ -54,13 +54,17 @@ ci:
 	bash .ci/run
 
 # FULL SIGN-OFF
-# From a clean checkout: the flow to the GDS, then the whole sign-off run and
-# the project's own checks on the final database and netlist. Every check
+# From a clean checkout: the flow to the detailed route, the ECO stage, the
+# finishing stages to the GDS, then the whole sign-off run and the project's
+# own checks on the final database and netlist. Every check
 # runs, each log goes to build/signoff_logs, and the target fails at the end
 # if any of them failed. Items in signoff/pending leave the sign-off run OPEN.
 SIGNOFF_CHECKS = signoff-run xcheck xcheck-netlist scan-shift clocks-final utilization-final vt-final
 
-signoff: flow-final
+signoff:
+	$(MAKE) --no-print-directory flow-route
+	$(MAKE) --no-print-directory flow-eco
+	$(MAKE) --no-print-directory flow-final
 	@mkdir -p build/signoff_logs
 	@failed=""; for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > build/signoff_logs/$$check.log 2>&1; then \

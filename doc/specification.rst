@@ -10,7 +10,7 @@ At the end of a picture the solver turns the accumulators into the filter set
 that the filter stage uses on the next picture.
 
 The block is one flat hard macro on ASAP7 at 1.0 GHz, with nine SRAM macros
-and about 51,000 standard cells. The ports and registers, and what the host and
+and about 96,500 standard cells. The ports and registers, and what the host and
 the neighbouring stages see at them, are specified in the interface
 description. This document specifies the function bit for bit, the units, the
 memories, clocking and the floorplan. The Python model in ``model/`` follows
@@ -430,20 +430,59 @@ arrival at the registers, so the SDC is read again once the tree exists.
 Units
 -----
 
-========================= ================ ==================================================
-Unit                      Module           Work
-========================= ================ ==================================================
-Input buffer              ``alf_in_buf``   beat count, framing, gathering flag, a fill and a work buffer of 920 bits, ``in_ready``
-Forward path              ``alf_fwd``      8-stage delay line west to east, class and transpose on beat 11
-Classifier                ``alf_classify`` Laplacians row by row, class and transpose
-Difference generator      ``alf_diff``     one sample every P cycles: 12 clipped differences and the target
-MAC lanes                 ``alf_lane``     operand select, 12x12 multiply in two stages, one-cycle accumulate
-Block sums                ``alf_blocksum`` energy squarer, hold register of the 91 block sums
-Statistics update         ``alf_stats``    read-add-write of the class accumulators, touched masks, bank ownership
-Solver                    ``alf_solver``   prefix sums, merge, LDL^T, coefficients, clip trial, publication
-Register port             ``alf_regs``     settings, status, result reads, crossings
-Wrappers                  ``sram_256x128``, ``sram_256x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
-========================= ================ ==================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+     - Cells
+   * - Input buffer
+     - ``alf_in_buf``
+     - beat count, framing, gathering flag, a fill and a work buffer of 920 bits, ``in_ready``
+     - 2,105
+   * - Forward path
+     - ``alf_fwd``
+     - 8-stage delay line west to east, class and transpose on beat 11
+     - 954
+   * - Classifier
+     - ``alf_classify``
+     - Laplacians row by row, class and transpose
+     - 7,203
+   * - Difference generator
+     - ``alf_diff``
+     - one sample every P cycles: 12 clipped differences and the target
+     - 9,016
+   * - MAC lanes (18)
+     - ``alf_lane``
+     - operand select, 12x12 multiply in two stages, one-cycle accumulate
+     - 31,194
+   * - Block sums
+     - ``alf_blocksum``
+     - energy squarer, hold register of the 91 block sums
+     - 6,414
+   * - Statistics update
+     - ``alf_stats``
+     - read-add-write of the class accumulators, touched masks, bank ownership
+     - 15,117
+   * - Solver
+     - ``alf_solver``
+     - prefix sums, merge, LDL^T, coefficients, clip trial, publication
+     - 25,200
+   * - Register port
+     - ``alf_regs``
+     - settings, status, result reads, crossings
+     - 656
+   * - Wrappers
+     - ``sram_256x128``, ``sram_256x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - 
+     - 
+
+The cell counts are those of each unit synthesized alone with the flow's
+settings at LANES 18 (first synthesis record). Flat synthesis of the whole
+block gives 96,456 cells (fourth routing run), fewer than the sum, because
+logic is shared across unit edges. This is the planned size. The first
+estimate of about 51,000 cells was made before any synthesis.
 
 A block buffer keeps the 76 window samples that some diamond of the block
 reaches and the 16 original samples, 920 bits. The input buffer fills one
@@ -456,13 +495,21 @@ placed with its group.
 Memories
 --------
 
-========================= ================== ===============================================
-Instances                 Macro              Contents
-========================= ================== ===============================================
-``u_stats_b0_m0`` .. m3   ``fakeram_256x128`` accumulator bank 0
-``u_stats_b1_m0`` .. m3   ``fakeram_256x128`` accumulator bank 1
-``u_solve_mem``           ``fakeram_256x64``  solver working matrix, distortions, two filter sets
-========================= ================== ===============================================
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Contents
+   * - ``u_stats_b0_m0`` to ``u_stats_b0_m3``
+     - ``fakeram_256x128``
+     - accumulator bank 0
+   * - ``u_stats_b1_m0`` to ``u_stats_b1_m3``
+     - ``fakeram_256x128``
+     - accumulator bank 1
+   * - ``u_solve_mem``
+     - ``fakeram_256x64``
+     - solver working matrix, distortions, two filter sets
 
 The macros sit behind the wrappers ``sram_256x128`` and ``sram_256x64``. The
 kit's simulation model ORs a write into the old word, so the project keeps its

@@ -2,8 +2,9 @@
 # Sourced by flow/eco_run.tcl (make flow-eco) on the database that detailed
 # routing wrote. On extracted parasitics: slew and capacitance repair, setup
 # repair, and hold repair that takes no setup slack. Only new and resized
-# cells move, only the nets on their pins or with changed pins lose their
-# wires, and the detailed router takes those again.
+# cells move, and only the nets on their pins or with changed pins lose their
+# wires. Global routing takes those again here, and the detailed router in a
+# session of its own (flow/eco_route.tcl).
 set block [ord::get_db_block]
 
 set_propagated_clock [all_clocks]
@@ -43,12 +44,13 @@ foreach net [$block getNets] {
 # REPAIR
 # The repair sees the extracted parasitics of every net it leaves alone.
 global_route -start_incremental
-set margins {}
-append_env_var margins SETUP_SLACK_MARGIN -setup_margin 1
-append_env_var margins HOLD_SLACK_MARGIN -hold_margin 1
+# Setup is repaired to a margin of its own, because the Vt swap that follows
+# the block's sign-off spends setup slack on these paths.
 repair_design -verbose
-repair_timing -setup {*}$margins -verbose
-repair_timing -hold {*}$margins -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+eco_report repaired
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $::env(REPORTS_DIR)/5_2_route_eco_electrical.rpt
 
 # LEGALIZATION
 # Unchanged cells are locked, so that only new and resized cells move.
@@ -104,7 +106,3 @@ dict for {name net} $touched {
 }
 puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
-
-set eco_route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1]
-append_env_var eco_route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$eco_route_args

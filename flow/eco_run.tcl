@@ -1,11 +1,8 @@
-# ECO STAGE
+# ECO STAGE, REPAIR
 # Runs flow/eco.tcl on the detailed route saved as 5_2_route_drt.odb and
-# writes the step's 5_2_route.odb again, which the finishing stages read.
+# writes the repaired database with its new global routes, which
+# flow/eco_route.tcl routes in detail.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 source $::env(PROJECT_ROOT)/flow/eco.tcl
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
-if {![design_is_routed]} {
-  error "Design has unrouted nets."
-}
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco_grt.odb

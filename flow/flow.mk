@@ -55,21 +55,27 @@ flow-final:
 
 # ECO STAGE
 # Between detailed routing and the finishing stages. A detailed route newer
-# than the last ECO is first saved as 5_2_route_drt.odb; the ECO reads that
-# and writes 5_2_route.odb again, so that it can be repeated from the same
-# route. `make signoff` leaves it out until its routing half has run on a
-# clean route. So far only its repair has run to its end; its route, in the
-# same session, outgrew the machine's memory (runs/fourth_routing.rst).
+# than the last ECO is first saved as 5_2_route_drt.odb. The repair reads
+# that and writes its global routes, the detailed router takes them in a
+# session of its own, and 5_2_route.odb is written again, which the
+# finishing stages read. The stage is skipped while the route and the ECO's
+# own sources are those of its last run.
 FLOW_ROUTE_ODB = $(FLOW_RESULTS)/5_2_route.odb
 FLOW_DRT_ODB = $(FLOW_RESULTS)/5_2_route_drt.odb
 FLOW_ECO_DONE = $(FLOW_RESULTS)/5_2_route_eco.done
+FLOW_ECO_SOURCES = flow/eco.tcl flow/eco_run.tcl flow/eco_route.tcl flow/config.mk constraints/alf_est.sdc
 
 flow-eco:
 	test -f $(FLOW_ROUTE_ODB)
+	key=$$(cat $(FLOW_ECO_SOURCES) | sha256sum | cut -d' ' -f1); \
 	if [ ! -f $(FLOW_ECO_DONE) ] || [ $(FLOW_ROUTE_ODB) -nt $(FLOW_ECO_DONE) ]; then \
-	  cp $(FLOW_ROUTE_ODB) $(FLOW_DRT_ODB); fi
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_run.tcl) RUN_LOG_NAME_STEM=5_2_route_eco
-	touch $(FLOW_ECO_DONE)
+	  cp $(FLOW_ROUTE_ODB) $(FLOW_DRT_ODB); rm -f $(FLOW_ECO_DONE); fi; \
+	if [ -f $(FLOW_ECO_DONE) ] && [ "$$(cat $(FLOW_ECO_DONE))" = "$$key" ]; then \
+	  echo "ECO stage up to date"; exit 0; fi; \
+	rm -f $(FLOW_ECO_DONE) && \
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_run.tcl) RUN_LOG_NAME_STEM=5_2_route_eco && \
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_2_route_eco_drt && \
+	echo "$$key" > $(FLOW_ECO_DONE)
 
 # PLACED TIMING
 # Setup repair with ideal clocks at the slow corner, after the resizer, to judge

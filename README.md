@@ -34,7 +34,7 @@ A later RTL change needs a reason from a report, a review or a failing test. One
 | Throughput within a picture (`bench_throughput_msps`) | at least 199.07 Msample/s | 200.0 | testbench `workload`, commit 8a48dca |
 | Longest input hold at a picture end (`bench_picture_gap_cycles`) | at most 194,000 cycles | 120,424 | testbench `workload`, commit 8a48dca |
 | Solver cycles, worst picture of the bench | at most 150,000 | 117,544 | testbench `workload`, commit 8a48dca |
-| Standard cells | about 51,000 | 96,456 at synthesis in the fourth routing run, 105,161 logic cells routed | `runs/fourth_routing.rst`, `runs/first_synthesis.rst` |
+| Standard cells | about 96,500 (LANES 18 synthesis; first estimate 51,000) | 96,456 at synthesis in the fourth routing run (units alone: input buffer 2,105, forward path 954, classifier 7,203, difference generator 9,016, lanes 31,194, block sums 6,414, statistics 15,117, solver 25,200, register port 656), 105,161 logic cells routed | `runs/fourth_routing.rst`, `runs/first_synthesis.rst` |
 | Utilization | 54% at the floorplan | 53.7% at the floorplan in the frozen outline, 56.0% routed (own check) | `runs/fourth_routing.rst` |
 | Aspect ratio, long side west to east | about 1.6:1 | 1.60 | `runs/third_placement.rst` |
 | SLVT share of cells | at most 25% | 7.7% routed | `make vt-final`, `runs/fourth_routing.rst` |
