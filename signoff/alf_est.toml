@@ -32,6 +32,16 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# UNIT BENCH
+# The solver's bench drives the dropped-start race and result reads whose address moves under
+# them, which the top's ports never show. The mutant check mutates only the flattened top, so
+# this bench runs the solver as written and counts for coverage alone.
+[[extra_bench]]
+top = "alf_solver_tb"
+files = ["tb/models/ICGx1_ASAP7_75t_R.v", "tb/models/fakeram_256x64.v", "tb/alf_solver_tb.sv"]
+plusargs = ["+test=start_drop", "+test=result_hold"]
+timescale = "1ns/1ps"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
