@@ -284,10 +284,47 @@ Runs
      - Handshake taking a transfer on the reset edge, ``in_ready`` gated
        asynchronously.
 
+Solver unit testbench
+---------------------
+
+``tb/alf_solver_tb.sv`` drives ``alf_solver`` alone, with the solver memory
+behind its wrapper and small models of the front and of the core side of the
+register port. The statistics banks never close, so the solver does not
+solve. The bench checks two rules of the unit that the ports of ``alf_est``
+do not show:
+
+* ``+test=start_drop``. A picture whose first block ends in a framing error
+  is dropped and gets no clip set. The solver may offer a clip set only from
+  the start of a live picture until the front takes it or the picture is
+  dropped. The bench drops a start on each of beats 1 to 11 of its first
+  block, with the settings snapshot answered after 2, 5, 12 or 40 cycles,
+  once on its own and once behind a start that came with a framing error and
+  keeps its request out. Among these 88 drops are drops in the cycle that
+  the snapshot request leaves. A live picture follows every drop, with
+  ``TRIAL_EN`` clear, and must be offered the ``CLIP`` of its own snapshot.
+* ``+test=result_hold``. The solver takes the result address with the
+  request. The register port holds the address until the answer, except
+  after a configuration reset has abandoned a read, when its next access can
+  move the address while the core still answers. The bench fills the solver
+  memory with words that all differ and reads twelve result addresses
+  (``COUNT``, ``INFO``, ``PCLIP``, ``RATIO``, five ``FILTER`` words and the
+  unused indices 4, 15 and 331) once with the address held. It then reads each of them with
+  the address moved to each of the other eleven, one to four cycles after
+  the request, 528 reads in all. Every read must return the word read with
+  the address held, with one answer for each request. ``COUNT`` must read 0
+  after reset, and so must indices 15 and 331.
+
+The sign-off runs the bench as an extra bench of ``signoff/alf_est.toml``, so
+it counts for coverage and must pass in the mutation check with no mutant
+on. Each run takes well under a second.
+
 Limits
 ------
 
 * ``scan_en`` is held at 0. Scan shift is covered by its own simulation.
+* The mutation check mutates only the flattened top, so the solver unit
+  testbench catches none of its mutants. The two survivors, which only that
+  bench catches, are listed under Results.
 * ``in_ready`` at 0 while both block buffers are full is seen only through
   the throughput figure.
 * Simulation has no metastability, so a reset pin that changes close to an
@@ -334,16 +371,29 @@ In the test-mode phase the handshakes fell at edge f + 1, ``in_ready`` was 1
 again after edge r + 1, and the write held over the configuration reset
 completed at edge r + 1 with its value kept.
 
-The mutation check caught 28 of the 30 mutants drawn over all modules and all
-20 in control logic. The test-mode phase catches the two mutants of the
-configuration reset's test-mode bypass (the bypass never taken, and the pin
-seen as asserted). The ``read_cycle`` mutant of ``alf_stats.sv`` (``step <=
-5'd16`` stuck at 1) that survived the run before is not drawn now. It only
-added reads of the gathering bank at steps 18 and 20 of an update,
-after the last capture, and no output uses those reads.
+``signoff run signoff/alf_est.toml --only bench,coverage,mutants --out
+build/so_mut`` on commit c74351b, whose RTL is that of d9dea2f, passed all
+three checks. Its mutation check caught 28 of the 30 mutants drawn over all
+modules and all 20 in control logic, with one more control mutant set aside
+by rule (``alf_diff.sv:358``, a copy phase). The draw is the same as in the
+sign-off run of the fourth routing run. The test-mode phase catches the two
+mutants of the configuration reset's test-mode bypass (the bypass never
+taken, and the pin seen as asserted).
 
-Two mutants survive. No input has been found that shows either of them at the
-ports:
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 383 s
+           note: survivor 7 (all): rtl/alf_solver_pic.sv:167: '!drop_start' stuck at 1, in the logic of u_solver.u_pic.out_live
+           note: survivor 28 (all): rtl/alf_solver.sv:489: u_regs.res_req stuck at 1 as the condition of 'result_addr <= res_addr;', in the logic of u_solver.result_addr
+
+Two mutants survive, and no bench of the sign-off can catch them. We have
+found no input that shows either of them at the ports of ``alf_est``, for
+the reasons below. The solver unit testbench catches both, but the mutation
+check mutates only the flattened top (its ``mutated.v`` holds the module
+``alf_est`` and nothing below it) and builds every other module from its own
+source. Under every mutant the unit testbench therefore runs the solver as
+written, and its runs pass (``mutants/runs/7.log`` and ``28.log`` of the run
+end in ``BENCH PASS``).
 
 * ``alf_solver_pic.sv:167``, ``!drop_start`` stuck at 1 in ``out_live``. It
   acts only when a start is dropped in the cycle that its snapshot request
@@ -359,21 +409,32 @@ ports:
   ``result_addr``. The configuration side changes the result address only
   when it starts an access, and it starts none while a result read is in
   flight. The address can change under a core read only after a
-  configuration reset has abandoned the read and the host offers another
-  address during the reset. The core discards the answer of that read, so
-  the mutant can only end it sooner (an address outside the solver memory
-  needs no free memory cycle), and the host's next result read then
-  completes sooner. The interface gives no lower bound on that time. Our
-  host holds its request through a configuration reset, so the bench never
-  reaches the case.
+  configuration reset has abandoned the read, at edge f + 5 at the earliest
+  in the terms of the reset checks above, while the core stops taking new
+  reads a few core cycles after the pin falls. The read would have to wait
+  more than 12 core cycles for a free cycle of the solver memory. Over the
+  ten runs the memory was never busy for more than 7 cycles in a row and no
+  result read waited more than 8, measured by a probe bound into the solver
+  in a build of the bench outside the sign-off. Even then the core discards
+  the answer of that read, so the mutant could only end it sooner and let
+  the host's next result read complete sooner, and the interface gives no
+  lower bound on that time.
 
-``clip_trial`` now drops a start in the cycle that its snapshot request
+On copies of the RTL with each mutant applied to the source, the unit
+testbench fails the run aimed at it and passes the other:
+
+.. code-block:: text
+
+   +test=start_drop   ERROR at 17.500 ns: clip set 5a5a5a offered with no live picture start waiting
+   +test=result_hold  ERROR at 418.000 ns: result 1 read a0261111 with the address changed to 2 after 1 cycles, expected 50262222
+
+``clip_trial`` also drops a start in the cycle that its snapshot request
 leaves. A second start right behind it removes the extra entry, so the first
 mutant changes nothing there. With the dropped start marked live alone
 (``out_dead`` without ``drop_start`` on line 168, tried on a copy of the
 RTL) the run fails on ``INFO`` and ``PCLIP`` of set 6. Twenty-five short
-scripts built around the drop were also run on the mutation check's build, once without a
-mutant and once with the first one. They made 279 such drops, eight of them
+scripts built around the drop were also run on the mutation check's build,
+once without a mutant and once with the first one. They made 279 such drops, eight of them
 leaving the extra entry in the mutant, and every output matched cycle for
 cycle.
 
@@ -391,10 +452,12 @@ came close together. Those runs took 94 s in all, mostly in solves.
 Coverage
 --------
 
-``signoff run signoff/alf_est.toml --only coverage`` on commit 97369a7 gave
-99.3% of the RTL's lines and 98.3% of its branches over the ten runs, against
-90% each. Its list of what no run reached is ``coverage/uncovered.txt`` in the
-run's output folder. The check runs in CI from now on.
+The run ``build/so_mut`` above gave 99.44% of the RTL's lines (2,325 of
+2,338) and 98.60% of its branches (1,124 of 1,140) over the ten runs and the
+two runs of the solver unit testbench, against 90% each. The ten runs alone
+give 99.4% and 98.4%, which is what binds at a release. Its list of what no
+run reached is ``coverage/uncovered.txt`` in the run's output folder. The
+check runs in CI.
 
 Known weaknesses
 ----------------
