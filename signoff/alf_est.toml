@@ -34,7 +34,7 @@ model = ["tb/models/fakeram_256x64.v"]
 
 # UNIT BENCH
 # The solver's bench drives the dropped-start race and result reads whose address moves under
-# them, which the top's ports never show. The mutant check mutates only the flattened top, so
+# them, which the top's bench does not reach. The mutant check mutates only the flattened top, so
 # this bench runs the solver as written and counts for coverage alone.
 [[extra_bench]]
 top = "alf_solver_tb"
