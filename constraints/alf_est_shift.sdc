@@ -1,6 +1,8 @@
 # CLOCKS
-create_clock -name core_clk -period 10000 [get_ports core_clk]
-create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+# The tester drives both clock pins at 100 MHz from the same edges, so the two
+# clocks are synchronous in this mode.
+create_clock -name core_clk -period 10000 -waveform {0 5000} [get_ports core_clk]
+create_clock -name cfg_clk -period 10000 -waveform {0 5000} [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 100 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk cfg_clk}]
@@ -75,10 +77,12 @@ set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # CROSSINGS
-# The two clocks are asynchronous. Every path from one to the other ends at
-# the first stage of a two-flop synchronizer or at a register that takes data
-# held stable under a synchronized handshake. Those endpoints are found from
-# the registers of each domain, bounded to one core period, and have no hold check.
+# The functional crossings end at synchronizers and handshake-held registers.
+# They keep the bound and the missing hold check of the func mode, because
+# shifting never uses them while scan_en is 1. Scan inputs are left out of the
+# list. The only one that the other clock reaches is the step of chain 15 from
+# its lockup latch (cfg_clk) into its first core flop, which is timed for setup
+# and hold on the tester's common edges.
 # An empty list is skipped, since the exception would then cover every path
 # launched by the clock.
 proc crossing_endpoints {launch capture} {
@@ -88,6 +92,9 @@ proc crossing_endpoints {launch capture} {
   }
   set endpoints {}
   foreach pin [sta::get_fanout -from [all_registers -clock $launch -output_pins] -endpoints_only -flat] {
+    if {[get_property $pin lib_pin_name] eq "SI"} {
+      continue
+    }
     if {[dict exists $captured [get_full_name $pin]]} {
       lappend endpoints $pin
     }
@@ -98,9 +105,9 @@ proc crossing_endpoints {launch capture} {
 foreach {launch capture} {cfg_clk core_clk core_clk cfg_clk} {
   set endpoints [crossing_endpoints $launch $capture]
   if {[llength $endpoints] > 0} {
-    # Asynchronous crossing, bounded to one core period.
+    # Functional crossing, unused in shift, bounded as in the func mode.
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks $launch] -to $endpoints
-    # Asynchronous crossing, so no hold check.
+    # Functional crossing, unused in shift, so no hold check.
     set_false_path -hold -from [get_clocks $launch] -to $endpoints
   }
 }
