@@ -40,11 +40,21 @@ Clocks and resets
   ``STATUS.CORE_RESET`` or start a stray result read. The four-state check
   (``make xcheck``) holds both resets for only their 10 cycles, with the
   core released first, and passes (runs/power_up_reset.rst).
-* Scan uses 16 chains with ``scan_en`` and ``test_mode`` at 1 and both clocks
-  at 100 MHz. Chains 0 to 14 hold ``core_clk`` flops. Chain 15 holds the
-  ``cfg_clk`` flops, then a lockup latch (``scan_lockup_15``), then
-  ``core_clk`` flops. Every flop inverts (its scan output is ``QN``), so a
-  chain of odd length inverts the shifted data.
+* Scan uses 16 chains with ``scan_en`` and ``test_mode`` at 1. Chains 0 to
+  14 hold ``core_clk`` flops. Chain 15 holds the ``cfg_clk`` flops, then a
+  lockup latch (``scan_lockup_15``), then ``core_clk`` flops. Every flop
+  inverts (its scan output is ``QN``), so a chain of odd length inverts the
+  shifted data.
+* In shift the tester must drive ``core_clk`` and ``cfg_clk`` at 100 MHz
+  (10 ns) with the same rising and falling edges, so the two clocks are
+  synchronous there, unlike in operation. The lockup latch is transparent
+  while ``cfg_clk`` is low. It passes the last ``cfg_clk`` flop's bit on the
+  falling edge and holds it through the next rising edge, at which the first
+  ``core_clk`` flop takes it. Half a period is thus left for the difference
+  between the two clock trees and between the tester's two clock pins, and
+  the shift constraints time this step for setup and hold on the common
+  edges. The other paths between the clocks are functional crossings, which
+  shifting does not use, and keep the bound of the functional mode.
 
 Physical
 --------

@@ -41,6 +41,10 @@ Port               Dir   Width  Clock      Function
 ``scan_out``       out   16                scan chain outputs
 ================== ===== ====== ========== ================================================
 
+The clock rates above are those of operation. In scan shift, with
+``scan_en`` and ``test_mode`` at 1, the tester drives ``core_clk`` and
+``cfg_clk`` at 100 MHz with the same edges.
+
 The west stream
 ---------------
 

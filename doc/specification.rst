@@ -404,12 +404,18 @@ the data path running at full rate.
 Modes
 -----
 
-``func`` holds ``scan_en`` and ``test_mode`` at 0. ``shift`` holds both at 1
-and runs both clocks at 100 MHz. Capture uses the ``func`` constraints. Full
-scan uses 16 chains of near equal length, stitched by location after global
+``func`` holds ``scan_en`` and ``test_mode`` at 0. ``shift`` holds both at 1,
+and the tester then runs both clocks at 100 MHz on the same edges, so they are
+synchronous in that mode. Capture uses the ``func`` constraints. Full scan
+uses 16 chains of near equal length, stitched by location after global
 placement. Chains 0 to 14 hold ``core_clk`` flops. Chain 15 holds the
 ``cfg_clk`` flops, then core flops after a lockup latch. The SRAMs are not
 scanned, and their chip enables are held off while ``scan_en`` is 1.
+
+The ``shift`` constraints time the step of chain 15 through its lockup latch
+for setup and hold on the common edges. The functional crossings carry nothing
+while ``scan_en`` is 1, and keep the bound and the missing hold check of the
+``func`` mode.
 
 Once the clock tree is built, each chain keeps its flops but is reordered so
 that the flops of one leaf clock net follow each other. Only the steps
