@@ -5,6 +5,14 @@ set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 100 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk cfg_clk}]
 
+# TRANSITION TARGETS
+# The clock-pin bar is 60 ps at the typical corner, and the slow corner gives
+# clock pins 1.35 times the typical slew (median over the registers of the
+# fourth routing run), so clock paths are held to 80 ps at every corner. Data
+# paths keep the library's 320 ps.
+set_max_transition -clock_path 80 [all_clocks]
+set_max_transition -data_path 320 [all_clocks]
+
 # MODE
 # Functional operation holds scan shift and the reset bypass off.
 set_case_analysis 0 [get_ports scan_en]

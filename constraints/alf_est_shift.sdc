@@ -7,6 +7,11 @@ set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 100 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk cfg_clk}]
 
+# TRANSITION TARGETS
+# As in the functional mode, derived there.
+set_max_transition -clock_path 80 [all_clocks]
+set_max_transition -data_path 320 [all_clocks]
+
 # MODE
 # Scan shift runs with the reset synchronizers bypassed.
 set_case_analysis 1 [get_ports scan_en]

@@ -68,8 +68,22 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
 export ALF_SDC = $(PROJECT_ROOT)/constraints/alf_est.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
+# Leaf clusters are bounded so that a BUFx8 drives each within the clock
+# slew target (constraints/alf_est.sdc), and gated branches are balanced in
+# levels against the free ones. The arguments replace the stock set.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 24 \
+  -buf_list {$(CTS_BUF_LIST)}
+# Gate groups are cut into parts of at most 40 um, width plus height, each
+# with its own copy of the gate (flow/clock_gates.tcl).
+export ALF_GATE_SPAN = 40
+export ALF_GATE_MIN_SINKS = 4
 export HOLD_SLACK_MARGIN = 10
+# Setup after the tree and after global routing is repaired to a margin,
+# because the fourth routing run lost 20 ps from global to detailed routing
+# and the ECO's route on the routed database did not converge.
+export SETUP_SLACK_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
@@ -83,7 +97,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_layers.tcl
 export DETAILED_ROUTE_END_ITERATION = 40
 # The ECO stage on the routed database is a stage of its own
 # (`make flow-eco`, flow/eco.tcl), between detailed routing and the
-# finishing stages.
+# finishing stages. Its setup repair aims above zero to leave the Vt swap
+# after sign-off some slack.
+export ECO_SETUP_MARGIN = 10
 # The kit has no antenna rules, so antenna repair adds no routing rounds.
 
 # FINISHING

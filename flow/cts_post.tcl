@@ -1,10 +1,12 @@
 set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
-# Each SRAM joins the ungated register tree at the input of the leaf buffer
-# nearest its clock pin, one buffer ahead of the flops. The SRAM inputs need
-# 50 ps of hold, and an early SRAM clock gives the hold from the flops that
-# drive them without a chain of delay cells. Setup into the SRAMs has room.
+# Each SRAM gets a clock buffer of its own next to its pin, fed from the net
+# one level above the leaf buffer nearest that pin, so that it is clocked
+# one buffer ahead of the flops. The SRAM inputs need 50 ps of hold, and the
+# early clock gives it from the flops that drive them without a chain of
+# delay cells. Setup into the SRAMs has room. A pin hung straight on a tree
+# net saw up to 108 ps of slew at the typical corner.
 proc tree_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -55,6 +57,8 @@ set leaves [leaf_buffers $root]
 if {[llength $leaves] == 0} {
   utl::error FLW 32 "core_clk has no leaf buffers"
 }
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
 foreach entry $::sram_clock_pins {
   lassign $entry name net_name
   set inst [$block findInst $name]
@@ -71,20 +75,38 @@ foreach entry $::sram_clock_pins {
     }
   }
   set net [[$best findITerm A] getNet]
-  $pin connect $net
-  puts "Clock tree: $name on [$net getName] ahead of [$best getName],\
-    [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away"
+  set driver [tree_driver $net]
+  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer "${name}_clkbuf"]
+  [$buffer findITerm A] connect $net
+  set sram_net [odb::dbNet_create $block "${name}_clk"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  $pin disconnect
+  $pin connect $sram_net
+  # Beside the pin, on the side of the macro that holds it.
+  set box [$inst getBBox]
+  set side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -1 : 1}]
+  set buffer_x [expr {$side < 0 ? [$box xMin] - 2 * $dbu - [$sram_buffer getWidth] : [$box xMax] + 2 * $dbu}]
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "Clock tree: $name on [$net getName] by its own buffer, from [$best getName]\
+    [format %.1f [expr {$best_distance / double($dbu)}]] um away"
 }
+global_connect
 
 # CHAIN ORDER
 source $::env(PROJECT_ROOT)/flow/scan_reorder.tcl
 
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets count from the mean clock arrival, so the SDC is read again
-# now that the tree exists. The flow leaves scan_en free, as at the floorplan.
+# now that the tree exists. The flow leaves scan_en and test_mode free, as at
+# the floorplan.
 set ::clock_tree_built 1
 source $::env(ALF_SDC)
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
 # TIMING REPAIR

@@ -23,3 +23,9 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins held back"
+
+# CLOCK GATES BY LOCATION
+source $::env(PROJECT_ROOT)/flow/clock_gates.tcl
+global_connect
+detailed_placement
+check_placement -verbose

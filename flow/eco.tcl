@@ -2,13 +2,15 @@
 # Sourced by flow/eco_run.tcl (make flow-eco) on the database that detailed
 # routing wrote. On extracted parasitics: slew and capacitance repair, setup
 # repair, and hold repair that takes no setup slack. Only new and resized
-# cells move, and only the nets on their pins or with changed pins lose their
-# wires. Global routing takes those again here, and the detailed router in a
-# session of its own (flow/eco_route.tcl).
+# cells move, and only the nets on their pins or with changed pins are routed
+# again globally. The detailed router then routes the whole block from the
+# global routes in a session of its own (flow/eco_route.tcl).
 set block [ord::get_db_block]
 
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+# As in the flow, the test ports stay free so that repair sees their nets.
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # EXTRACTED PARASITICS
 # One set of extraction rules serves both corners, as in the final report.
@@ -30,6 +32,17 @@ proc eco_report {label} {
 
 eco_extract
 eco_report before
+
+# NOTHING TO REPAIR
+# A route that meets setup, hold and the electrical limits on the ECO's own
+# extraction is passed on unchanged, so that its detailed route stands.
+set ::eco_changes -1
+if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && [sta::max_slew_violation_count] == 0 \
+    && [sta::max_capacitance_violation_count] == 0 && [sta::max_fanout_violation_count] == 0} {
+  puts "ECO: setup, hold and electrical limits met, nothing to repair"
+  set ::eco_changes 0
+  return
+}
 
 # STARTING STATE
 set start_master [dict create]
@@ -74,6 +87,7 @@ dict for {name master} $start_master {
   }
 }
 puts "ECO: [llength $changed] cells new or resized, $removed removed"
+set ::eco_changes [expr {[llength $changed] + $removed}]
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -104,5 +118,15 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [dict size $touched] nets to route again"
+puts "ECO: [dict size $touched] nets with new global routes"
 global_route -end_incremental
+
+# The detailed router then takes every net again from its global route. On
+# the fourth routing run, with the untouched nets' wires kept, its first
+# iteration counted 1,235,610 violations at 30% and was stopped.
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}

@@ -5,6 +5,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_eco_grt.odb 5_1_grt.sdc
 
+set stream [open $::env(RESULTS_DIR)/5_2_route_eco.changes]
+set changes [string trim [read $stream]]
+close $stream
+if {$changes == 0} {
+  puts "ECO: no change, the detailed route stands"
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1

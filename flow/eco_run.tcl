@@ -6,3 +6,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 source $::env(PROJECT_ROOT)/flow/eco.tcl
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco_grt.odb
+set stream [open $::env(RESULTS_DIR)/5_2_route_eco.changes w]
+puts $stream $::eco_changes
+close $stream

@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: synth floorplan place resize flow-cts flow-grt flow-route flow-eco flow-final place-timing report-units ci-flow check-constraints check-floorplan check-clocks check-utilization check-vt early-signoff \
-  flow-image flow-times flow-clean
+  flow-image flow-unit-image flow-times flow-clean
 
 # STAGES
 synth:
@@ -153,6 +153,12 @@ flow-image:
 	ODB_FILE=$(abspath $(IMAGE_ODB)) DEF_FILE=$(abspath $(FLOW_BUILD))/$(IMAGE_NAME).def \
 	  openroad -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/layout_image.py $(FLOW_BUILD)/$(IMAGE_NAME).def $(FLOW_BUILD)/$(IMAGE_NAME).png 1200
+
+# The placement coloured by unit, from the registers' names.
+flow-unit-image:
+	UNIT_ODB=$(abspath $(IMAGE_ODB)) UNIT_TSV=$(abspath $(FLOW_BUILD))/$(IMAGE_NAME)_units.tsv \
+	  openroad -exit -no_init scripts/unit_cells.tcl
+	$(PYTHON_EXE) scripts/unit_image.py $(FLOW_BUILD)/$(IMAGE_NAME)_units.tsv $(FLOW_BUILD)/$(IMAGE_NAME)_units.png 1200
 
 flow-times:
 	@grep -H "Elapsed time" $(FLOW_LOGS)/*.log | sed -e 's|.*/||' -e 's/\.log:Elapsed time:/ /' -e 's/\[h:\]min:sec.*//'

@@ -35,6 +35,10 @@ proc snake_order {points row_height} {
 
 # Late arrival in ps of a flop's clock pin, the latest over the loaded corners.
 proc clock_arrival {flop} {
+  set name [$flop getName]
+  if {[info exists ::arrival_of($name)]} {
+    return $::arrival_of($name)
+  }
   # An exact name: the flops' names hold brackets, which a pattern would read.
   set pin [sta::find_pin "[$flop getName]/CLK"]
   if {$pin eq "" || $pin eq "NULL"} {
@@ -59,7 +63,80 @@ proc clock_arrival {flop} {
   if {$latest eq ""} {
     utl::error FLW 53 "[$flop getName] has no propagated clock arrival"
   }
+  set ::arrival_of($name) $latest
   return $latest
+}
+
+# CHAIN ENDS
+# The first and last flop of a chain are port registers of scan_in and
+# scan_out, which sign-off holds within 50 ps of the mean clock arrival at
+# the port registers. The mean is that of the sample and register ports'
+# registers, and each chain starts and ends on the flops nearest to it.
+# The two steps next to the ends can then see skew that hold repair mends.
+proc port_flops {pattern} {
+  set block [ord::get_db_block]
+  set flops {}
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master]} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial] && $other ne $iterm} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+proc mean_arrival {flops} {
+  set sum 0.0
+  foreach flop $flops {
+    set sum [expr {$sum + [clock_arrival $flop]}]
+  }
+  return [expr {$sum / [llength $flops]}]
+}
+
+proc nearest_flop {flops target} {
+  set best ""
+  set best_distance 0
+  foreach flop $flops {
+    if {[string match *.meta* [$flop getName]]} {
+      continue
+    }
+    set distance [expr {abs([clock_arrival $flop] - $target)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc with_ends {order target} {
+  set head [nearest_flop $order $target]
+  set order [lsearch -all -inline -not -exact $order $head]
+  set tail [nearest_flop $order $target]
+  set order [lsearch -all -inline -not -exact $order $tail]
+  return [concat [list $head] $order [list $tail]]
 }
 
 # A shift step is safe for hold when the capturing flop's clock comes no later
@@ -111,6 +188,10 @@ sta::find_timing
 
 source $::env(PROJECT_ROOT)/flow/scan_connect.tcl
 
+set core_target [mean_arrival [concat [port_flops in_*] [port_flops out_*]]]
+set cfg_target [mean_arrival [port_flops reg_*]]
+puts [format "Scan reorder: chain ends near %.1f ps (core_clk) and %.1f ps (cfg_clk)" $core_target $cfg_target]
+
 # CHAINS FROM THE STITCHING
 set chain_file $::env(REPORTS_DIR)/scan_chains.tsv
 set stream [open $chain_file]
@@ -143,10 +224,12 @@ dict for {chain elements} $members {
       lappend core_part $inst
     }
   }
-  set order [concat [leaf_order $cfg_part] $lockup [leaf_order $core_part]]
-  set last [lindex $order end]
-  if {[string match *.meta* [$last getName]]} {
-    set order [lreplace $order end-1 end $last [lindex $order end-1]]
+  if {[llength $cfg_part] > 0} {
+    set cfg_order [with_ends [leaf_order $cfg_part] $cfg_target]
+    set core_order [with_ends [leaf_order $core_part] $core_target]
+    set order [concat $cfg_order $lockup $core_order]
+  } else {
+    set order [with_ends [leaf_order $core_part] $core_target]
   }
   dict set chains $chain $order
 }
