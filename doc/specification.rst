@@ -426,12 +426,46 @@ Clock tree
 ----------
 
 The core clock tree is one tree for flops and SRAM clock pins. The tree is
-built for the flops and clock gates, and each SRAM clock pin then joins the
-ungated tree at the input of the leaf buffer nearest to it, one buffer ahead
-of the flops. The SRAM inputs need 50 ps of hold, and the early SRAM clock
-gives the flops that drive them that hold without delay cells, while setup
-into the SRAMs keeps its room. The port budgets count from the mean clock
-arrival at the registers, so the SDC is read again once the tree exists.
+built for the flops and clock gates. Each SRAM clock pin then gets a clock
+buffer of its own, fed from the ungated tree one level above the leaf buffer
+nearest to it, so that the SRAM is clocked one buffer ahead of the flops.
+The SRAM inputs need 50 ps of hold, and the early SRAM clock gives the flops
+that drive them that hold without delay cells, while setup into the SRAMs
+keeps its room. The port budgets count from the mean clock arrival at the
+registers, so the SDC is read again once the tree exists.
+
+Before the tree is built, the group of each clock gate is cut by location
+into parts of at most 40 um (width plus height), and every part gets its own
+copy of the gate with the same clock, enable and test enable, placed at the
+centre of its registers. A leaf net then never spans the SRAM row.
+
+Clock transitions are held to 60 ps at the typical corner by sign-off. The
+slow corner gives clock pins about 1.35 times the typical slew, so the
+constraints set 80 ps on clock paths at every corner, and 320 ps on data
+paths, the library's limit.
+
+The skew over the registers of a clock is held to a tenth of its period less
+the setup uncertainty, the hold uncertainty and the 10 ps hold margin of the
+flow, which the constraints already charge to every path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ps)
+     - Setup uncertainty (ps)
+     - Hold uncertainty and margin (ps)
+     - Skew limit (ps)
+   * - ``core_clk``
+     - 1000
+     - 30
+     - 8 + 10
+     - 52
+   * - ``cfg_clk``
+     - 4000
+     - 100
+     - 8 + 10
+     - 282
 
 Units
 -----

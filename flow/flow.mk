@@ -118,8 +118,13 @@ CLOCK_ODB ?= $(FLOW_CTS_ODB)
 CLOCK_SPEF ?=
 AREA_ODB ?= $(FLOW_PLACED_ODB)
 
+# Skew limits: a tenth of the period less the setup uncertainty, the hold
+# uncertainty and the flow's hold margin (the specification's clocking section).
+CLOCK_SKEW_LIMITS = core_clk 52 cfg_clk 282
+
 check-clocks:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report_$(basename $(notdir $(CLOCK_ODB))) \
+	  CLOCK_SKEW_LIMITS='$(CLOCK_SKEW_LIMITS)' \
 	  CHECK_ODB=$(abspath $(CLOCK_ODB)) CHECK_SDC=$(abspath constraints/alf_est.sdc) \
 	  CHECK_SPEF=$(if $(CLOCK_SPEF),$(abspath $(CLOCK_SPEF)))
 

@@ -5,7 +5,8 @@ read_sdc $::env(CHECK_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
-set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT_PS)] ? $::env(CLOCK_SKEW_LIMIT_PS) : 60}]
+# Skew limits in ps by clock, as the specification derives them.
+set skew_limits $::env(CLOCK_SKEW_LIMITS)
 set corners $::env(CORNERS)
 set failures {}
 
@@ -128,13 +129,17 @@ foreach pin [all_registers -clock_pins] {
 # group and the row over all sinks is shown for reference.
 set lines {}
 lappend lines "Clock insertion delay and skew, late arrivals of the active edge in ps"
-lappend lines "Parasitics estimated from $parasitics, skew limit $skew_limit ps within the registers and within the macros of a clock"
+lappend lines "Parasitics estimated from $parasitics, skew limits [join [lmap {clock limit} $skew_limits {format "%s ps for %s" $limit $clock}] {, }] within the registers and within the macros of a clock"
 lappend lines [format "%-10s %-6s %-10s %7s %9s %9s %9s %8s" clock corner sinks count min mean max skew]
 foreach clock_object [all_clocks] {
   if {[$clock_object is_virtual]} {
     continue
   }
   set clock [get_name $clock_object]
+  if {![dict exists $skew_limits $clock]} {
+    error "clock tree: no skew limit for $clock"
+  }
+  set skew_limit [dict get $skew_limits $clock]
   foreach corner $corners {
     set all {}
     foreach group {registers macros all} {
