@@ -283,3 +283,58 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 
      - 15,484
      - ``fourth_routing.rst``
+   * - ECO stage on the fourth run's routed database, route in a session of its own
+     - 62b5e2e + this session's ECO split
+     - ECO repair, detailed route stopped
+     - +10.4 (ECO extraction)
+     - 0.0
+     - +10.0
+     - 
+     - 1,235,610 at 30% of the first iteration, stopped
+     - 
+     - 
+     - ``fifth_routing.rst``
+   * - tree trial on the fourth placement: gate copies by location, bounded leaf clusters, balanced levels, SRAM clock buffers
+     - f4cb478 (before commit)
+     - clock tree
+     - -1.0
+     - 
+     - +7.9
+     - 
+     - 
+     - 
+     - 
+     - ``fifth_routing.rst``
+   * - branch balancing after the tree (three versions, not adopted)
+     - not committed
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``fifth_routing.rst``
+   * - slice fences, two boxes and one box a slice (not adopted)
+     - not committed
+     - placement (legalization failed, then global placement diverged)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``fifth_routing.rst``
+   * - fifth routing, tree and global routing on the fourth placement
+     - f4cb478
+     - global routing
+     - -5.7
+     - 
+     - +8.4 (SRAM inputs)
+     - 0
+     - not run
+     - 
+     - 
+     - ``fifth_routing.rst``
