@@ -91,11 +91,15 @@ report-units:
 # They read the placed database as it stands and fail if it is missing, so
 # that a change of the sources during a check does not restart the flow.
 FLOW_MODE_SDCS = constraints/alf_est.sdc constraints/alf_est_shift.sdc
+FLOW_MODE_CHECKS = $(addprefix check-constraints-,$(basename $(notdir $(FLOW_MODE_SDCS))))
 
-check-constraints:
-	$(foreach sdc,$(FLOW_MODE_SDCS),$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_constraints.tcl) \
-	  RUN_LOG_NAME_STEM=check_constraints_$(basename $(notdir $(sdc))) \
-	  CHECK_ODB=$(abspath $(FLOW_PLACED_ODB)) CHECK_SDC=$(abspath $(sdc)) &&) true
+.PHONY: $(FLOW_MODE_CHECKS)
+
+check-constraints: $(FLOW_MODE_CHECKS)
+
+$(FLOW_MODE_CHECKS): check-constraints-%:
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_constraints.tcl) RUN_LOG_NAME_STEM=check_constraints_$* \
+	  CHECK_ODB=$(abspath $(FLOW_PLACED_ODB)) CHECK_SDC=$(abspath $(filter %/$*.sdc,$(FLOW_MODE_SDCS)))
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
@@ -135,8 +139,20 @@ early-signoff:
 	cat $(FLOW_EARLY_LOG)
 	grep -q '^SIGNOFF PARTIAL' $(FLOW_EARLY_LOG)
 
-ci-flow: place
-	$(MAKE) --no-print-directory check-constraints check-floorplan early-signoff flow-times
+# CI FLOW
+# CI places in a folder of its own, so that the real flow never starts from
+# its database. Its global placement is neither timing-driven nor
+# routability-driven. The timing-driven resizing took 27 of the stage's 28
+# minutes, mostly on one thread, and the routability rounds another minute.
+# CI's checks judge the constraints, floorplan, pins, chains and taps, and
+# neither mode changes those. The checks then run side by side.
+CI_FLOW_BUILD ?= build/flow_ci
+
+ci-flow:
+	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 place
+	$(MAKE) --no-print-directory -k -j 4 --output-sync=target FLOW_BUILD=$(CI_FLOW_BUILD) \
+	  check-constraints check-floorplan early-signoff
+	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) flow-times
 
 # LAYOUT PICTURE
 # Of the placed database by default, or of the one given as IMAGE_ODB.
