@@ -142,14 +142,16 @@ early-signoff:
 # CI FLOW
 # CI places in a folder of its own, so that the real flow never starts from
 # its database. Its global placement is neither timing-driven nor
-# routability-driven. The timing-driven resizing took 27 of the stage's 28
-# minutes, mostly on one thread, and the routability rounds another minute.
-# CI's checks judge the constraints, floorplan, pins, chains and taps, and
-# neither mode changes those. The checks then run side by side.
+# routability-driven, and its stages report no metrics. The timing-driven
+# resizing took 27 of the stage's 28 minutes, mostly on one thread, the
+# routability rounds another minute, and the metrics of the floorplan and of
+# global placement 90 s each. CI's checks judge the constraints, floorplan,
+# pins, chains and taps, which the two placement modes leave as they are, and
+# the metrics change no database. The checks then run side by side.
 CI_FLOW_BUILD ?= build/flow_ci
 
 ci-flow:
-	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 place
+	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1 place
 	$(MAKE) --no-print-directory -k -j 4 --output-sync=target FLOW_BUILD=$(CI_FLOW_BUILD) \
 	  check-constraints check-floorplan early-signoff
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) flow-times
