@@ -150,9 +150,15 @@ early-signoff:
 # the metrics change no database. The checks then run side by side.
 CI_FLOW_BUILD ?= build/flow_ci
 
+# The source list of flow/config.mk goes through Python each time the
+# platform's makefiles name it, 27 times or 7 s in every make of a stage. CI
+# reads the same list once and passes it on the command line.
+CI_VERILOG_FILES = $(addprefix $(CURDIR)/,$(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+
 ci-flow:
-	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1 place
-	$(MAKE) --no-print-directory -k -j 4 --output-sync=target FLOW_BUILD=$(CI_FLOW_BUILD) \
+	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) VERILOG_FILES='$(CI_VERILOG_FILES)' \
+	  GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1 place
+	$(MAKE) --no-print-directory -k -j 4 --output-sync=target FLOW_BUILD=$(CI_FLOW_BUILD) VERILOG_FILES='$(CI_VERILOG_FILES)' \
 	  check-constraints check-floorplan early-signoff
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) flow-times
 
