@@ -283,3 +283,14 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 
      - 15,484
      - ``fourth_routing.rst``
+   * - CI flow in its own folder, placement neither timing- nor routability-driven (clean-clone CI)
+     - 64668f4
+     - global placement, chains stitched
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 96,581
+     - 15,607
+     - ``ci_time.rst``

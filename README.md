@@ -72,7 +72,7 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It checks the model and that the cases are up to date, runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. It passed all four steps in a clean clone with an empty HOME on 15 cores: in 51 minutes on commit ca72797, most of it in synthesis (6 minutes) and global placement (27 minutes on 8 threads, most of it in the placer's one-thread timing-driven resizing), in 56 minutes on commit ca898de with flow runs beside it, in 54 minutes on commit d245544, whose synthesis keeps the RTL's registers (96,456 cells), beside the finishing stages and the sign-off run of the third routing run, and in 51 minutes on commit 8a61694 (the ECO stage) beside the finishing stages and the sign-off run of the fourth routing run. Later commits change only the records.
+It checks the model and that the cases are up to date, runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. The flow of CI (`make ci-flow`) runs in `build/flow_ci`, apart from the real flow, and its global placement is neither timing-driven nor routability-driven, because its checks judge the constraints, floorplan, pins, chains and taps and not the timing. Its four checks run side by side. `make place` and `make signoff` keep the settings of `flow/config.mk`. CI passed all four steps in a clean clone with an empty HOME on 15 cores in 18.5 minutes on commit 64668f4, with synthesis taking 7.8 minutes, the floorplan 2.0, placement to the stitched chains 4.8 and the four checks 3.9 (`runs/ci_time.rst`). Before this change it took 51 minutes on commit 8a61694, 27 of them in the placer's timing-driven resizing. Later commits change only the records.
 
 `make signoff` runs the flow from a clean checkout to the GDS, then the whole `signoff run` and the project's own checks on the final database and netlist: the four-state check on RTL and netlist (`make xcheck`, `make xcheck-netlist`), the scan shift through all chains (`make scan-shift`), clock skew and insertion at both corners, utilization against the frozen outline, and the Vt shares. Each check's log goes to `build/signoff_logs`, and the target fails if any of them failed.
 
