@@ -31,8 +31,8 @@ module alf_stats (
 
   // UPDATE SEQUENCE
   // Row r of every SRAM is read at step 2r, captured with its block sums at
-  // 2r+1, added in two halves at 2r+2 and 2r+3 and written at 2r+5, so reads
-  // and writes take turns on the single port.
+  // 2r+1, summed by chunk at 2r+2, carried at 2r+3 and written at 2r+5, so
+  // reads and writes take turns on the single port.
   logic             busy;
   logic [4:0]       step;
   logic             gather_bank;
@@ -40,16 +40,16 @@ module alf_stats (
   logic             start;
   logic             read_cycle;
   logic             capture_cycle;
-  logic             low_cycle;
-  logic             high_cycle;
+  logic             sum_cycle;
+  logic             carry_cycle;
   logic             write_cycle;
   logic             last_cycle;
 
   assign start = hold_valid && !busy && !bank_closed[gather_bank];
   assign read_cycle = busy && !step[0] && step <= 5'd16;
   assign capture_cycle = busy && step[0] && step <= 5'd17;
-  assign low_cycle = busy && !step[0] && step >= 5'd2 && step <= 5'd18;
-  assign high_cycle = busy && step[0] && step >= 5'd3 && step <= 5'd19;
+  assign sum_cycle = busy && !step[0] && step >= 5'd2 && step <= 5'd18;
+  assign carry_cycle = busy && step[0] && step >= 5'd3 && step <= 5'd19;
   assign write_cycle = busy && step[0] && step >= 5'd5;
   assign last_cycle = busy && step == 5'd21;
   assign hold_free = capture_cycle && step == 5'd17;
@@ -143,7 +143,7 @@ module alf_stats (
       end else begin
         if (capture_cycle)
           select_row <= {select_row[7:0], select_row[8]};
-        if (high_cycle)
+        if (carry_cycle)
           add_part <= {add_part[1:0], add_part[2]};
       end
     end
@@ -183,86 +183,81 @@ module alf_stats (
       addend_word <= addend;
     end
 
-    // ADD
-    // A link bit sits below every 16-bit chunk of each half. It passes the carry
-    // into the chunk, or stops it where a slot begins, which is at chunk j when
-    // j mod 3 equals the row part. This lets one adder serve all three rows.
-    // Each half is a carry-select adder: every chunk is summed with a carry in
-    // of 0 and of 1, and the carries then ripple through the four link bits and
-    // select the sums. A plain 70-bit add here was the longest placed path.
-    logic [7:0]  link;
-    logic        carry_kept;
-    logic        carry_middle;
-    logic [63:0] sum_low;
-    logic [63:0] sum_high;
-    logic        carry_low;
-    logic        carry_high;
+    // CHUNK SUMS
+    // Every 16-bit chunk is summed with a carry in of 0 and registered with
+    // its generate and propagate bits. The carries into the chunks are left
+    // to the next cycle, so no carry crosses a chunk boundary in this one.
+    logic         sum_clk;
+    logic [127:0] chunk_word;
+    logic [7:0]   chunk_generate;
+    logic [7:0]   chunk_propagate;
+
+    clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (sum_cycle),
+      .test_enable (scan_en),
+      .gclk        (sum_clk)
+    );
+
+    logic [7:0][16:0] chunk_sum;
+    logic [7:0]       propagate;
+
+    for (genvar j = 0; j < 8; j++) begin : g_chunk
+      logic [15:0] current;
+      logic [15:0] addend_part;
+
+      assign current = read_word[16 * j +: 16];
+      assign addend_part = addend_word[16 * j +: 16];
+      assign chunk_sum[j] = 17'(current) + 17'(addend_part);
+      assign propagate[j] = &(current ^ addend_part);
+    end
+
+    always_ff @(posedge sum_clk) begin
+      for (int j = 0; j < 8; j++) begin
+        chunk_word[16 * j +: 16] <= chunk_sum[j][15:0];
+        chunk_generate[j] <= chunk_sum[j][16];
+      end
+      chunk_propagate <= propagate;
+    end
+
+    // CARRIES AND WRITE WORD
+    // A link bit below every chunk passes the carry into it, or stops it where
+    // a slot begins, which is at chunk j when j mod 3 equals the row part, so
+    // one adder serves all three rows. The write word is held for two cycles,
+    // because the write waits for the next free cycle of the port.
+    logic         carry_clk;
+    logic [7:0]   link;
+    logic [8:0]   chunk_carry;                // carry into each chunk, and out of the row
+    logic [127:0] carried_word;
+    logic         carry_kept;
 
     for (genvar j = 0; j < 8; j++) begin : g_link
       assign link[j] = !add_part[j % 3];
     end
 
-    for (genvar h = 0; h < 2; h++) begin : g_half
-      logic [3:0][16:0] chunk_sum0;           // carry out and sum, carry in 0
-      logic [3:0][16:0] chunk_sum1;           // carry out and sum, carry in 1
-      logic [4:0]       chunk_carry;          // carry into each chunk's link bit
+    assign chunk_carry[0] = link[0] && carry_kept;
+    for (genvar j = 0; j < 8; j++) begin : g_carry
+      logic carry_out;
 
-      assign chunk_carry[0] = h == 0 ? carry_kept : carry_middle;
-      for (genvar i = 0; i < 4; i++) begin : g_chunk
-        logic        chunk_in;
-        logic [15:0] current;
-        logic [15:0] addend_part;
-
-        assign current = read_word[64 * h + 16 * i +: 16];
-        assign addend_part = addend_word[64 * h + 16 * i +: 16];
-        assign chunk_sum0[i] = 17'(current) + 17'(addend_part);
-        assign chunk_sum1[i] = 17'(current) + 17'(addend_part) + 17'd1;
-        assign chunk_in = link[4 * h + i] && chunk_carry[i];
-        assign chunk_carry[i + 1] = chunk_in ? chunk_sum1[i][16] : chunk_sum0[i][16];
-        if (h == 0) begin : g_low
-          assign sum_low[16 * i +: 16] = chunk_in ? chunk_sum1[i][15:0] : chunk_sum0[i][15:0];
-        end else begin : g_high
-          assign sum_high[16 * i +: 16] = chunk_in ? chunk_sum1[i][15:0] : chunk_sum0[i][15:0];
-        end
-      end
-      if (h == 0) begin : g_low_carry
-        assign carry_low = chunk_carry[4];
-      end else begin : g_high_carry
-        assign carry_high = chunk_carry[4];
+      assign carried_word[16 * j +: 16] = chunk_word[16 * j +: 16] + 16'(chunk_carry[j]);
+      assign carry_out = chunk_generate[j] || (chunk_propagate[j] && chunk_carry[j]);
+      if (j < 7) begin : g_inner
+        assign chunk_carry[j + 1] = link[j + 1] && carry_out;
+      end else begin : g_top
+        assign chunk_carry[j + 1] = carry_out;
       end
     end
 
-    // LOW HALF
-    logic        low_clk;
-    logic [63:0] low_word;
-
-    clock_gate u_low_gate (
+    clock_gate u_carry_gate (
       .clk         (clk),
-      .enable      (low_cycle),
+      .enable      (carry_cycle),
       .test_enable (scan_en),
-      .gclk        (low_clk)
+      .gclk        (carry_clk)
     );
 
-    always_ff @(posedge low_clk) begin
-      low_word <= sum_low;
-      carry_middle <= carry_low;
-    end
-
-    // HIGH HALF AND WRITE WORD
-    // The write word is held for two cycles, because the write waits for the
-    // next free cycle of the port.
-    logic high_clk;
-
-    clock_gate u_high_gate (
-      .clk         (clk),
-      .enable      (high_cycle),
-      .test_enable (scan_en),
-      .gclk        (high_clk)
-    );
-
-    always_ff @(posedge high_clk) begin
-      write_word[k] <= {sum_high, low_word};
-      carry_kept <= carry_high;
+    always_ff @(posedge carry_clk) begin
+      write_word[k] <= carried_word;
+      carry_kept <= chunk_carry[8];
     end
 
     assign row_ce[k] = (read_cycle && use_read) || write_cycle;
