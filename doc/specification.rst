@@ -194,6 +194,71 @@ passes to the solver, and the next picture gathers into the other bank. If the
 solver still holds that bank, the first update of the new picture waits and the
 input stalls.
 
+Statistics update
+~~~~~~~~~~~~~~~~~
+
+An update adds the 91 block sums of one block into the 36 rows of its class,
+nine in each SRAM of the gathering bank. The four slices of ``alf_stats``
+(``g_slice[k]``, one per SRAM) work in parallel on the same row index. An
+update takes 22 cycles, steps 0 to 21, and a new one starts only in a cycle
+when none is running, so at most one is in flight. A block takes 80 cycles,
+so the update never limits the rate. Row r (0 to 8) of class c passes these
+steps in every slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Registers loaded at the end of the step
+     - Work
+   * - 2r
+     -
+     - read of row 9c + r
+   * - 2r + 1
+     - ``read_word``, ``addend_word``
+     - the word read (zero for an untouched class) and the block sums of the
+       same row, taken at the SRAM pins
+   * - 2r + 2
+     - ``chunk_word``, ``chunk_generate``, ``chunk_propagate``
+     - each 16-bit chunk summed with a carry in of 0, its carry out, and
+       whether a carry in would pass through it
+   * - 2r + 3
+     - ``write_word``, ``carry_kept``
+     - the carry into each chunk resolved and added, and the carry out of bit
+       127 kept for the next row
+   * - 2r + 5
+     -
+     - write of row 9c + r from ``write_word``
+
+Reads fall on even steps and writes on odd ones, so the single port of an
+SRAM is never asked for both in one cycle. The carry into chunk j is the
+carry out of chunk j - 1, or 0 where a slot begins, which is at chunk j when
+j mod 3 equals r mod 3. Slots 2 and 5 straddle two rows, so chunk 0 of rows
+with r mod 3 at 1 or 2 takes ``carry_kept`` from the row before. The add is
+split at the chunk boundaries so that no cycle holds a chunk adder and the
+carry chain in series, since the two together made the longest path of the
+block. The first add step holds a 16-bit add, and the second a chain of eight
+AND-OR steps and a 16-bit increment.
+
+The pipeline has no read-after-write hazard on an SRAM row, for these
+reasons:
+
+* Within an update the nine rows of a slice are distinct. Each is read once,
+  at step 2r, and written once, at step 2r + 5, and no later step reads it.
+* The next update starts at the earliest in the cycle after step 21, which
+  writes the last row. Its first read therefore follows every write of the
+  update before, also when both blocks have the same class.
+* Every pipeline register is loaded once per row and read before it is loaded
+  again. ``read_word`` and ``addend_word`` of row r are read at step 2r + 2
+  and reloaded at the end of 2r + 3. ``chunk_word`` and its carry bits are read
+  at 2r + 3 and reloaded at the end of 2r + 4. ``write_word`` is read by the
+  write at 2r + 5 and reloaded at the end of that step. ``carry_kept`` of row
+  r is read by row r + 1 at step 2r + 5 and reloaded at the end of it.
+* Row 0 of an update begins a slot at chunk 0, so the ``carry_kept`` that the
+  update before left behind, or an unknown one after reset, is never added.
+* The bank closes at step 21 with its last write, so the solver never reads a
+  row that is still in the pipeline.
+
 Solver
 ------
 
