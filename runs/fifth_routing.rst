@@ -144,3 +144,58 @@ Trials not adopted
   It was stopped. The stage now routes the whole block from the global
   routes after a repair, which costs a full detailed route, and passes a
   route that already meets setup, hold and the electrical limits unchanged.
+
+Fifth routing run
+-----------------
+
+Run: the fourth run's placement (``3_place.odb``, copied into a folder of
+its own), then the flow of commit f4cb478 from the clock tree on: the tree
+and its repair on 8 threads, global routing and its repair on 8 threads, and
+detailed routing on 14 threads, each step started by its own ``make do-``
+target. The placement is not rebuilt, so the flow's later change to hold
+``test_mode`` free before placement repair is not in it (the port is free
+from the tree on). Helper runs shared the machine with the detailed route.
+
+The tree took 20 min 52 s, 19 min of them in the repair after it, and gave
+the same skew as the trial (111.5 ps at SS, 91.0 ps at FF on placement
+parasitics; the own check's limit is now 52 ps). After repair, setup read
++12.0 ps and hold +7.9 ps on placement parasitics, with 3,764 hold buffers
+against 4,315 in the fourth run. The chain ends moved to the flops nearest
+the ports' mean arrival (470.2 ps at SS), and all registers on port paths of
+``core_clk`` came within 20 ps of their mean on placement parasitics::
+
+    Scan reorder: chain ends near 470.2 ps (core_clk) and 212.8 ps (cfg_clk)
+    in_data 128 -16.5 -8.9      out_data 128 14.2 19.7
+    scan_in  16 (core_clk heads) -2.3 to 1.6      scan_out 16 -17.4 1.7
+
+Global routing took 40 min 29 s with no overflow (24.8% of the resources,
+M2 52.4%). Its repair buffered the slew misses (92 nets, 171 buffers, the
+``test_mode`` net among them) and reached, on global-route parasitics at
+SS, -5.7 ps at the worst endpoint against -16.5 ps in the fourth run, with
+hold met by 8.4 ps at FF after 237 buffers. The worst hold endpoints are the
+SRAM inputs, so the early SRAM clock still gives their 50 ps of hold with
+8 ps to spare at this stage::
+
+    u_stats.g_slice[2].carry_kept$_DFF_P_/D (SDFHx2_ASAP7_75t_SL) 1410.28 1415.94   -5.66 (VIOLATED)
+    u_stats.g_slice[2].carry_middle$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1409.00 1410.38   -1.37 (VIOLATED)
+    u_stats.write_word[380]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1399.80 1399.04    0.76 (MET)
+    u_stats_b1_m1.u_ram/wd_in[103] (fakeram_256x128)  310.09  318.46    8.37 (MET)
+
+The setup class is the row add of statistics slice 2: from
+``addend_word[66]`` to ``carry_kept`` it runs through 30 cells, all SLVT,
+for 912 ps of logic, and the capture clock comes 64 ps before the launch
+clock (40 ps after the reconvergence credit), because the two registers
+hang on copies of two different gates. The solver's bank row, -98.8 ps at
+the fourth run's resized placement, met by 42.5 ps; its worst path still
+drives a select net of 63 loads and an OA211x2 into 33 fF (210 ps of slew).
+
+Detailed routing on 14 threads took 55 min 30 s for its first iteration
+(30,437 violations) and was down to 4 violations in a later iteration when
+the session ended. The machine was replaced before the route was written, so
+the fifth run has no routed database, no ECO stage and no sign-off run. Its
+global-route figures above are its result.
+
+The setup class that it left, the row add of a statistics slice, is taken
+out in RTL for the next run: the add is split into a chunk-sum cycle and a
+carry cycle (the specification's statistics update section), which took the
+slice's worst internal path in a unit synthesis at SS from 636 to 441 ps.
