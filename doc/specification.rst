@@ -569,7 +569,7 @@ Units
    * - Statistics update
      - ``alf_stats``
      - read-add-write of the class accumulators, touched masks, bank ownership
-     - 15,117
+     - 14,324
    * - Solver
      - ``alf_solver``
      - prefix sums, merge, LDL^T, coefficients, clip trial, publication
@@ -584,8 +584,10 @@ Units
      - 
 
 The cell counts are those of each unit synthesized alone with the flow's
-settings at LANES 18 (first synthesis record). Flat synthesis of the whole
-block gives 96,456 cells (fourth routing run), fewer than the sum, because
+settings at LANES 18 (first synthesis record), and for the statistics unit
+with its deferred-carry row add (``make synth`` with ``DESIGN_NAME=alf_stats``
+at commit 84b6a8b, 15,117 before). Flat synthesis of the whole
+block gives 95,164 cells (sixth routing run, commit 84b6a8b), fewer than the sum, because
 logic is shared across unit edges. This is the planned size. The first
 estimate of about 51,000 cells was made before any synthesis.
 

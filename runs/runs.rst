@@ -284,7 +284,7 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 15,484
      - ``fourth_routing.rst``
    * - ECO stage on the fourth run's routed database, route in a session of its own
-     - 62b5e2e + this session's ECO split
+     - e5551f0
      - ECO repair, detailed route stopped
      - +10.4 (ECO extraction)
      - 0.0

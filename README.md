@@ -17,7 +17,7 @@ The RTL is frozen from commit 6087d0c (the carry-select row add of the statistic
 | Die | 284.256 | 179.280 |
 | Core | 279.936 | 174.960 |
 
-A later RTL change needs a reason from a report, a review or a failing test. One has been made and kept since. Commit 8a48dca lets the core synchronize the configuration reset pin itself and read the configuration domain's handshake levels as idle while it is asserted, because the four-state check failed when the core left reset first at power-up (`runs/power_up_reset.rst`). Commit 06e7742 built each 16-bit chunk of the statistics adder from 4-bit carry-select blocks, because the routed design of the third routing run missed setup by 108 ps on the chunks' ripple chains; it came out worse at placement and was taken back in commit e244527 (`runs/adder_blocks.rst`). The flow now takes the frozen outline as given instead of sizing it again from the netlist; with the changed netlist the starting utilization is 53.6%.
+A later RTL change needs a reason from a report, a review or a failing test. One has been made and kept since. Commit 8a48dca lets the core synchronize the configuration reset pin itself and read the configuration domain's handshake levels as idle while it is asserted, because the four-state check failed when the core left reset first at power-up (`runs/power_up_reset.rst`). Commit 06e7742 built each 16-bit chunk of the statistics adder from 4-bit carry-select blocks, because the routed design of the third routing run missed setup by 108 ps on the chunks' ripple chains; it came out worse at placement and was taken back in commit e244527 (`runs/adder_blocks.rst`). The flow now takes the frozen outline as given instead of sizing it again from the netlist; with the changed netlist the starting utilization is 53.6%. Commit 6bcfeda splits the statistics row add into a chunk-sum cycle and a carry cycle, because global routing of the fifth routing run left the row add of statistics slice 2 5.7 ps short at SS with 912 ps of logic in 30 cells (`runs/fifth_routing.rst`); the read, write and step schedule is unchanged, and the unit's worst internal path in a unit synthesis at SS fell from 636 to 441 ps.
 
 ## Targets and results
 
