@@ -46,6 +46,9 @@ scan-shift:
 # PHYSICAL FLOW
 include flow/flow.mk
 
+# VT ECO ON THE CLOSED DATABASE
+include eco/eco.mk
+
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED_ODB) --out build/signoff_early
 
