@@ -532,6 +532,61 @@ flow, which the constraints already charge to every path:
      - 8 + 10
      - 282
 
+Threshold-voltage ECO
+---------------------
+
+The block is closed with LVT used freely and SLVT under its cap. After that,
+logic cells of the closed, routed database are swapped to their RVT twins
+until RVT is at least 35% of the standard cells, counted without tap, fill
+and decap cells. SLVT stays at most 25%. The three flavours share footprint,
+pins and routing obstructions and differ only in their implant layers, so
+every cell keeps its place and every wire stays. Only the database, the
+netlist, the parasitics and the GDS are written again. Clock tree cells are
+never swapped, nor are cells marked do-not-touch.
+
+Cells are taken in order of their worst setup slack at SS in ``func``, in
+steps from 300 ps down to 35 ps. RVT is about 40% slower than LVT at SS (a
+``NAND2xp5`` goes from 11.5 to 16.0 ps), so a path with slack S and about
+1000 - S ps of logic can take a full swap only if 0.4 (1000 - S) is at most
+S less the margin, that is from about 290 ps. Below that the steps come down
+slowly and each is checked before the next. A cell swapped back is not
+offered again.
+
+Each mode is then timed at SS and at FF, one corner in a session, on the
+frozen database's extraction (the swap moves no wire). An endpoint fails if
+its slack falls below the ECO's margin and below its own slack in the frozen
+database, and a pin fails if its slew, capacitance or fanout is over its
+limit and worse than before. The swapped cells behind a failure are swapped
+back, and the check is repeated until a whole round of the four sessions
+changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Value
+     - Derivation
+   * - Setup
+     - 5 ps
+     - The flow's ECO stage read the sign-off's setup slack at SS exactly on the same extraction (fourth routing run). The remaining difference is the port budgets' reference register, chosen before the swap here and after it at sign-off. An RVT flop has 0.02 fF less clock-pin load than an LVT one, which moves a leaf net by far less than 1 ps. The flow repairs setup to 10 ps on the routed database, so the ECO may spend half of it.
+   * - Hold
+     - 3 ps
+     - A two-corner session read FF hold 2.3 ps worse than the sign-off (fourth routing run). Sessions of one corner remove that cause, and the margin still covers it. Swapped data cells only slow a path, so hold mostly improves.
+   * - Electrical
+     - 0
+     - Slew, capacitance and fanout are judged against the limits themselves.
+   * - RVT goal
+     - 36%
+     - The 35% floor and one point for cells swapped back by the checks after the swap.
+
+A slack or slew within 0.1 ps of its frozen value counts as unchanged,
+since the electrical report rounds to 0.01 ps.
+
+In ``shift`` the value of ``scan_en`` is set on the scan flops' SE pins and
+not on the port. OpenSTA passes no clock edge through an ICG whose SE is
+held at 1, which would leave every register behind a clock gate untimed in
+this mode.
+
 Units
 -----
 
