@@ -205,7 +205,7 @@ proc candidate_slacks {} {
 # slack in the frozen database, so that a miss the ECO did not make is never
 # blamed on it. Keys are the endpoint and the check. The timer frees its
 # paths at the next search, so the suspects of a failure are taken at once.
-proc ends_below {delay margin {before ""}} {
+proc ends_below {delay margin {judged 0} {before {}}} {
   set found {}
   foreach path_end [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1] {
     set key "[get_full_name [[$path_end vertex] pin]] $delay"
@@ -213,7 +213,7 @@ proc ends_below {delay margin {before ""}} {
     if {[dict exists $found $key] && $slack >= [lindex [dict get $found $key] 0]} {
       continue
     }
-    if {$before eq ""} {
+    if {!$judged} {
       dict set found $key [list $slack {}]
     } elseif {![dict exists $before $key] || $slack < [dict get $before $key] - $::tolerance} {
       dict set found $key [list $slack [path_suspects $path_end $delay]]
@@ -262,8 +262,8 @@ proc baseline {} {
 
 proc failures {before} {
   global setup_margin hold_margin
-  set failed [ends_below max $setup_margin $before]
-  set failed [dict merge $failed [ends_below min $hold_margin $before]]
+  set failed [ends_below max $setup_margin 1 $before]
+  set failed [dict merge $failed [ends_below min $hold_margin 1 $before]]
   dict for {key slack} [electrical_below] {
     if {![dict exists $before $key] || $slack < [dict get $before $key] - $::tolerance} {
       dict set failed $key [list $slack [pin_suspects [lindex $key 0]]]
@@ -279,6 +279,7 @@ proc failures {before} {
 # register and the registers that share the launch clock net. Electrical:
 # the loads of the net and the drivers up to four levels back, since a slow
 # edge passes through the cells after it.
+
 # Every swapped cell on a path below the setup margin, which takes a whole
 # group of failing paths back in one round.
 proc slow_swapped {} {
