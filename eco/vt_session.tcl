@@ -276,7 +276,8 @@ proc failures {before} {
 # The swapped cells that can have made a failure. Setup: every cell of the
 # worst path, the capture register, and the registers that share its clock
 # net, whose lighter clock pins bring its clock earlier. Hold: the capture
-# register and the registers that share the launch clock net. Electrical:
+# register, the registers that share the launch clock net, and the side
+# loads of the path's nets, whose lighter pins speed the path. Electrical:
 # the loads of the net and the drivers up to four levels back, since a slow
 # edge passes through the cells after it.
 
@@ -302,15 +303,17 @@ proc slow_swapped {} {
   return $names
 }
 
+# Names are the timer's, which the database stores with its brackets escaped.
 proc net_insts {pin} {
   set names {}
-  set net [$pin net]
-  if {$net eq "NULL"} {
-    return $names
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {![$other is_top_level_port]} {
+      lappend names [get_full_name [$other instance]]
+    }
   }
-  foreach iterm [[sta::sta_to_db_net $net] getITerms] {
-    lappend names [[$iterm getInst] getName]
-  }
+  $pins finish
   return $names
 }
 
@@ -352,10 +355,26 @@ proc path_suspects {path_end delay} {
   } else {
     # The path runs back from the endpoint, so the first clock pin met is
     # the launch register's.
+    set on_path {}
     foreach pin $path_pins {
       if {[sta::is_clock $pin] && [$pin is_load] && ![$pin is_top_level_port]} {
         lappend names {*}[clock_net_insts [$pin instance]]
         break
+      }
+      if {![$pin is_top_level_port]} {
+        dict set on_path [get_full_name [$pin instance]] 1
+      }
+    }
+    foreach pin $path_pins {
+      if {[sta::is_clock $pin]} {
+        break
+      }
+      if {[$pin is_driver]} {
+        foreach other [net_insts $pin] {
+          if {![dict exists $on_path $other]} {
+            lappend names $other
+          }
+        }
       }
     }
   }
@@ -389,15 +408,14 @@ proc pin_suspects {name} {
 
 proc net_drivers {pin} {
   set drivers {}
-  set net [$pin net]
-  if {$net eq "NULL"} {
-    return $drivers
-  }
-  foreach iterm [[sta::sta_to_db_net $net] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [sta::find_instance [[$iterm getInst] getName]]
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[$other is_driver] && ![$other is_top_level_port]} {
+      lappend drivers [$other instance]
     }
   }
+  $pins finish
   return $drivers
 }
 

@@ -7,6 +7,8 @@ set db [ord::get_db]
 
 # SWAPS
 # The flavours share footprints and pins, so every wire stays where it is.
+# The list holds the timer's names, which the database stores with its
+# brackets escaped.
 set count 0
 set stream [open $::env(ECO_SWAPS)]
 foreach line [split [read $stream] "\n"] {
@@ -14,10 +16,14 @@ foreach line [split [read $stream] "\n"] {
     continue
   }
   lassign [split $line "\t"] name start new
-  set inst [$block findInst $name]
+  set timer_inst [sta::find_instance $name]
   set master [$db findMaster $new]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $start || $master eq "NULL"} {
+  if {$timer_inst eq "NULL" || $master eq "NULL"} {
     error "Vt ECO: cannot swap $name from $start to $new"
+  }
+  set inst [sta::sta_to_db_inst $timer_inst]
+  if {[[$inst getMaster] getName] ne $start} {
+    error "Vt ECO: $name is not a $start"
   }
   if {![$inst swapMaster $master]} {
     error "Vt ECO: $new does not fit $name"
