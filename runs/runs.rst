@@ -349,3 +349,14 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 96,581
      - 15,607
      - ``ci_time.rst``
+   * - Vt ECO, development run with a goal of 85% RVT, on the clock-tree database of the current run (placement parasitics)
+     - 2d7a165
+     - clock tree, swap and ``func`` check at SS
+     - +9.5
+     - 
+     - +8.2
+     - not run
+     - not run
+     - 
+     - 
+     - ``vt_eco.rst``
