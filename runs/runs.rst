@@ -350,7 +350,7 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 15,607
      - ``ci_time.rst``
    * - Vt ECO, development run with a goal of 85% RVT, on the clock-tree database of the current run (placement parasitics)
-     - 2d7a165
+     - 6fbf8a1 (swap), 2d7a165 (check)
      - clock tree, swap and ``func`` check at SS
      - +9.5
      - 
