@@ -360,3 +360,14 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 
      - 
      - ``vt_eco.rst``
+   * - Vt ECO on the closed database of the current run (goal 36%, no cell swapped), flow's extraction
+     - 37a4448
+     - ECO swap, checks, write, Vt script and GDS; its sign-off not run
+     - +18.0
+     - 
+     - +8.3 (FF)
+     - not run
+     - not run
+     - 103,681
+     - 15,568
+     - ``vt_eco.rst``

@@ -1,29 +1,75 @@
 Threshold-voltage ECO
 =====================
 
-The ECO (``make eco``, scripts in ``eco/``) has not yet run on the closed
-database. The closed, routed database of the current flow run did not exist
-while it was written, so every figure below comes from the development run
-(``make eco-dev``) on a copy of that run's clock-tree database
-(``4_cts.odb`` with its SDC), timed with parasitics estimated from the
-placement. None of these figures is a sign-off figure.
+The ECO (``make eco``, scripts in ``eco/``) was developed on a copy of the
+current flow run's clock-tree database (``4_cts.odb`` with its SDC), timed
+with parasitics estimated from the placement (``make eco-dev``). Once that
+run's closed, routed database existed, the ECO's swap, checks, write step,
+Vt script and GDS step ran on a copy of it (``make eco-apply eco-vt`` and
+``make eco-gds``) with the flow's extraction. Its own sign-off run was not
+run, so the ECO is not signed off.
 
 Shares before any swap
 ----------------------
 
-On the clock-tree database RVT is already 66.7% of the standard cells, far
-over the 35% floor, and SLVT is 6.4% (first line of the swap session's
-report)::
+RVT is already far over the 35% floor on both databases, and SLVT far under
+its cap. On the clock-tree database (Vt script, ``check_vt_eco_start``)::
 
-    frozen   func   slow   setup    10.30 ps  hold     7.94 ps  RVT  66.65%  LVT  27.00%  SLVT   6.35%
+    RVT       68387   66.6%       7084.5   45.8%
+    LVT       27706   27.0%       7568.0   49.0%
+    SLVT       6519    6.4%        802.9    5.2%
+    total    102612              15455.4
+
+On the closed database (Vt script, ``check_vt_eco_start``)::
+
+    RVT       68519   66.1%       7098.1   45.6%
+    LVT       27558   26.6%       7516.5   48.3%
+    SLVT       7604    7.3%        953.2    6.1%
+    total    103681              15567.8
 
 Synthesis maps most logic to RVT (69.2% at the floorplan), and the flops,
 clock buffers, ties and taps take LVT as the first flavour named. With the
-committed goal of 36%, the ECO therefore swaps no cell on this database.
-Unless the later stages move some 32,000 cells off RVT, the same holds for
-the closed database, the ECO's database equals the closed one, and the TT
-leakage is unchanged. Whether to swap further than the floor, for leakage
-alone, is not decided here.
+committed goal of 36% the ECO swaps no cell, and the ECO's database equals
+the closed one. Whether to swap further than the floor, for leakage alone,
+is not decided here.
+
+Closed database
+---------------
+
+The swap session found nothing to do, all four check sessions passed in
+the first round with nothing to swap back, and the write step wrote the
+database, netlist, DEF and a new extraction. The Vt script then read the
+same shares on the ECO's database, with the floor checked::
+
+    ok    SLVT is 7.33% of cells, at most 25%
+    ok    RVT is 66.09% of cells, at least 35%
+
+Slack on the flow's extraction, one corner in a session, is the same before
+and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup before and after (ps)
+     - Hold before and after (ps)
+   * - ``func``
+     - SS
+     - +18.03
+     - +23.19
+   * - ``func``
+     - FF
+     - +315.26
+     - +8.32
+   * - ``shift``
+     - SS
+     - +410.43
+     - +23.19
+   * - ``shift``
+     - FF
+     - +651.99
+     - +8.32
 
 Development run
 ---------------
@@ -47,6 +93,37 @@ the SDC read again on the frozen database, and swapped nothing back::
     frozen   func   slow   setup    10.30 ps  hold     7.94 ps  RVT  66.65%  LVT  27.00%  SLVT   6.35%
     swapped  func   slow   setup     9.47 ps  hold     8.22 ps  RVT  85.00%  LVT  10.36%  SLVT   4.64%
 
+The session of ``func`` at FF found 33 hold endpoints below the margin and
+below their frozen slack, and swapped 177 cells back in two rounds. Its
+second pass, and the ``shift`` sessions at both corners after it, swapped
+nothing back::
+
+    func fast    mend round 1: 33 failures, 173 cells swapped back
+    func fast    mend round 2: 6 failures, 4 cells swapped back
+    mended   func   fast   setup   204.56 ps  hold   -12.11 ps  RVT  84.83%  LVT  10.53%  SLVT   4.64%
+
+These sessions ran one at a time, each started only with 14 GB of memory
+free, through the same make targets (``eco-check`` with one entry of
+``ECO_CHECKS`` each). The ``func`` session at SS ran before the FF mend and
+was not run again after it. The 177 cells went back to their frozen
+flavours, which cannot lower setup at SS.
+
+The write step and the Vt script then gave 84.8% RVT, and the frozen check
+of the ECO's configuration passed every kept item, with 18,657 cells
+resized and none added, removed or moved (``signoff run
+signoff/alf_est_eco.toml --only frozen -D eco=build/eco_dev -D start=4_cts``,
+58 s)::
+
+    RVT       87044   84.8%      12192.1   78.9%
+    LVT       10808   10.5%       2626.1   17.0%
+    SLVT       4760    4.6%        637.2    4.1%
+    PASS  frozen       24 of 24 items passed, 58 s
+
+With a floor of 90% given to the Vt script as a bad input, it failed as it
+should::
+
+    FAIL  RVT is 84.83% of cells, below 90%
+
 .. list-table::
    :header-rows: 1
 
@@ -55,10 +132,10 @@ the SDC read again on the frozen database, and swapped nothing back::
      - Swapped (goal 85%)
    * - RVT share
      - 66.65%
-     - 85.00%
+     - 84.83%
    * - LVT share
      - 27.00%
-     - 10.36%
+     - 10.53%
    * - SLVT share
      - 6.35%
      - 4.64%
@@ -73,7 +150,11 @@ the SDC read again on the frozen database, and swapped nothing back::
      - +204.56 ps
    * - hold at FF, ``func``
      - -29.96 ps
-     - -12.11 ps (before its mend)
+     - -12.11 ps
+
+The frozen clock-tree database misses hold at FF by up to 30 ps on
+placement parasitics. The swap only slowed those paths, and every endpoint
+below the margin kept at least its frozen slack.
 
 Faults found on the way
 -----------------------
@@ -110,14 +191,10 @@ Faults found on the way
 Not run
 -------
 
-- The check sessions of ``func`` at FF and of ``shift`` at both corners with
-  the corrected scripts, the write step, the Vt script on both development
-  databases and the frozen check (``signoff run signoff/alf_est_eco.toml
-  --only frozen -D eco=build/eco_dev -D start=4_cts``). The flow's detailed
-  routers held about 40 GB of the machine's 47 from 16:06 on, and these
-  sessions wait for 14 GB.
-- The ECO on the closed database (``make eco``), its GDS step and its own
-  sign-off run. The TT leakage and total power of the two configurations
+- The ECO's own sign-off run (the last step of ``make eco``), so the
+  sign-off's extraction, TT corner and power figures are not in. The GDS
+  step ran in 13 s and wrote a GDS of 147,760,736 bytes, the size of the
+  closed database's own. The TT leakage and total power of the two configurations
   therefore stay empty:
 
 .. list-table::
@@ -132,3 +209,5 @@ Not run
    * - total power (mW)
      - not yet run
      - not yet run
+
+- The ECO times SS and FF only. TT is left to the sign-off run.

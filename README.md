@@ -38,7 +38,7 @@ A later RTL change needs a reason from a report, a review or a failing test. One
 | Utilization | 54% at the floorplan | 53.7% at the floorplan in the frozen outline, 56.0% routed (own check) | `runs/fourth_routing.rst` |
 | Aspect ratio, long side west to east | about 1.6:1 | 1.60 | `runs/third_placement.rst` |
 | SLVT share of cells | at most 25% | 7.7% routed | `make vt-final`, `runs/fourth_routing.rst` |
-| RVT share of cells after the Vt ECO | at least 35% | not run on the closed database, which does not exist yet; 66.7% on the clock-tree database of the current run before any swap, so the floor is met without one | `make eco-dev`, `runs/vt_eco.rst` |
+| RVT share of cells after the Vt ECO | at least 35% | 66.1% on the closed database of the current run before any swap, so the ECO swaps nothing (its sign-off run not yet run); 84.8% in the development run with the goal raised to 85% | `make eco`, `make eco-dev`, `runs/vt_eco.rst` |
 | Scan chains | 16 of near equal length | 1,096 to 1,097 flops a chain and the lockup latch (17,551 flops); the shift simulation passes on the routed netlist | `make scan-shift`, `runs/fourth_routing.rst` |
 | Line and branch coverage of the RTL by the bench | 90% each | 99.4% and 98.4% | `signoff run`, `runs/third_routing.rst` |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `signoff run`, `runs/third_routing.rst` |
