@@ -211,3 +211,14 @@ Not run
      - not yet run
 
 - The ECO times SS and FF only. TT is left to the sign-off run.
+
+The frozen check alone on the closed database's ECO
+(``signoff run signoff/alf_est_eco.toml --only frozen``) stops with an
+error, because a database with no cell swapped is the start itself::
+
+    ERROR frozen       0 of 1 items passed, 9 s
+            error run: frozen.start is the final layout itself
+
+So ``make eco`` will fail its sign-off for as long as the floor is met
+without a swap, until the goal is raised or the ECO's configuration is
+dropped for this database.

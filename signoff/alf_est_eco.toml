@@ -17,6 +17,7 @@ gds = "$eco/results/asap7/alf_est/base/6_final.gds"
 # FROZEN DATABASE
 # The Vt swap changes masters only. The flavours share footprints and pins,
 # so every cell keeps its place and every wire, via and pin stays.
+# A swap counts as a resize, which logic allows, so nothing is excepted.
 [frozen]
 start = "$flow/results/asap7/alf_est/base/$start.odb"
 keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
