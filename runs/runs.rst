@@ -349,3 +349,25 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 96,581
      - 15,607
      - ``ci_time.rst``
+   * - Vt ECO, development run with a goal of 85% RVT, on the clock-tree database of the current run (placement parasitics)
+     - 6fbf8a1 (swap), 2d7a165 (check)
+     - clock tree, swap and ``func`` check at SS
+     - +9.5
+     - 
+     - +8.2
+     - not run
+     - not run
+     - 
+     - 
+     - ``vt_eco.rst``
+   * - Vt ECO on the closed database of the current run (goal 36%, no cell swapped), flow's extraction
+     - 37a4448
+     - ECO swap, checks, write, Vt script and GDS; its sign-off not run
+     - +18.0
+     - 
+     - +8.3 (FF)
+     - not run
+     - not run
+     - 103,681
+     - 15,568
+     - ``vt_eco.rst``

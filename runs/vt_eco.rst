@@ -1,0 +1,224 @@
+Threshold-voltage ECO
+=====================
+
+The ECO (``make eco``, scripts in ``eco/``) was developed on a copy of the
+current flow run's clock-tree database (``4_cts.odb`` with its SDC), timed
+with parasitics estimated from the placement (``make eco-dev``). Once that
+run's closed, routed database existed, the ECO's swap, checks, write step,
+Vt script and GDS step ran on a copy of it (``make eco-apply eco-vt`` and
+``make eco-gds``) with the flow's extraction. Its own sign-off run was not
+run, so the ECO is not signed off.
+
+Shares before any swap
+----------------------
+
+RVT is already far over the 35% floor on both databases, and SLVT far under
+its cap. On the clock-tree database (Vt script, ``check_vt_eco_start``)::
+
+    RVT       68387   66.6%       7084.5   45.8%
+    LVT       27706   27.0%       7568.0   49.0%
+    SLVT       6519    6.4%        802.9    5.2%
+    total    102612              15455.4
+
+On the closed database (Vt script, ``check_vt_eco_start``)::
+
+    RVT       68519   66.1%       7098.1   45.6%
+    LVT       27558   26.6%       7516.5   48.3%
+    SLVT       7604    7.3%        953.2    6.1%
+    total    103681              15567.8
+
+Synthesis maps most logic to RVT (69.2% at the floorplan), and the flops,
+clock buffers, ties and taps take LVT as the first flavour named. With the
+committed goal of 36% the ECO swaps no cell, and the ECO's database equals
+the closed one. Whether to swap further than the floor, for leakage alone,
+is not decided here.
+
+Closed database
+---------------
+
+The swap session found nothing to do, all four check sessions passed in
+the first round with nothing to swap back, and the write step wrote the
+database, netlist, DEF and a new extraction. The Vt script then read the
+same shares on the ECO's database, with the floor checked::
+
+    ok    SLVT is 7.33% of cells, at most 25%
+    ok    RVT is 66.09% of cells, at least 35%
+
+Slack on the flow's extraction, one corner in a session, is the same before
+and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup before and after (ps)
+     - Hold before and after (ps)
+   * - ``func``
+     - SS
+     - +18.03
+     - +23.19
+   * - ``func``
+     - FF
+     - +315.26
+     - +8.32
+   * - ``shift``
+     - SS
+     - +410.43
+     - +23.19
+   * - ``shift``
+     - FF
+     - +651.99
+     - +8.32
+
+Development run
+---------------
+
+To exercise the swap and its checks, the development run raised the goal
+on the command line (``make eco-dev ECO_RVT_GOAL=85``, 4 threads). The swap
+session (``func``, SS) took its steps by slack and stopped at the goal in the
+step of 80 ps::
+
+    300 ps   func   slow   setup    10.26 ps  hold     8.03 ps  RVT  78.71%  LVT  15.90%  SLVT   5.39%
+    200 ps   func   slow   setup     9.89 ps  hold     8.13 ps  RVT  82.52%  LVT  12.57%  SLVT   4.90%
+    150 ps   func   slow   setup     9.49 ps  hold     8.20 ps  RVT  84.56%  LVT  10.76%  SLVT   4.68%
+    110 ps   func   slow   setup     9.47 ps  hold     8.22 ps  RVT  84.95%  LVT  10.41%  SLVT   4.64%
+    80 ps    func   slow   setup     9.47 ps  hold     8.22 ps  RVT  85.00%  LVT  10.36%  SLVT   4.64%
+    18834 cells swapped to RVT
+
+Each step was mended in one round (94, 87, 221, 54 and 0 cells swapped
+back). The check session of ``func`` at SS then read the same slack with
+the SDC read again on the frozen database, and swapped nothing back::
+
+    frozen   func   slow   setup    10.30 ps  hold     7.94 ps  RVT  66.65%  LVT  27.00%  SLVT   6.35%
+    swapped  func   slow   setup     9.47 ps  hold     8.22 ps  RVT  85.00%  LVT  10.36%  SLVT   4.64%
+
+The session of ``func`` at FF found 33 hold endpoints below the margin and
+below their frozen slack, and swapped 177 cells back in two rounds. Its
+second pass, and the ``shift`` sessions at both corners after it, swapped
+nothing back::
+
+    func fast    mend round 1: 33 failures, 173 cells swapped back
+    func fast    mend round 2: 6 failures, 4 cells swapped back
+    mended   func   fast   setup   204.56 ps  hold   -12.11 ps  RVT  84.83%  LVT  10.53%  SLVT   4.64%
+
+These sessions ran one at a time, each started only with 14 GB of memory
+free, through the same make targets (``eco-check`` with one entry of
+``ECO_CHECKS`` each). The ``func`` session at SS ran before the FF mend and
+was not run again after it. The 177 cells went back to their frozen
+flavours, which cannot lower setup at SS.
+
+The write step and the Vt script then gave 84.8% RVT, and the frozen check
+of the ECO's configuration passed every kept item, with 18,657 cells
+resized and none added, removed or moved (``signoff run
+signoff/alf_est_eco.toml --only frozen -D eco=build/eco_dev -D start=4_cts``,
+58 s)::
+
+    RVT       87044   84.8%      12192.1   78.9%
+    LVT       10808   10.5%       2626.1   17.0%
+    SLVT       4760    4.6%        637.2    4.1%
+    PASS  frozen       24 of 24 items passed, 58 s
+
+With a floor of 90% given to the Vt script as a bad input, it failed as it
+should::
+
+    FAIL  RVT is 84.83% of cells, below 90%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock-tree database, placement parasitics
+     - Frozen
+     - Swapped (goal 85%)
+   * - RVT share
+     - 66.65%
+     - 84.83%
+   * - LVT share
+     - 27.00%
+     - 10.53%
+   * - SLVT share
+     - 6.35%
+     - 4.64%
+   * - setup at SS, ``func``
+     - +10.30 ps
+     - +9.47 ps
+   * - hold at SS, ``func``
+     - +7.94 ps
+     - +8.22 ps
+   * - setup at FF, ``func``
+     - +224.29 ps
+     - +204.56 ps
+   * - hold at FF, ``func``
+     - -29.96 ps
+     - -12.11 ps
+
+The frozen clock-tree database misses hold at FF by up to 30 ps on
+placement parasitics. The swap only slowed those paths, and every endpoint
+below the margin kept at least its frozen slack.
+
+Faults found on the way
+-----------------------
+
+- **Estimated parasitics dropped.** The timer drops a net's estimated
+  parasitics when a cell on it is replaced (1,213 unannotated drivers before
+  2,000 swaps, 3,235 after), which made the swapped paths fast and showed
+  hold failures with no swapped cell behind them. Read parasitics are kept,
+  so the estimate is now written to a SPEF and read back. The closed
+  database's extraction is read the same way.
+- **Rounding.** A pre-existing slew of 810.09 ps read 810.10 ps after the
+  swap, which the electrical report rounds to 0.01 ps. Changes within
+  0.1 ps of the frozen value now count as none.
+- **Slew through unswapped cells.** A slower edge passes through the cells
+  after a swapped one, so electrical suspects now reach four levels of
+  drivers back.
+- **Names.** The database stores register names with escaped brackets
+  (``u_stats.g_slice\[2\].chunk_word\[78\]$_DFF_P_``) and the timer without.
+  Suspects found through the database were never matched with the swap
+  list, so the ``func`` check at FF stopped on 19 hold failures of up to
+  0.22 ps with "no swapped cell behind them", for example::
+
+      -3.33 ps frozen, -3.55 ps swapped   u_stats.write_word[334]$_DFF_P_/D (launch clock net 7.46 to 7.30 fF, launch QN net 2.50 to 2.46 fF)
+
+  The launch register's leaf net and its output net had lost load to
+  swapped RVT pins, so it launched 0.2 ps sooner. Nets are now walked in
+  the timer's names, and the hold suspects include the side loads of the
+  path's nets. The write step looks cells up through the timer too.
+- **Steps below 45 ps.** A first trial with a goal of 100% reached 88.9% at
+  the step of 45 ps. The steps of 35 and 25 ps swapped back more cells than
+  they took (88.92% and 88.53%), and the step of 18 ps did not settle in 20
+  rounds. The steps now end at 35 ps.
+
+Not run
+-------
+
+- The ECO's own sign-off run (the last step of ``make eco``), so the
+  sign-off's extraction, TT corner and power figures are not in. The GDS
+  step ran in 13 s and wrote a GDS of 147,760,736 bytes, the size of the
+  closed database's own. The TT leakage and total power of the two configurations
+  therefore stay empty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - TT, workload
+     - Closed database (``signoff/alf_est.toml``)
+     - After the ECO (``signoff/alf_est_eco.toml``)
+   * - leakage power (mW)
+     - not yet run
+     - not yet run
+   * - total power (mW)
+     - not yet run
+     - not yet run
+
+- The ECO times SS and FF only. TT is left to the sign-off run.
+
+The frozen check alone on the closed database's ECO
+(``signoff run signoff/alf_est_eco.toml --only frozen``) stops with an
+error, because a database with no cell swapped is the start itself::
+
+    ERROR frozen       0 of 1 items passed, 9 s
+            error run: frozen.start is the final layout itself
+
+So ``make eco`` will fail its sign-off for as long as the floor is met
+without a swap, until the goal is raised or the ECO's configuration is
+dropped for this database.
