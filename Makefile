@@ -72,8 +72,11 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
+# SIGNOFF_ARGS can add --record or -j to the sign-off run.
+SIGNOFF_ARGS ?=
+
 signoff-run:
-	$(SIGNOFF) run $(CONFIG) --out build/signoff_full
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff_full
 
 clocks-final:
 	$(MAKE) --no-print-directory check-clocks CLOCK_ODB=$(FLOW_FINAL_ODB) CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef

@@ -65,8 +65,7 @@ Physical
   SRAM row, and the register port, clocks and resets on the north edge.
 * Signals use M1 to M7. M8 and M9 carry the supply straps, which are the
   block's power pins.
-* The block's own static IR drop is 1.07% (7.5 mV) at 67.4 mW in the
-  workload, fed at its M9 supply pins, on the routed database of the third
-  routing run, whose router violations are not yet repaired
-  (runs/third_routing.rst). The block's limit is 3% per rail, fed at its own
+* The block's own static IR drop is 0.96% (6.75 mV) on VDD and 0.82% on
+  VSS at 66.9 mW in the workload, fed at its M9 supply pins, on the routed
+  database of the sixth routing run (runs/sixth_routing.rst). The block's limit is 3% per rail, fed at its own
   pins, and the encoder core's grid comes on top.

@@ -438,6 +438,23 @@ once without a mutant and once with the first one. They made 279 such drops, eig
 leaving the extra entry in the mutant, and every output matched cycle for
 cycle.
 
+The sign-off run of the sixth routing run, on the RTL of commit 84b6a8b
+with the deferred-carry row add, drew a different set and caught 27 of 30
+(all 20 control mutants). Besides the two above, this survivor is open and
+has no better test yet:
+
+.. code-block:: text
+
+   note: survivor 14 (all): rtl/alf_stats.sv:49: 'step <= 5'd16' stuck at 1, in the logic of u_stats.read_cycle
+
+* ``alf_stats.sv:49``, the upper bound of ``read_cycle``. Stuck at 1, the
+  unit also reads at steps 18 and 20. No capture follows those reads, and
+  writes fall on odd steps, so the extra reads reach neither a register nor
+  the port of the SRAM in a write cycle. We have found no input that shows
+  it at the ports of ``alf_est``. A check of the SRAM enables' count per
+  update would catch it, but it would need a bench that sees inside the top,
+  which the mutation check does not run.
+
 On the first integrated RTL, ``framing`` failed because ``FRAME_ERROR`` was
 never set after two framing errors two core cycles apart (a count of 11
 without ``in_last``, then ``in_last`` on count 0):

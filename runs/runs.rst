@@ -349,3 +349,25 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 96,581
      - 15,607
      - ``ci_time.rst``
+   * - sixth routing, whole flow from the deferred-carry RTL, clock tree and global routing
+     - 84b6a8b
+     - global routing
+     - +19.4
+     - 0.0
+     - +9.9
+     - 0
+     - not run
+     - 95,164 (synthesis)
+     - 
+     - ``sixth_routing.rst``
+   * - sixth routing, detailed route, ECO stage with a full route, fill, GDS and sign-off (extracted, SS setup, FF hold)
+     - 84b6a8b
+     - GDS, ``signoff run``
+     - +18.0
+     - 0.0
+     - +8.3 (FF)
+     - 0
+     - 0 (router), deck passes
+     - 103,681
+     - 15,568
+     - ``sixth_routing.rst``

@@ -3,16 +3,16 @@ alf_est,bench_cycles,381710
 alf_est,bench_picture_gap_cycles,120424
 alf_est,bench_solve_cycles,117544
 alf_est,bench_throughput_msps,200
-alf_est,cell_area_um2,15483.7
+alf_est,cell_area_um2,15567.8
 alf_est,core_area_um2,48977.6
 alf_est,die_area_um2,50961.4
-alf_est,excepted_endpoints,2902
+alf_est,excepted_endpoints,2930
 alf_est,exceptions,12
-alf_est,hold_slack_ns,-0.002383
+alf_est,hold_slack_ns,0.008322
 alf_est,max_delays_ns,1
 alf_est,period_ns,1
-alf_est,power_mw,67.0933
-alf_est,setup_slack_ns,-0.036654
-alf_est,synth_cells,96447
-alf_est,timed_endpoints,73295
-alf_est,wire_length_um,866380
+alf_est,power_mw,66.8789
+alf_est,setup_slack_ns,0.018033
+alf_est,synth_cells,95155
+alf_est,timed_endpoints,75419
+alf_est,wire_length_um,869691

@@ -2,11 +2,11 @@
 
 `alf_est` is the VVC adaptive loop filter estimator of one encoder core, hardened as one flat macro on ASAP7 for 1.0 GHz. Each 4x4 luma block enters on the west edge as twelve 128-bit beats, leaves on the east edge exactly 8 cycles after each beat with its ALF class and transpose index on the last beat, and adds its 7x7-diamond autocorrelation and cross-correlation statistics into per-class accumulators held in eight SRAMs. At the end of a picture the solver merges classes, factors each group's 12x12 system by LDL^T in 32-bit fixed point and publishes a filter set that the host reads through a four-phase register port on its own clock.
 
-![Routed layout](runs/fourth_routing_routed.png)
+![Routed layout](runs/sixth_routing_routed.png)
 
-The picture shows the routed design of the fourth routing run (`runs/fourth_routing.rst`): the eight statistics SRAMs along the south edge in four facing pairs, the SRAM of the solver on the north edge, and the cells spread over the rest of the core.
+The picture shows the routed design of the sixth routing run (`runs/sixth_routing.rst`): the eight statistics SRAMs along the south edge in four facing pairs, the SRAM of the solver on the north edge, and the cells spread over the rest of the core.
 
-**Status: not signed off.** The design exists at full size, passes its own testbench, coverage and the mutation check, and has been taken through scan, clock trees, global and detailed routing, fill and GDS in the fourth routing run (`runs/fourth_routing.rst`), with the synthesis settings that keep the RTL's registers, and the whole `signoff run` on the result. The detailed router ended clean after five iterations (about two hours on 14 threads), and the `routing`, `lvs`, `rtl`, `equiv`, `gatesim`, `power` and `ir` checks pass. Setup misses by 36.7 ps at SS in the adders of the statistics slices and hold by 2.4 ps at FF, slew is over the limit on 77 pins, the port registers of `core_clk` spread 107 ps from their mean and clock pins see up to 228 ps of slew at TT on long leaf nets of clock-gated groups. The ECO stage (`make flow-eco`) met setup and hold on the same routed database in its repair, on the flow's extraction and its estimates for the nets it made; its incremental route, in the same session as the timer and the extracted parasitics, outgrew the machine's 47 GB and was stopped, so the route is to move into a session of its own before a sign-off run after the ECO. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The sixth routing run (commit 84b6a8b, `runs/sixth_routing.rst`) rebuilt the block from the RTL through the ECO stage to the GDS with `make signoff`, and its `signoff run` passes 25 checks, among them `slack` (setup +18.0 ps at SS, hold +8.3 ps at FF, both modes, the sign-off's own extraction), `clocks` (port registers within 48.8 ps of their mean, clock-pin slew at most 43.2 ps at TT), `routing`, `drc`, `lvs`, `equiv`, `rtl`, `gatesim`, `ir` and `power`. Its verdict was `SIGNOFF FAIL` only because the pending rows of `slack` and `clocks` no longer matched a miss, and they are now removed. Two items stay open in `signoff/pending`: slew over 320 ps on 34 pins at SS (worst 345 ps), nearly all on one 106-load select net, and the own skew check (145.9 ps over all `core_clk` registers at SS against 52 ps). With this pending list the same database reads `SIGNOFF OPEN`, which is not a sign-off.
 
 ## RTL freeze
 
@@ -24,28 +24,30 @@ A later RTL change needs a reason from a report, a review or a failing test. One
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, after placement | 1.0 GHz, WNS no worse than -50 ps | +0.1 ps after setup repair with ideal clocks (-62.4 ps after resizing) | `runs/third_placement.rst`, commit 2e57ddc |
-| Core clock after the clock tree, both corners, placement parasitics | setup and hold met | setup -3.7 ps after hold repair (+0.1 ps after setup repair), hold +6.5 ps with a 10 ps margin, 4,315 hold buffers | `runs/fourth_routing.rst`, commit f7abdce |
-| Core clock after global routing, both corners, global-route parasitics | setup and hold met | setup -16.5 ps after repair (1 endpoint, from -93.4 ps and 599), in a statistics slice; hold met with the 10 ps margin after 161 buffers | `runs/fourth_routing.rst`, commit f7abdce |
-| Global routing overflow, M2 to M7 | 0 | 0 after 5 extra rounds (24.5% of the resources used, M2 53.1% of its reduced tracks) | `runs/fourth_routing.rst`, commit f7abdce |
-| Detailed routing violations | 0 | 0 after five iterations (28,864 after the first), 1 h 53 min on 14 threads; the `routing` check passes | `runs/fourth_routing.rst`, commit 239d6d8 |
-| Core clock at sign-off, routed database, extracted | setup and hold met at SS and FF | setup -36.7 ps at SS (34 endpoints, TNS -0.67 ns), hold -2.4 ps at FF (13 endpoints); TT hold met | `signoff run`, `runs/fourth_routing.rst` |
-| Clock skew over the registers of `core_clk` (own check, 60 ps) | 60 ps | 198.3 ps at SS, 124.2 ps at FF on extracted parasitics, insertion 509 ps mean at SS | `make clocks-final`, `runs/fourth_routing.rst` |
-| Function of the routed netlist | equal to the synthesised netlist and the RTL, bench passes | proved equal to the synthesised netlist (`equiv`) and to the RTL (`rtl`, 45 of 54,162 compare points by 20,000 random cycles), and every bench run passes on it (`gatesim`) | `signoff run`, `runs/fourth_routing.rst` |
+| Core clock after the clock tree, both corners, placement parasitics | setup and hold met | setup +19.6 ps and hold +4.5 ps after repair (3,627 hold buffers) | `runs/sixth_routing.rst`, commit 84b6a8b |
+| Core clock after global routing, both corners, global-route parasitics | setup and hold met | setup +19.4 ps and hold +9.9 ps after repair (290 hold buffers) | `runs/sixth_routing.rst`, commit 84b6a8b |
+| Global routing overflow, M2 to M7 | 0 | 0 (24.65% of the resources used, M2 52.1%), setup +19.4 ps and hold +9.9 ps after repair | `runs/sixth_routing.rst`, commit 84b6a8b |
+| Detailed routing violations | 0 | 0 after eight iterations (1 h 25 min on 14 threads), and 0 again after the ECO stage's full route (1 h 19 min); the `routing` check passes | `runs/sixth_routing.rst`, commit 84b6a8b |
+| Core clock at sign-off, routed database, extracted | setup and hold met at SS and FF | setup +18.0 ps at SS, hold +8.3 ps at FF, +14.8 ps at TT, both modes; the worst setup path is the statistics row add (+18.0 ps, -36.7 ps in the fourth run) | `signoff run`, `runs/sixth_routing.rst`, commit 84b6a8b |
+| Clock skew over the registers of `core_clk` (own check) | 52 ps (a tenth of the period less the uncertainties and the hold margin) | 145.9 ps at SS, 82.1 ps at FF on extracted parasitics, insertion 454 ps mean at SS; open | `make clocks-final`, `runs/sixth_routing.rst`, commit 84b6a8b |
+| Clocks at sign-off | port registers within 50 ps of their clock's mean, clock-pin slew at most 60 ps at TT | 48.8 ps at SS, 35.1 at TT, 28.1 at FF; 43.2 ps | `signoff run`, `runs/sixth_routing.rst` |
+| Data slew, all corners | at most 320 ps | 34 pins over at SS (worst 345 ps), 32 at TT, 38 at FF, nearly all on one 106-load select net; open | `signoff run`, `runs/sixth_routing.rst` |
+| Function of the routed netlist | equal to the synthesised netlist and the RTL, bench passes | `equiv`, `rtl` and `gatesim` pass on the sixth routing run's database | `signoff run`, `runs/sixth_routing.rst` |
 | Throughput within a picture (`bench_throughput_msps`) | at least 199.07 Msample/s | 200.0 | testbench `workload`, commit 8a48dca |
 | Longest input hold at a picture end (`bench_picture_gap_cycles`) | at most 194,000 cycles | 120,424 | testbench `workload`, commit 8a48dca |
 | Solver cycles, worst picture of the bench | at most 150,000 | 117,544 | testbench `workload`, commit 8a48dca |
-| Standard cells | about 96,500 (LANES 18 synthesis; first estimate 51,000) | 96,456 at synthesis in the fourth routing run (units alone: input buffer 2,105, forward path 954, classifier 7,203, difference generator 9,016, lanes 31,194, block sums 6,414, statistics 15,117, solver 25,200, register port 656), 105,161 logic cells routed | `runs/fourth_routing.rst`, `runs/first_synthesis.rst` |
-| Utilization | 54% at the floorplan | 53.7% at the floorplan in the frozen outline, 56.0% routed (own check) | `runs/fourth_routing.rst` |
+| Standard cells | about 96,500 (LANES 18 synthesis; first estimate 51,000) | 95,164 at synthesis in the sixth routing run (units alone: input buffer 2,105, forward path 954, classifier 7,203, difference generator 9,016, lanes 31,194, block sums 6,414, statistics 14,324, solver 25,200, register port 656), 103,681 logic cells routed | `runs/sixth_routing.rst`, `runs/first_synthesis.rst` |
+| Utilization | 54% at the floorplan | 54% at the floorplan in the frozen outline, 56.16% routed (own check) | `make utilization-final`, `runs/sixth_routing.rst` |
 | Aspect ratio, long side west to east | about 1.6:1 | 1.60 | `runs/third_placement.rst` |
-| SLVT share of cells | at most 25% | 7.7% routed | `make vt-final`, `runs/fourth_routing.rst` |
-| Scan chains | 16 of near equal length | 1,096 to 1,097 flops a chain and the lockup latch (17,551 flops); the shift simulation passes on the routed netlist | `make scan-shift`, `runs/fourth_routing.rst` |
-| Line and branch coverage of the RTL by the bench | 90% each | 99.4% and 98.4% | `signoff run`, `runs/third_routing.rst` |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `signoff run`, `runs/third_routing.rst` |
-| Four-state check, no control output unknown after reset | none unknown | passes on the RTL and on the routed netlist with both resets released in either order | `make xcheck`, `make xcheck-netlist`, `runs/power_up_reset.rst`, `runs/fourth_routing.rst` |
-| Static IR drop per rail | at most 3% | 1.01% (7.1 mV) on VDD, fed at the M9 supply pins, with the workload's power | `signoff run`, `runs/fourth_routing.rst` |
-| Power, DRC, LVS | see `signoff/alf_est.limits.toml` | 67.1 mW in the workload at TT (an estimate, from typical-only SRAM views); LVS passes (metal traced to the cells' pins, no device extraction in the kit); the deck passes on the 105 of the die's 522 windows that it ran on | `signoff run`, `runs/fourth_routing.rst` |
+| SLVT share of cells | at most 25% | 7.33% routed (RVT 66.1%, LVT 26.6%) | `make vt-final`, `runs/sixth_routing.rst` |
+| Scan chains | 16 of near equal length | 1,115 to 1,117 flops a chain and the lockup latch (17,867 flops); the shift simulation passes on the routed netlist | `make scan-shift`, `runs/sixth_routing.rst` |
+| Line and branch coverage of the RTL by the bench | 90% each | 99.44% and 98.59% | `signoff run`, `runs/sixth_routing.rst`, commit 84b6a8b |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20; survivors `alf_solver_pic` '!drop_start', the `alf_solver` result-address load condition and `alf_stats` 'step <= 5'd16' (a read past the last row, which no port shows) | `signoff run`, `runs/sixth_routing.rst`, commit 84b6a8b |
+| Four-state check, no control output unknown after reset | none unknown | passes on the RTL and on the routed netlist of the sixth routing run with both resets released in either order | `make xcheck`, `make xcheck-netlist`, `runs/power_up_reset.rst`, `runs/sixth_routing.rst` |
+| Static IR drop per rail | at most 3% | 0.96% (6.75 mV) on VDD and 0.82% on VSS, fed at the M9 supply pins, with the workload's power | `signoff run`, `runs/sixth_routing.rst` |
+| Power, DRC, LVS | see `signoff/alf_est.limits.toml` | 66.9 mW in the workload at TT, 1.34 mW of it leakage (an estimate, from typical-only SRAM views); LVS passes (metal traced to the cells' pins, no device extraction in the kit); the deck passes on the 105 of the die's 522 windows that it ran on | `signoff run`, `runs/sixth_routing.rst` |
 
-The figures of the testbench come from the whole `signoff run` of the fourth routing run, and before it of the third, on the RTL of commit 8a48dca, which gave the same bench, coverage and mutant figures as `--only lock,design,bench,coverage,mutants` on that commit (`runs/power_up_reset.rst`); its recorded figures are in `runs/signoff.csv`. Open items stand in `signoff/pending` with their figures.
+The figures of the testbench, coverage and mutants come from the whole `signoff run` of the sixth routing run on the RTL of commit 84b6a8b, whose recorded figures are in `runs/signoff.csv`. Open items stand in `signoff/pending` with their figures.
 
 ## Layout of the repository
 
