@@ -349,7 +349,7 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 96,581
      - 15,607
      - ``ci_time.rst``
-   * - Vt ECO, development run with a goal of 85% RVT, on the clock-tree database of the current run (placement parasitics)
+   * - Vt ECO, development run with a goal of 85% RVT, on the clock-tree database of the sixth routing run (placement parasitics)
      - 6fbf8a1 (swap), 2d7a165 (check)
      - clock tree, swap and ``func`` check at SS
      - +9.5
@@ -360,7 +360,7 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 
      - 
      - ``vt_eco.rst``
-   * - Vt ECO on the closed database of the current run (goal 36%, no cell swapped), flow's extraction
+   * - Vt ECO on the closed database of the sixth routing run (goal 36%, no cell swapped), flow's extraction
      - 37a4448
      - ECO swap, checks, write, Vt script and GDS; its sign-off not run
      - +18.0
@@ -371,3 +371,25 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 103,681
      - 15,568
      - ``vt_eco.rst``
+   * - sixth routing, whole flow from the deferred-carry RTL, clock tree and global routing
+     - 84b6a8b
+     - global routing
+     - +19.4
+     - 0.0
+     - +9.9
+     - 0
+     - not run
+     - 95,164 (synthesis)
+     - 
+     - ``sixth_routing.rst``
+   * - sixth routing, detailed route, ECO stage with a full route, fill, GDS and sign-off (extracted, SS setup, FF hold)
+     - 84b6a8b
+     - GDS, ``signoff run``
+     - +18.0
+     - 0.0
+     - +8.3 (FF)
+     - 0
+     - 0 (router), deck passes
+     - 103,681
+     - 15,568
+     - ``sixth_routing.rst``
