@@ -46,6 +46,9 @@ scan-shift:
 # PHYSICAL FLOW
 include flow/flow.mk
 
+# HAND-OFF VIEWS
+include flow/views.mk
+
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED_ODB) --out build/signoff_early
 
