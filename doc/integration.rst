@@ -70,3 +70,46 @@ Physical
   routing run, whose router violations are not yet repaired
   (runs/third_routing.rst). The block's limit is 3% per rail, fed at its own
   pins, and the encoder core's grid comes on top.
+
+Hand-off views
+--------------
+
+``make views`` writes the views below into ``build/views`` from the
+database that ``VIEWS_ODB`` names, by default the flow's final one, and
+``VIEWS_ODB`` takes the Vt ECO's database once that exists. The file
+``source_odb.txt`` beside them names the database that they came from.
+
+=========================== ============================================================
+File                        Contents
+=========================== ============================================================
+``alf_est.gds``             layout, a copy of the database's own GDS
+``alf_est.lef``             abstract: outline, signal pins on the edges (M4 west and
+                            east, M5 north), obstruction of the whole outline on M1 to
+                            M7, and ``VDD`` and ``VSS`` as pins on every M8 and M9 strap
+``alf_est_ss.lib``          timing model at SS (0.63 V, 100 C), functional mode
+``alf_est_tt.lib``          timing model at TT
+``alf_est_ff.lib``          timing model at FF
+``alf_est.v``               netlist without physical-only cells and without supplies
+``alf_est_{ss,tt,ff}.spef`` parasitics of the netlist
+``alf_est_func.sdc``        constraints of the functional mode, in ps and fF
+``alf_est_shift.sdc``       constraints of scan shift
+=========================== ============================================================
+
+* Each model is written in a session with its corner alone, so the fast
+  model has the fast clock-to-output. The models are timed without port
+  drivers, because the model would otherwise add the clock port's driver to
+  every arc. They keep the block's own 5% derates, so a top that derates the
+  macro's arcs again is pessimistic by that much.
+* The SRAM views are typical only. The SRAM arcs are derated by 10% inside the
+  block, and every figure that rests on them is an estimate.
+* The kit has one set of extraction rules, so the three SPEF files hold the
+  same parasitics.
+* The SDC files are the project's constraints as the timer holds them on
+  this layout. Port delays refer to the register whose clock arrival is
+  nearest the mean, by its pin name in ``alf_est.v``, and the crossing
+  exceptions list their endpoints. They need none of the project's scripts.
+* ``make views`` ends with ``make views-check``, which compares the ports of
+  the LEF, the three models and the netlist with the RTL top, by name,
+  direction and width, and fails on any difference or on a view that it
+  cannot read. ``make views-check-selftest`` shows that it fails on a LEF
+  without ``reg_ack``.
