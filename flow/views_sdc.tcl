@@ -12,3 +12,5 @@ foreach corner $::env(CORNERS) spef $::env(VIEWS_SPEF) {
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_MODE_SDC)
 write_sdc -no_timestamp $::env(VIEWS_SDC)
+report_worst_slack -max
+report_worst_slack -min
