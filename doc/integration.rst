@@ -76,7 +76,9 @@ Hand-off views
 
 ``make views`` writes the views below into ``build/views`` from the
 database that ``VIEWS_ODB`` names, by default the flow's final one, and
-``VIEWS_ODB`` takes the Vt ECO's database once that exists. The file
+``VIEWS_ODB`` takes the Vt ECO's database once that exists. The GDS is the
+one of the same name beside the database, or the one that ``VIEWS_GDS``
+names. The file
 ``source_odb.txt`` beside them names the database that they came from.
 
 =========================== ============================================================
