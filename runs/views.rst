@@ -158,8 +158,10 @@ Not run or not checked
 
 - No view of the final or the ECO database, and no GDS copy.
 - The parasitics are placement estimates. The extraction path of
-  ``views-spef`` ran only on a placed database, where it stopped as it
-  should (``has no detailed routes to extract``).
+  ``views-spef`` has not run on this block. On a placed database it stopped
+  as it should (``has no detailed routes to extract``), and on the
+  platform's small routed example design (``gcd``, routed outside the
+  project) it extracted 441 nets and wrote the three SPEF files.
 - The models cover the functional mode only. They keep the block's 5%
   derates and the SRAMs' 10%, and the SRAM views are typical only, so
   their figures are estimates.
