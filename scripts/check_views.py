@@ -121,22 +121,24 @@ def rtl_ports(path, top):
         raise ViewError(f"{where}: expected ';' after the port list of {top}")
 
     ports = {}
-    direction = None
-    declaration = re.compile(r"(?:(input|output|inout)\s+)?(?:(?:wire|logic|reg|var)\s+)?(?:(?:signed|unsigned)\s+)?"
+    direction, bits = None, None
+    declaration = re.compile(r"(?:(input|output|inout)\s+)?((?:wire|logic|reg|var)\s+)?((?:signed|unsigned)\s+)?"
                              r"(?:\[([^\]:]+):([^\]]+)\]\s*)?([A-Za-z_]\w*)")
     for item in split_top_level(body):
         found = declaration.fullmatch(" ".join(item.split()))
         if not found:
             raise ViewError(f"{where}: cannot parse port '{item}'")
+        name = found.group(6)
+        if direction is None and found.group(1) is None:
+            raise ViewError(f"{where}: port {name} has no direction (only ANSI headers are read)")
+        # A bare name takes the direction and type of the port before it.
+        if found.group(1) or found.group(2) or found.group(3) or found.group(4):
+            bits = None
+            if found.group(4) is not None:
+                bits = bit_range(evaluate(found.group(4), parameters, where), evaluate(found.group(5), parameters, where))
         direction = found.group(1) or direction
-        if direction is None:
-            raise ViewError(f"{where}: port {found.group(4)} has no direction (only ANSI headers are read)")
-        name = found.group(4)
         if name in ports:
             raise ViewError(f"{where}: port {name} appears twice")
-        bits = None
-        if found.group(2) is not None:
-            bits = bit_range(evaluate(found.group(2), parameters, where), evaluate(found.group(3), parameters, where))
         ports[name] = (direction, bits)
     return ports
 
