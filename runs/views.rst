@@ -1,24 +1,24 @@
 Hand-off views
 ==============
 
-Run: ``make views`` step by step with the development switch
-``VIEWS_ESTIMATE=1`` on a copy of the clock-tree database (``4_cts.odb``,
-sha1 prefix 14867b7616acad090c90) of the flow run under way, on commit
-f57a669, four threads a session.
+Run: the steps of ``make views``, one after the other, on a copy of the
+flow's final database (``6_final.odb``, sha1 prefix 83ba0461167ff4b8d9e1,
+and its GDS, written at 19:04) of the flow run on the main line, with the
+scripts of commit 56fd54d, four threads a session. The scripts were first
+developed with the switch ``VIEWS_ESTIMATE=1`` on a copy of that run's
+clock-tree database (``4_cts.odb``), which found the two faults below.
 
-**The views of the final database are not yet built.** The flow run had not
-reached ``6_final.odb`` when this was written, and the Vt ECO's database does
-not exist yet. The views below are development views in ``build/views_dev``,
-timed on placement estimates, and no figure of them is a hand-off figure.
-Once the final database exists, ``make views`` builds the hand-off views
-from it, and ``make views VIEWS_ODB=...`` from the ECO's.
+These are views of the flow's final database, before the Vt ECO. The ECO's
+database does not exist yet, and its views are to be built with
+``make views VIEWS_ODB=...`` once it does.
 
 Views
 -----
 
 Each session read the database and the platform's libraries of its corners.
-They took 15 s (abstract and netlist), 18 s (parasitics), 58 to 65 s (one
-model each) and 58 to 86 s (one SDC each), at 0.7 to 2.4 GB of peak memory.
+They took 22 s (abstract and netlist), 55 s (extraction), 83 to 88 s (one
+model each) and 93 s or less (one SDC each), at 1.0 to 2.8 GB of peak
+memory.
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +26,9 @@ model each) and 58 to 86 s (one SDC each), at 0.7 to 2.4 GB of peak memory.
    * - File
      - Size
      - Contents
+   * - ``alf_est.gds``
+     - 147.8 MB
+     - equal to the database's GDS
    * - ``alf_est.lef``
      - 63 kB
      - 284.256 x 179.280 um, 393 signal pins (151 west on M4, 139 east on M4,
@@ -36,17 +39,14 @@ model each) and 58 to 86 s (one SDC each), at 0.7 to 2.4 GB of peak memory.
      - one cell ``alf_est``, 27 ports (393 bits), ``VDD`` and ``VSS`` as
        ``pg_pin``
    * - ``alf_est.v``
-     - 14.0 MB
-     - 102,621 instances, 9 of them SRAMs, no supplies
+     - 14.1 MB
+     - 103,690 instances, 9 of them SRAMs, no supplies
    * - ``alf_est_ss.spef``, ``_tt``, ``_ff``
-     - 72.0 MB each
-     - 102,691 nets, placement estimates
+     - 168.5 MB each
+     - 103,760 nets, extracted (OpenRCX, 103,776 nets)
    * - ``alf_est_func.sdc``, ``alf_est_shift.sdc``
-     - 222 kB and 208 kB
+     - 215 kB and 211 kB
      - 1,199 commands each
-   * - ``alf_est.gds``
-     - none
-     - not copied, because the clock-tree database has no GDS
 
 What the tools gave, and the fixes
 ----------------------------------
@@ -66,8 +66,8 @@ That obstruction covers the supply pins, and a top router would not reach
 them. The abstract step now replaces the writer's obstructions by the whole
 outline on each routing layer up to ``MAX_ROUTING_LAYER`` (M1 to M7), and
 fails unless ``VDD`` and ``VSS`` are pins of the right use with shapes on
-both M8 and M9. OpenROAD reads the result back as one master of 395 pins and
-7 obstructions.
+both M8 and M9. OpenROAD read the development abstract back as one master
+of 395 pins and 7 obstructions.
 
 ``write_timing_model`` listed the supplies as signal inputs, which a top
 netlist without supplies would leave open. The port check found them::
@@ -81,7 +81,7 @@ exactly those two supply pins in every model.
 
 Each model is written in a session with its corner alone, from the
 functional SDC without its ``set_driving_cell`` line. The corners differ as
-they should (arcs from the SS, TT and FF models, placement estimates, in ps):
+they should (arcs of the final database's models, in ps):
 
 .. list-table::
    :header-rows: 1
@@ -91,62 +91,79 @@ they should (arcs from the SS, TT and FF models, placement estimates, in ps):
      - TT
      - FF
    * - ``out_valid`` clock to output, over the load table
-     - 566 to 800
-     - 426 to 577
-     - 345 to 450
+     - 511 to 745
+     - 376 to 527
+     - 298 to 403
    * - ``reg_ack`` clock to output, over the load table
-     - 271 to 506
-     - 204 to 355
-     - 164 to 269
+     - 247 to 481
+     - 181 to 332
+     - 142 to 247
    * - ``in_valid`` setup, hold
-     - -156, 303
-     - -138, 235
-     - -130, 200
+     - -107, 268
+     - -92, 199
+     - -86, 163
+   * - worst setup, worst hold in the model's session
+     - +18.11, +7.86
+     - +279.41, +3.99
+     - +314.94, +0.33
+
+The hold slack of the FF session is lower than that of the functional SDC
+(+8.78 ps over SS and FF), because the model's SDC leaves the inputs
+undriven, so their edges are sharper.
 
 The SDC of each mode is written by ``write_sdc`` after the project's SDC is
 read, so it names the reference registers of the port delays and the
 endpoints of the crossings, and needs none of the project's Tcl. Read back
-by a few lines of ``sta`` (not kept) with the netlist, the SS and FF parasitics and
-the platform's libraries, each gave the slack of the session that wrote it:
+by a few lines of ``sta`` (not kept) with the netlist, the SS and FF
+parasitics and the platform's libraries, each gave the slack of the session
+that wrote it:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
+   * - Database
+     - Mode
      - Worst setup (ps)
      - Worst hold (ps)
      - Unconstrained endpoints
-   * - ``func``
+   * - ``6_final.odb``
+     - ``func``
+     - +18.03
+     - +8.78
+     - none
+   * - ``4_cts.odb``, estimates
+     - ``func``
      - +10.30
      - -29.96
      - none
-   * - ``shift``
+   * - ``4_cts.odb``, estimates
+     - ``shift``
      - +379.84
      - -6.35
      - 21,912
 
 The 21,912 endpoints of ``shift`` are unconstrained with the project's own
-``constraints/alf_est_shift.sdc`` on the database too. They sit behind clock
+``constraints/alf_est_shift.sdc`` on the clock-tree database too. They sit behind clock
 gates whose test enable ``scan_en`` holds open, which OpenSTA does not time.
 
 Port check
 ----------
 
-``make views-check`` on the development views::
+``make views-check`` on the views of the final database::
 
     RTL          27 ports   393 bits  rtl/alf_est.sv
-    LEF          27 ports   393 bits  build/views_dev/alf_est.lef
-    Liberty      27 ports   393 bits  build/views_dev/alf_est_ss.lib
-    Liberty      27 ports   393 bits  build/views_dev/alf_est_tt.lib
-    Liberty      27 ports   393 bits  build/views_dev/alf_est_ff.lib
-    netlist      27 ports   393 bits  build/views_dev/alf_est.v
+    LEF          27 ports   393 bits  build/views/alf_est.lef
+    Liberty      27 ports   393 bits  build/views/alf_est_ss.lib
+    Liberty      27 ports   393 bits  build/views/alf_est_tt.lib
+    Liberty      27 ports   393 bits  build/views/alf_est_ff.lib
+    netlist      27 ports   393 bits  build/views/alf_est.v
     PASS  5 views match the RTL: 27 ports, 393 bits
 
 ``make views-check-selftest`` removes ``reg_ack`` from a copy of the LEF and
 requires the check to fail on it, which it did::
 
-    LEF          26 ports   392 bits  build/views_dev/selftest/alf_est.lef
-    FAIL  build/views_dev/selftest/alf_est.lef: reg_ack (output, 1 bit) is missing from the LEF
+    LEF          26 ports   392 bits  build/views/selftest/alf_est.lef
+    FAIL  build/views/selftest/alf_est.lef: reg_ack (output, 1 bit) is missing from the LEF
     views disagree with the RTL or could not be read
 
 On small hand-made views the check also failed on a bus widened in a model,
@@ -156,14 +173,11 @@ short, and a LEF without its ``VSS`` pin.
 Not run or not checked
 ----------------------
 
-- No view of the final or the ECO database, and no GDS copy.
-- The parasitics are placement estimates. The extraction path of
-  ``views-spef`` has not run on this block. On a placed database it stopped
-  as it should (``has no detailed routes to extract``), and on the
-  platform's small routed example design (``gcd``, routed outside the
-  project) it extracted 441 nets and wrote the three SPEF files.
+- No views of the Vt ECO's database, which does not exist yet.
 - The models cover the functional mode only. They keep the block's 5%
   derates and the SRAMs' 10%, and the SRAM views are typical only, so
   their figures are estimates.
+- The kit has one set of extraction rules, so the SS, TT and FF parasitics
+  are one extraction.
 - No top has placed, routed or timed the block from the abstract and the
   models yet.
