@@ -43,7 +43,7 @@ memory.
      - 103,690 instances, 9 of them SRAMs, no supplies
    * - ``alf_est_ss.spef``, ``_tt``, ``_ff``
      - 168.5 MB each
-     - 103,760 nets, extracted (OpenRCX, 103,776 nets)
+     - 103,760 nets, extracted by OpenRCX
    * - ``alf_est_func.sdc``, ``alf_est_shift.sdc``
      - 215 kB and 211 kB
      - 1,199 commands each
