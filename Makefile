@@ -49,6 +49,9 @@ include flow/flow.mk
 # VT ECO ON THE CLOSED DATABASE
 include eco/eco.mk
 
+# HAND-OFF VIEWS
+include flow/views.mk
+
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED_ODB) --out build/signoff_early
 
