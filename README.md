@@ -6,7 +6,7 @@
 
 The picture shows the routed design of the sixth routing run (`runs/sixth_routing.rst`): the eight statistics SRAMs along the south edge in four facing pairs, the SRAM of the solver on the north edge, and the cells spread over the rest of the core.
 
-**Status: not signed off.** The sixth routing run (commit 84b6a8b, `runs/sixth_routing.rst`) rebuilt the block from the RTL through the ECO stage to the GDS with `make signoff`, and its `signoff run` passes 25 checks, among them `slack` (setup +18.0 ps at SS, hold +8.3 ps at FF, both modes, the sign-off's own extraction), `clocks` (port registers within 48.8 ps of their mean, clock-pin slew at most 43.2 ps at TT), `routing`, `drc`, `lvs`, `equiv`, `rtl`, `gatesim`, `ir` and `power`. Its verdict was `SIGNOFF FAIL` only because the pending rows of `slack` and `clocks` no longer matched a miss, and they are now removed. Two items stay open in `signoff/pending`: slew over 320 ps on 34 pins at SS (worst 345 ps), nearly all on one 106-load select net, and the own skew check (145.9 ps over all `core_clk` registers at SS against 52 ps). With this pending list the same database reads `SIGNOFF OPEN`, which is not a sign-off.
+**Status: not signed off.** The sixth routing run (commit 84b6a8b, `runs/sixth_routing.rst`) rebuilt the block from the RTL through the ECO stage to the GDS with `make signoff`, and its `signoff run` passes 25 checks, among them `slack` (setup +18.0 ps at SS, hold +8.3 ps at FF, both modes, the sign-off's own extraction), `clocks` (port registers within 48.8 ps of their mean, clock-pin slew at most 43.2 ps at TT), `routing`, `drc`, `lvs`, `equiv`, `rtl`, `gatesim`, `ir` and `power`. Its verdict was `SIGNOFF FAIL` only because the pending rows of `slack` and `clocks` no longer matched a miss, and they are now removed. Two items stay open in `signoff/pending`: slew over 320 ps on 34 pins at SS (worst 345 ps), nearly all on one 106-load select net, and the own skew check (145.9 ps over all `core_clk` registers at SS against 52 ps). With the rows removed, `signoff run --only slack,clocks,electrical` on the same database passes `slack` and `clocks` and leaves `electrical` open (`build/signoff_pending_check`, not committed). The whole run with this pending list was not repeated; it would read `SIGNOFF OPEN` at best, which is not a sign-off. The Vt ECO (`make eco`, `runs/vt_eco.rst`) and the hand-off views (`make views`, `runs/views.rst`) are scripted; the ECO finds RVT already at 66.1% on this database and swaps nothing, and its own sign-off run has not been run.
 
 ## RTL freeze
 
@@ -76,7 +76,7 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It checks the model and that the cases are up to date, runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. The flow of CI (`make ci-flow`) runs in `build/flow_ci`, apart from the real flow, and its global placement is neither timing-driven nor routability-driven, because its checks judge the constraints, floorplan, pins, chains and taps and not the timing. Its four checks run side by side. `make place` and `make signoff` keep the settings of `flow/config.mk`. CI passed all four steps in a clean clone with an empty HOME on 15 cores in 18.5 minutes on commit 64668f4, with synthesis taking 7.8 minutes, the floorplan 2.0, placement to the stitched chains 4.8 and the four checks 3.9 (`runs/ci_time.rst`). Before this change it took 51 minutes on commit 8a61694, 27 of them in the placer's timing-driven resizing. Later commits change only the records.
+It checks the model and that the cases are up to date, runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. The flow of CI (`make ci-flow`) runs in `build/flow_ci`, apart from the real flow, and its global placement is neither timing-driven nor routability-driven, because its checks judge the constraints, floorplan, pins, chains and taps and not the timing. Its four checks run side by side. `make place` and `make signoff` keep the settings of `flow/config.mk`. CI passed all four steps in a clean clone with an empty HOME on 15 cores in 18.5 minutes on commit 64668f4, with synthesis taking 7.8 minutes, the floorplan 2.0, placement to the stitched chains 4.8 and the four checks 3.9 (`runs/ci_time.rst`), and in 7 min 14 s on commit 84b6a8b on a faster machine of the same kind. Before this change it took 51 minutes on commit 8a61694, 27 of them in the placer's timing-driven resizing. Later commits change only the records.
 
 `make signoff` runs the flow from a clean checkout to the GDS, then the whole `signoff run` and the project's own checks on the final database and netlist: the four-state check on RTL and netlist (`make xcheck`, `make xcheck-netlist`), the scan shift through all chains (`make scan-shift`), clock skew and insertion at both corners, utilization against the frozen outline, and the Vt shares. Each check's log goes to `build/signoff_logs`, and the target fails if any of them failed.
 
