@@ -62,10 +62,12 @@ ci:
 # FULL SIGN-OFF
 # From a clean checkout: the flow to the detailed route, the ECO stage, the
 # finishing stages to the GDS, then the whole sign-off run and the project's
-# own checks on the final database and netlist. Every check
-# runs, each log goes to build/signoff_logs, and the target fails at the end
-# if any of them failed. Items in signoff/pending leave the sign-off run OPEN.
-SIGNOFF_CHECKS = signoff-run xcheck xcheck-netlist scan-shift clocks-final utilization-final vt-final
+# own checks on the final database and netlist, and last the Vt ECO on a copy
+# of the closed database with its own sign-off run, and the hand-off views of
+# the ECO's database. Every check runs, each log goes to build/signoff_logs,
+# and the target fails at the end if any of them failed. Items in
+# signoff/pending leave the sign-off runs OPEN.
+SIGNOFF_CHECKS = signoff-run xcheck xcheck-netlist scan-shift clocks-final utilization-final vt-final eco views
 
 signoff:
 	$(MAKE) --no-print-directory flow-route

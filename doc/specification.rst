@@ -537,8 +537,8 @@ Threshold-voltage ECO
 
 The block is closed with LVT used freely and SLVT under its cap. After that,
 logic cells of the closed, routed database are swapped to their RVT twins
-until RVT is at least 35% of the standard cells, counted without tap, fill
-and decap cells. SLVT stays at most 25%. The three flavours share footprint,
+by slack, for leakage, and RVT must then be at least 35% of the standard
+cells, counted without tap, fill and decap cells. SLVT stays at most 25%. The three flavours share footprint,
 pins and routing obstructions and differ only in their implant layers, so
 every cell keeps its place and every wire stays. Only the database, the
 netlist, the parasitics and the GDS are written again. Clock tree cells are
@@ -576,8 +576,8 @@ changes nothing.
      - 0
      - Slew, capacitance and fanout are judged against the limits themselves.
    * - RVT goal
-     - 36%
-     - The 35% floor and one point for cells swapped back by the checks after the swap.
+     - every step
+     - The closed database is over the 35% floor before any swap (66.1% in the sixth routing run), so the floor alone would leave the ECO nothing to do. The goal is leakage: every step down to 35 ps is taken, and each LVT or SLVT logic cell whose worst setup slack at SS reaches the step is offered. The floor stays a check on the result.
 
 A slack or slew within 0.1 ps of its frozen value counts as unchanged,
 since the electrical report rounds to 0.01 ps.

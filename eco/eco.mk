@@ -13,10 +13,15 @@ ECO_SWAPS = $(ECO_RESULTS)/vt_eco_swaps.tsv
 ECO_CHANGES = $(ECO_RESULTS)/vt_eco_changes
 
 # Margins and steps, derived in the specification (threshold-voltage ECO).
-ECO_SETUP_MARGIN = 5
-ECO_HOLD_MARGIN = 3
+# The margins are named apart from the flow's own ECO stage (flow/config.mk)
+# and reach the sessions as ECO_SETUP_MARGIN and ECO_HOLD_MARGIN.
+# The closed database is over the 35% floor before any swap, so the goal is
+# leakage: every step is taken, and every LVT and SLVT logic cell whose
+# worst setup slack at SS reaches the last step is offered.
+VT_SETUP_MARGIN = 5
+VT_HOLD_MARGIN = 3
 ECO_RVT_FLOOR = 35
-ECO_RVT_GOAL = 36
+ECO_RVT_GOAL = 100
 ECO_SLACK_STEPS = 300 200 150 110 80 60 45 35
 
 ECO_MODES = func:constraints/alf_est.sdc shift:constraints/alf_est_shift.sdc
@@ -33,8 +38,8 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   ECO_START_SPEF=$(abspath $(ECO_START).spef) \
   ECO_PARASITICS=$(ECO_PARASITICS) \
   ECO_SWAPS=$(abspath $(ECO_SWAPS)) \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+  ECO_SETUP_MARGIN=$(VT_SETUP_MARGIN) \
+  ECO_HOLD_MARGIN=$(VT_HOLD_MARGIN)
 
 .PHONY: eco eco-dev eco-apply eco-copy eco-swap eco-check eco-write eco-gds eco-vt
 
@@ -43,7 +48,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # wrote for it.
 eco:
 	$(MAKE) --no-print-directory eco-apply eco-gds eco-vt ECO_BUILD=build/eco ECO_STAGE=6_final ECO_PARASITICS=extracted
-	$(SIGNOFF) run signoff/alf_est_eco.toml --out build/signoff_eco
+	$(SIGNOFF) run signoff/alf_est_eco.toml $(SIGNOFF_ARGS) --out build/signoff_eco
 
 # Development run on the clock-tree database, with parasitics estimated from
 # the placement. It shows the swap and its checks working before the routed

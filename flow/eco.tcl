@@ -59,8 +59,19 @@ foreach net [$block getNets] {
 global_route -start_incremental
 # Setup is repaired to a margin of its own, because the Vt swap that follows
 # the block's sign-off spends setup slack on these paths.
-repair_design -verbose
+# Slew and capacitance are repaired to a margin under their limits, and no
+# signal net keeps more than ECO_MAX_FANOUT loads, because the detailed route
+# that follows is a new one: in the sixth routing run it raised the worst
+# load-pin slew of a 106-load select net from 280 to 345 ps at SS, and the
+# electrical check failed on that net alone (flow/config.mk). The limit is
+# set in this session only; the constraints set none.
+set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Hold buffers are the last cells added: the electrical repair runs again
+# after them, and hold once more for any cell that it resized.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 eco_report repaired
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $::env(REPORTS_DIR)/5_2_route_eco_electrical.rpt

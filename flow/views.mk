@@ -1,4 +1,5 @@
-VIEWS_ODB ?= $(FLOW_FINAL_ODB)
+# The Vt ECO's database, which the integration team takes.
+VIEWS_ODB ?= $(ECO_RESULTS)/6_final.odb
 # The GDS of the same name beside the database, unless given.
 VIEWS_GDS ?= $(VIEWS_ODB:.odb=.gds)
 VIEWS_DIR ?= build/views
