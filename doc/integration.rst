@@ -5,6 +5,17 @@ These notes are for the encoder core that places eight copies of
 ``alf_est`` between its SAO stage and its ALF filter stage. The ports and
 registers are specified in the interface description.
 
+Place in the encoder core
+-------------------------
+
+Each of the eight encoder cores carries one ``alf_est`` between its SAO
+stage, on the block's west edge, and its ALF filter stage, on its east edge.
+Samples enter on the west pins, leave on the east pins a constant 8
+``core_clk`` cycles after each beat is accepted, and the filter stage's line
+delay is matched to those 8 cycles. The filter stage filters picture N with
+the filter set that the block solved from picture N-1, which the host reads
+through the register port on the north edge and passes on.
+
 Neighbouring stages
 -------------------
 

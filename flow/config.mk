@@ -100,14 +100,13 @@ export DETAILED_ROUTE_END_ITERATION = 40
 # finishing stages. Its setup repair aims above zero to leave the Vt swap
 # after sign-off some slack.
 export ECO_SETUP_MARGIN = 10
-# The ECO's electrical repair aims 20% under the slew and capacitance limits
-# and splits signal nets of more than 64 loads. In the sixth routing run the
-# ECO's new detailed route raised load-pin slews by up to 23% over those of
-# the route that the repair had read (280 to 345 ps on a 106-load net, on
-# the sign-off's SS extraction): a net repaired to 256 ps stays under the
-# 320 ps limit after such a rise. 37 signal nets had more than 64 loads.
+# The ECO's electrical repair aims 20% under the slew and capacitance
+# limits. In the sixth routing run the ECO's new detailed route raised
+# load-pin slews by up to 23% over those of the route that the repair had
+# read (280 to 345 ps on a 106-load net, on the sign-off's SS extraction): a
+# net repaired to 256 ps stays under the 320 ps limit after such a rise.
+# A fanout limit of 64 was tried as well and taken out again (flow/eco.tcl).
 export ECO_SLEW_MARGIN = 20
-export ECO_MAX_FANOUT = 64
 # The kit has no antenna rules, so antenna repair adds no routing rounds.
 
 # FINISHING

@@ -59,13 +59,13 @@ foreach net [$block getNets] {
 global_route -start_incremental
 # Setup is repaired to a margin of its own, because the Vt swap that follows
 # the block's sign-off spends setup slack on these paths.
-# Slew and capacitance are repaired to a margin under their limits, and no
-# signal net keeps more than ECO_MAX_FANOUT loads, because the detailed route
-# that follows is a new one: in the sixth routing run it raised the worst
-# load-pin slew of a 106-load select net from 280 to 345 ps at SS, and the
-# electrical check failed on that net alone (flow/config.mk). The limit is
-# set in this session only; the constraints set none.
-set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
+# Slew and capacitance are repaired to a margin under their limits, because
+# the detailed route that follows is a new one: in the sixth routing run it
+# raised the worst load-pin slew of a 106-load select net from 280 to 345 ps
+# at SS, and the electrical check failed on that net alone (flow/config.mk).
+# No fanout limit is set: new nets have no parasitics in this session, and
+# with a limit of 64 the repair hung 64 loads on single BUFx3 cells, which
+# the new route left at up to 420 ps of slew and 41 ps short of setup.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
