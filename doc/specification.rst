@@ -509,6 +509,14 @@ slow corner gives clock pins about 1.35 times the typical slew, so the
 constraints set 80 ps on clock paths at every corner, and 320 ps on data
 paths, the library's limit.
 
+The ECO stage on the routed database repairs data slew and capacitance to
+20% under these limits. Its repair reads the extraction of the route that
+it starts from, but the whole block is then routed again, and a load pin's
+slew moved by up to 23% between the two routes in the sixth routing run.
+Nets that the repair creates have no parasitics in its session, so it sets
+no fanout limit: with one, it hung 64 loads on single small buffers that
+routed far over the limit (seventh routing run).
+
 The skew over the registers of a clock is held to a tenth of its period less
 the setup uncertainty, the hold uncertainty and the 10 ps hold margin of the
 flow, which the constraints already charge to every path:

@@ -274,8 +274,9 @@ proc failures {before} {
 
 # SUSPECTS
 # The swapped cells that can have made a failure. Setup: every cell of the
-# worst path, the capture register, and the registers that share its clock
-# net, whose lighter clock pins bring its clock earlier. Hold: the capture
+# worst path and the side loads of its nets, the capture register, and the
+# registers that share its clock net, whose lighter clock pins bring its
+# clock earlier. Hold: the capture
 # register, the registers that share the launch clock net, and the side
 # loads of the path's nets, whose lighter pins speed the path. Electrical:
 # the loads of the net and the drivers up to four levels back, since a slow
@@ -346,9 +347,14 @@ proc path_suspects {path_end delay} {
   set names [list [get_full_name $capture]]
   set path_pins [[$path_end path] pins]
   if {$delay eq "max"} {
+    # The side loads of the path's nets too: a swapped load changes the pin
+    # capacitance that a driver on the path sees.
     foreach pin $path_pins {
       if {![$pin is_top_level_port]} {
         lappend names [get_full_name [$pin instance]]
+      }
+      if {[$pin is_driver] && ![sta::is_clock $pin]} {
+        lappend names {*}[net_insts $pin]
       }
     }
     lappend names {*}[clock_net_insts $capture]
