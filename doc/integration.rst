@@ -72,21 +72,144 @@ Physical
 
 * The macro is 284.256 x 179.280 um, with a core of 279.936 x 174.960 um
   inset by 2.16 um, long side west to east. This outline was fixed at RTL
-  freeze (runs/third_placement.rst). The ``in_*`` pins are on the west edge, ``out_*`` on the east edge above the
-  SRAM row, and the register port, clocks and resets on the north edge.
+  freeze (runs/third_placement.rst).
+* Signal pins, as the LEF abstract of the released database places them
+  (``make views``, seventh routing run with the Vt ECO; y counts from the
+  south edge, x from the west edge):
+
+  ======== ====== ====================================================== =================
+  Edge     Layer  Pins                                                   Span (um)
+  ======== ====== ====================================================== =================
+  west     M4     ``in_valid``, ``in_data``, ``in_last``, ``in_pic_start``, y 105.6 to 118.3
+                  ``in_pic_end``, ``in_ready``
+  west     M4     ``scan_en``, ``test_mode``, ``scan_in``                 y 52.1 to 53.8
+  east     M4     ``out_*``, above the SRAM row                          y 140.9 to 171.7
+  north    M5     ``core_clk``, ``core_rst_n``, ``cfg_clk``,              x 147.5 to 147.8
+                  ``cfg_rst_n``
+  north    M5     ``reg_*``                                              x 210.4 to 218.3
+  north    M5     ``scan_out``                                           x 17.1 to 49.0
+  ======== ====== ====================================================== =================
+
 * Signals use M1 to M7. M8 and M9 carry the supply straps, which are the
-  block's power pins.
-* The block's own static IR drop is 0.96% (6.75 mV) on VDD and 0.82% on
-  VSS at 66.9 mW in the workload, fed at its M9 supply pins, on the routed
-  database of the sixth routing run (runs/sixth_routing.rst). The block's limit is 3% per rail, fed at its own
-  pins, and the encoder core's grid comes on top.
+  block's power pins: ``VDD`` and ``VSS`` are pins on every M8 and M9
+  strap in the LEF. The LEF obstructs the whole outline on M1 to M7.
+* The block's own static IR drop is 0.96% (6.70 mV) on VDD and 0.81% on VSS at 66.7 mW in the workload, fed at its M9 supply pins
+  (sign-off run of the Vt ECO's database, runs/seventh_routing.rst). The
+  block's limit is 3% per rail, fed at its own pins, and the encoder core's
+  grid comes on top.
+
+Port budgets
+------------
+
+The budgets are the specification's, stated in the sign-off configuration
+and in the constraints (``constraints/alf_est.sdc``). They are the time
+outside the block: an input may arrive up to its input delay after the
+clock edge, and an output must be ready its output delay before the next
+edge. Both count from the clock's mean arrival at the registers of that
+clock inside the block, with a ``BUFx2_ASAP7_75t_R`` driving each input and
+5 fF on each output, and the minimum delay is 0 for hold. The encoder
+core's wiring between the block and its neighbours must fit in these
+delays, together with the difference between its clock at the neighbour's
+registers and the block's mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max (ns)
+     - Output delay, max (ns)
+   * - ``in_valid``, ``in_data``, ``in_last``, ``in_pic_start``, ``in_pic_end``; ``in_ready``
+     - ``core_clk``, 1.0 ns
+     - 0.400
+     - 0.450
+   * - ``out_*``
+     - ``core_clk``, 1.0 ns
+     -
+     - 0.450
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``; ``reg_ack``, ``reg_rdata``
+     - ``cfg_clk``, 4.0 ns
+     - 1.800
+     - 1.800
+   * - ``scan_in[0]`` to ``scan_in[14]``; ``scan_out*``
+     - ``core_clk``
+     - 0.400
+     - 0.450
+   * - ``scan_in[15]``
+     - ``cfg_clk``
+     - 1.800
+     -
+
+Worst slack measured at the ports by the sign-off run of the Vt ECO's
+database (``signoff run signoff/alf_est_eco.toml --record``, commit
+2b0aaa7, seventh routing run), functional mode, read from its timing
+reports; setup at SS and hold at FF, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Inputs, setup at SS
+     - Inputs, hold at FF
+     - Outputs, setup at SS
+     - Outputs, hold at FF
+   * - ``in_*``
+     - +216.2
+     - +10.7
+     - +98.9 (``in_ready``)
+     - +177.6
+   * - ``out_*``
+     -
+     -
+     - +281.7
+     - +45.1
+   * - ``reg_*``
+     - +1910.2
+     - +17.6
+     - +1920.9
+     - +51.6
+   * - ``scan_*``
+     - +264.1
+     - +13.0
+     - +148.7
+     - +58.6
+
+In the same run the ``core_clk`` registers at the ports lie within 48.2 ps
+of the clock's mean arrival at SS (34.7 ps at TT, 27.7 ps at FF) against
+the 50 ps bar, and the ``cfg_clk`` ones within 9.0 ps.
+
+Power
+-----
+
+The sign-off's power figure is taken at TT with the activity of the bench's
+``workload`` run (381.7 us of three full pictures with their solves, both
+clocks at their operating periods), from a simulation without cell delays,
+so glitch power is left out. The SRAM power is what their views and the
+sign-off configuration state, so the total is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TT, workload
+     - Closed database
+     - After the Vt ECO (handed off)
+   * - total power (mW)
+     - 66.88
+     - 66.71
+   * - leakage (mW)
+     - 1.345
+     - 1.289
+
+Closed database: release run of ``signoff/alf_est.toml``; after the ECO:
+record run of ``signoff/alf_est_eco.toml``; both on commit 2b0aaa7,
+seventh routing run (runs/seventh_routing.rst, runs/vt_eco.rst).
 
 Hand-off views
 --------------
 
 ``make views`` writes the views below into ``build/views`` from the
-database that ``VIEWS_ODB`` names, by default the flow's final one, and
-``VIEWS_ODB`` takes the Vt ECO's database once that exists. The GDS is the
+database that ``VIEWS_ODB`` names, by default the Vt ECO's database
+(``build/eco``), which is the one handed off. The GDS is the
 one of the same name beside the database, or the one that ``VIEWS_GDS``
 names. The file
 ``source_odb.txt`` beside them names the database that they came from.

@@ -438,6 +438,10 @@ once without a mutant and once with the first one. They made 279 such drops, eig
 leaving the extra entry in the mutant, and every output matched cycle for
 cycle.
 
+The release run of the seventh routing run (commit 2b0aaa7, same RTL)
+drew the same set and left the same three survivors; its coverage, without
+the unit bench, was 99.36% of lines and 98.41% of branches.
+
 The sign-off run of the sixth routing run, on the RTL of commit 84b6a8b
 with the deferred-carry row add, drew a different set and caught 27 of 30
 (all 20 control mutants). Besides the two above, this survivor is open and

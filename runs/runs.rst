@@ -393,3 +393,36 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 103,681
      - 15,568
      - ``sixth_routing.rst``
+   * - seventh routing A, ECO stage with slew margin and fanout limit 64 on the sixth run's detailed route
+     - 2ff1b8a
+     - GDS, flow's final report
+     - -41.0
+     - -0.76
+     - -2.4 (flow, SS and FF)
+     - 0
+     - 0 (router)
+     - 
+     - 
+     - ``seventh_routing.rst``
+   * - seventh routing B, ECO stage with slew margin alone; release run (block), record run (Vt ECO)
+     - e899ee8, runs on 2b0aaa7
+     - GDS, ``signoff run --release``
+     - +18.2
+     - 0.0
+     - +1.2 (FF)
+     - 0
+     - 0 (router), deck passes
+     - 103,784
+     - 15,579
+     - ``seventh_routing.rst``
+   * - Vt ECO on the seventh run's closed database, record run
+     - 2b0aaa7
+     - GDS, ``signoff run --record``
+     - +5.2
+     - 0.0
+     - +5.5 (FF)
+     - 0
+     - 0 (router), deck passes
+     - 103,784
+     - 
+     - ``vt_eco.rst``

@@ -188,11 +188,55 @@ Faults found on the way
   they took (88.92% and 88.53%), and the step of 18 ps did not settle in 20
   rounds. The steps now end at 35 ps.
 
+Seventh routing run's closed database
+-------------------------------------
+
+With the goal taken above the floor (every slack step, commit 2ff1b8a on),
+``make eco-apply eco-gds eco-vt`` on the seventh run's closed database
+(commit 2b0aaa7, 4 threads) swapped 17,491 cells. The swap session's steps
+(``func``, SS, flow's extraction)::
+
+    frozen   func   slow   setup    18.24 ps  hold    17.78 ps  RVT  66.05%  LVT  26.58%  SLVT   7.37%
+    300 ps   func   slow   setup    17.31 ps  hold    21.92 ps  RVT  78.44%  LVT  15.22%  SLVT   6.35%
+    150 ps   func   slow   setup    16.86 ps  hold    25.32 ps  RVT  84.52%  LVT  10.02%  SLVT   5.46%
+    80 ps    func   slow   setup     7.31 ps  hold    25.32 ps  RVT  86.51%  LVT   8.44%  SLVT   5.05%
+    35 ps    func   slow   setup     5.22 ps  hold    21.51 ps  RVT  82.91%  LVT  11.65%  SLVT   5.44%
+
+The steps below 80 ps lost 3.6 points: their mending swaps back every
+swapped cell on a path under the margin, cells of earlier steps too. That
+is a weakness of the step order, not fixed here. All four check sessions
+then passed in the first round with nothing swapped back, and the Vt script
+read RVT 82.91% (at least 35%) and SLVT 5.44% (at most 25%). The ECO's
+record run (``signoff run signoff/alf_est_eco.toml --record``) passed
+``frozen`` (24 of 24 items) and ``slack`` (setup +5.2 ps at SS, hold +5.5 ps
+at FF), and failed only ``electrical``, on the closed database's 20 slew
+pins. A trial of the same swap on the sixth run's closed database, before,
+reached 82.36% and passed its four checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TT, workload
+     - Closed database (``signoff/alf_est.toml``, release run)
+     - After the ECO (``signoff/alf_est_eco.toml``, record run)
+   * - leakage power (mW)
+     - 1.345
+     - 1.289
+   * - total power (mW)
+     - 66.88
+     - 66.71
+
+Leakage falls by 4.2% only: the sign-off's leakage at TT includes the
+SRAMs, and most standard cells were RVT before the swap.
+
+Sixth run, before the goal was raised
+-------------------------------------
+
 Not run
 -------
 
-- The ECO's own sign-off run (the last step of ``make eco``), so the
-  sign-off's extraction, TT corner and power figures are not in. The GDS
+- (Sixth run's database) the ECO's own sign-off run, so the
+  sign-off's extraction, TT corner and power figures were not in. The GDS
   step ran in 13 s and wrote a GDS of 147,760,736 bytes, the size of the
   closed database's own. The TT leakage and total power of the two configurations
   therefore stay empty:
