@@ -31,7 +31,9 @@ module fakeram_256x128 (
   // cycle, so the write of row 9c+8 ends an update of class c. The accesses
   // of its steps 0 to 20 are then compared with the step table: a read of row
   // 9c+r at step 2r in every row or in none, writes at odd steps from 5, and
-  // nothing at steps 1, 3, 18 and 20.
+  // nothing at steps 1, 3, 18 and 20. Yosys reads this model as a black box
+  // and knows no $error, so the check is left out when SYNTHESIS is defined.
+`ifndef SYNTHESIS
   localparam STEPS = 22;
 
   reg        past_read [1:STEPS-1];    // index = cycles before this one
@@ -80,5 +82,6 @@ module fakeram_256x128 (
     past_write[1] <= ce_in & we_in;
     past_addr[1] <= addr_in;
   end
+`endif
 
 endmodule
