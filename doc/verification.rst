@@ -9,7 +9,8 @@ by Verilator with ``--binary --timing`` and run from the project root once for
 each plusargs entry of the bench in ``design.json``. A run passes when its
 last line is ``BENCH PASS``. Any error, a watchdog of 400,000 core cycles
 without a beat, a set or a reset, or a case file that is missing or has no
-terminator ends it with ``BENCH FAIL``.
+terminator ends it with ``BENCH FAIL``. The simulation model of the
+statistics SRAMs adds one check of its own, described under Checks.
 
 Bench structure
 ---------------
@@ -142,6 +143,22 @@ Filter sets:
 * A set skipped by the host must be flagged as one that it may miss, and a
   count with no entry, or a ``COUNT`` that falls without a core reset, is an
   error. Every set without the flag must be read by the end of the run.
+
+Statistics memory:
+
+* The model ``tb/models/fakeram_256x128.v`` compares every statistics update
+  with the step table of the specification (Statistics update). The write of
+  row 9c + 8 that follows writes of rows 9c to 9c + 7 at every other cycle
+  ends an update of class c, and the model then looks back over steps 0 to 20.
+  Each even step up to 16 must read row 9c + r at step 2r in all nine rows,
+  or in none for a class that the picture has not touched. Steps 1, 3, 18
+  and 20 must have no access. A mismatch is an ``$error`` in the run.
+* The solver never writes one SRAM of a bank at every other cycle, so its
+  own accesses to the closed bank are not taken for an update. The sign-off
+  uses the same model for the macro, so the check runs in the bench, in gate
+  simulation and in the mutation check. It is left out when ``SYNTHESIS`` is
+  defined, because Yosys reads the model as a black box in the four-state
+  check and has no ``$error``.
 
 Resets
 ~~~~~~
@@ -324,7 +341,8 @@ Limits
 * ``scan_en`` is held at 0. Scan shift is covered by its own simulation.
 * The mutation check mutates only the flattened top, so the solver unit
   testbench catches none of its mutants. The two survivors, which only that
-  bench catches, are listed under Results.
+  bench catches, are listed under Results. The statistics SRAM model sits
+  outside the top, so its check does count there.
 * ``in_ready`` at 0 while both block buffers are full is seen only through
   the throughput figure.
 * Simulation has no metastability, so a reset pin that changes close to an
@@ -386,10 +404,34 @@ taken, and the pin seen as asserted).
            note: survivor 7 (all): rtl/alf_solver_pic.sv:167: '!drop_start' stuck at 1, in the logic of u_solver.u_pic.out_live
            note: survivor 28 (all): rtl/alf_solver.sv:489: u_regs.res_req stuck at 1 as the condition of 'result_addr <= res_addr;', in the logic of u_solver.result_addr
 
+``signoff run signoff/alf_est.toml --only lock,design,bench,mutants -j 2
+--out build/so_mut_2`` on commit fef978f, with the statistics SRAM model's
+check and the RTL of 84b6a8b, passed design, bench and mutants (lock had
+nothing to compare in that checkout). It drew the
+same set as the release run of the seventh routing run below, caught 28 of
+30 over all modules and all 20 in control logic, and set aside
+``alf_diff.sv:358`` again. ``alf_stats.sv:49`` is mutant 14 of this draw
+and is caught by ``hold_off`` through the model's check:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 523 s
+           note: survivor 7 (all): rtl/alf_solver_pic.sv:167: '!drop_start' stuck at 1, in the logic of u_solver.u_pic.out_live
+           note: survivor 28 (all): rtl/alf_solver.sv:489: u_regs.res_req stuck at 1 as the condition of 'result_addr <= res_addr;', in the logic of u_solver.result_addr
+
+   14,all,caught,"test=hold_off,seed=3,gap=10","rtl/alf_stats.sv:49: 'step <= 5'd16' stuck at 1, in the logic of u_stats.read_cycle"
+   [895000] %Error: fakeram_256x128.v:70: Assertion failed in alf_est_tb.dut.u_stats_b0_m1.u_ram: update of class 17 accesses row 162 at step 18, where the step table has none
+
+With the check the ten runs took 20.8 s of processor time, against 18.1 s
+with the model before it. Both were built outside the sign-off on the same
+RTL and run one after the other on a machine shared with other jobs. Cycle counts did not
+change.
+
 Two mutants survive, and no bench of the sign-off can catch them. We have
 found no input that shows either of them at the ports of ``alf_est``, for
-the reasons below. The solver unit testbench catches both, but the mutation
-check mutates only the flattened top (its ``mutated.v`` holds the module
+the reasons below. Neither touches a statistics SRAM, so the model's check
+does not see them either. The solver unit testbench catches both, but the
+mutation check mutates only the flattened top (its ``mutated.v`` holds the module
 ``alf_est`` and nothing below it) and builds every other module from its own
 source. Under every mutant the unit testbench therefore runs the solver as
 written, and its runs pass (``mutants/runs/7.log`` and ``28.log`` of the run
@@ -404,7 +446,10 @@ end in ``BENCH PASS``).
   start until its clip set is taken, so a start that waits for its snapshot
   can only be dropped by a framing error inside that block. Gathering is then
   disarmed, no block can close the entry, and the next picture start or
-  framing error removes it before any block takes the clip set.
+  framing error removes it before any block takes the clip set. The entry
+  lives only in registers of the solver, so no SRAM model sees it. Catching
+  the mutant at the top would need the rule that a dropped start gets no
+  entry, which the specification states only at the solver's boundary.
 * ``alf_solver.sv:489``, ``res_req`` stuck at 1 as the load condition of
   ``result_addr``. The configuration side changes the result address only
   when it starts an access, and it starts none while a result read is in
@@ -418,7 +463,13 @@ end in ``BENCH PASS``).
   in a build of the bench outside the sign-off. Even then the core discards
   the answer of that read, so the mutant could only end it sooner and let
   the host's next result read complete sooner, and the interface gives no
-  lower bound on that time.
+  lower bound on that time. A probe in a copy of the solver memory's model,
+  built outside the repository on the RTL of 84b6a8b, found at most 7 write
+  cycles in a row over the ten runs. Only writes delay a result read, so the
+  mutant never moves the memory's address either, and a check in that model
+  would see nothing. The specification also gives no rule that ties a word
+  read from the solver memory to the host's address, since the model cannot
+  tell a result read from the solver's own reads.
 
 On copies of the RTL with each mutant applied to the source, the unit
 testbench fails the run aimed at it and passes the other:
@@ -444,20 +495,21 @@ the unit bench, was 99.36% of lines and 98.41% of branches.
 
 The sign-off run of the sixth routing run, on the RTL of commit 84b6a8b
 with the deferred-carry row add, drew a different set and caught 27 of 30
-(all 20 control mutants). Besides the two above, this survivor is open and
-has no better test yet:
+(all 20 control mutants). Besides the two above, ``alf_stats.sv:49``
+survived there. Stuck at 1, the upper bound of ``read_cycle`` lets the unit
+also read rows 9c + 9 and 9c + 10 at steps 18 and 20. No capture follows
+those reads, so they reach no register and nothing at the ports. The
+statistics SRAM model now checks each update against the step table, which
+has no access at those steps. On a copy of the RTL with the mutant applied,
+outside the repository, and the model of commit fef978f, ``hold_off``
+stopped at the first update of a class already touched in its picture:
 
 .. code-block:: text
 
-   note: survivor 14 (all): rtl/alf_stats.sv:49: 'step <= 5'd16' stuck at 1, in the logic of u_stats.read_cycle
+   [895000] %Error: fakeram_256x128.v:70: Assertion failed in alf_est_tb.dut.u_stats_b0_m0.u_ram: update of class 17 accesses row 162 at step 18, where the step table has none
 
-* ``alf_stats.sv:49``, the upper bound of ``read_cycle``. Stuck at 1, the
-  unit also reads at steps 18 and 20. No capture follows those reads, and
-  writes fall on odd steps, so the extra reads reach neither a register nor
-  the port of the SRAM in a write cycle. We have found no input that shows
-  it at the ports of ``alf_est``. A check of the SRAM enables' count per
-  update would catch it, but it would need a bench that sees inside the top,
-  which the mutation check does not run.
+On the RTL as it stands the ten runs pass with the check, and the run
+``build/so_mut_2`` above catches the mutant.
 
 On the first integrated RTL, ``framing`` failed because ``FRAME_ERROR`` was
 never set after two framing errors two core cycles apart (a count of 11
