@@ -54,28 +54,54 @@ flow-final:
 	$(ORFS) finish
 
 # ECO STAGE
-# Between detailed routing and the finishing stages. A detailed route newer
-# than the last ECO is first saved as 5_2_route_drt.odb. The repair reads
-# that and writes its global routes, the detailed router takes them in a
-# session of its own, and 5_2_route.odb is written again, which the
-# finishing stages read. The stage is skipped while the route and the ECO's
+# Between detailed routing and the finishing stages, in two rounds. A
+# detailed route that neither round wrote is first saved as
+# 5_2_route_drt.odb. The first round repairs on its extraction, and the
+# detailed router takes the whole block again in a session of its own. The
+# second round repairs what that new route left, on its extraction, and
+# routes the block again. Each round writes 5_2_route.odb,
+# which the finishing stages read, and is skipped while its input and its
 # own sources are those of its last run.
 FLOW_ROUTE_ODB = $(FLOW_RESULTS)/5_2_route.odb
 FLOW_DRT_ODB = $(FLOW_RESULTS)/5_2_route_drt.odb
+FLOW_ECO1_ODB = $(FLOW_RESULTS)/5_2_route_eco1.odb
 FLOW_ECO_DONE = $(FLOW_RESULTS)/5_2_route_eco.done
+FLOW_ECO2_DONE = $(FLOW_RESULTS)/5_2_route_eco2.done
 FLOW_ECO_SOURCES = flow/eco.tcl flow/eco_run.tcl flow/eco_route.tcl flow/config.mk constraints/alf_est.sdc
+FLOW_ECO2_SOURCES = flow/eco2_run.tcl flow/eco2_route.tcl
+# The second round's electrical repair aims as far under the limits as the
+# first round's, since its detailed route is a new one as well.
+FLOW_ECO2_SLEW_MARGIN = 20
+sum = $$(sha256sum < $(1) | cut -d' ' -f1)
 
 flow-eco:
 	test -f $(FLOW_ROUTE_ODB)
+	route=$(call sum,$(FLOW_ROUTE_ODB)); \
+	if [ "$$route" != "$$(cat $(FLOW_ECO_DONE).odb 2>/dev/null)" ] && [ "$$route" != "$$(cat $(FLOW_ECO2_DONE).odb 2>/dev/null)" ]; then \
+	  echo "ECO stage: new detailed route"; cp $(FLOW_ROUTE_ODB) $(FLOW_DRT_ODB); \
+	  rm -f $(FLOW_ECO_DONE) $(FLOW_ECO_DONE).odb $(FLOW_ECO2_DONE) $(FLOW_ECO2_DONE).odb; fi; \
 	key=$$(cat $(FLOW_ECO_SOURCES) | sha256sum | cut -d' ' -f1); \
-	if [ ! -f $(FLOW_ECO_DONE) ] || [ $(FLOW_ROUTE_ODB) -nt $(FLOW_ECO_DONE) ]; then \
-	  cp $(FLOW_ROUTE_ODB) $(FLOW_DRT_ODB); rm -f $(FLOW_ECO_DONE); fi; \
-	if [ -f $(FLOW_ECO_DONE) ] && [ "$$(cat $(FLOW_ECO_DONE))" = "$$key" ]; then \
-	  echo "ECO stage up to date"; exit 0; fi; \
-	rm -f $(FLOW_ECO_DONE) && \
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_run.tcl) RUN_LOG_NAME_STEM=5_2_route_eco && \
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_2_route_eco_drt && \
-	echo "$$key" > $(FLOW_ECO_DONE)
+	if [ -f $(FLOW_ECO1_ODB) ] && [ "$$(cat $(FLOW_ECO_DONE) 2>/dev/null)" = "$$key" ]; then \
+	  echo "ECO stage, first round up to date"; \
+	else \
+	  rm -f $(FLOW_ECO_DONE) $(FLOW_ECO_DONE).odb $(FLOW_ECO2_DONE) $(FLOW_ECO2_DONE).odb && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_run.tcl) RUN_LOG_NAME_STEM=5_2_route_eco && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_2_route_eco_drt && \
+	  cp $(FLOW_ROUTE_ODB) $(FLOW_ECO1_ODB) && \
+	  echo $(call sum,$(FLOW_ROUTE_ODB)) > $(FLOW_ECO_DONE).odb && \
+	  echo "$$key" > $(FLOW_ECO_DONE) || exit 1; \
+	fi; \
+	key2=$$( (echo "$$key"; cat $(FLOW_ECO2_SOURCES); echo $(FLOW_ECO2_SLEW_MARGIN)) | sha256sum | cut -d' ' -f1); \
+	if [ "$$(cat $(FLOW_ECO2_DONE) 2>/dev/null)" = "$$key2" ]; then \
+	  echo "ECO stage, second round up to date"; \
+	else \
+	  rm -f $(FLOW_ECO2_DONE) $(FLOW_ECO2_DONE).odb && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco2_run.tcl) RUN_LOG_NAME_STEM=5_2_route_eco2 \
+	    ECO2_SLEW_MARGIN=$(FLOW_ECO2_SLEW_MARGIN) && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco2_route.tcl) RUN_LOG_NAME_STEM=5_2_route_eco2_drt && \
+	  echo $(call sum,$(FLOW_ROUTE_ODB)) > $(FLOW_ECO2_DONE).odb && \
+	  echo "$$key2" > $(FLOW_ECO2_DONE); \
+	fi
 
 # PLACED TIMING
 # Setup repair with ideal clocks at the slow corner, after the resizer, to judge
