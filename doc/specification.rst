@@ -517,6 +517,14 @@ Nets that the repair creates have no parasitics in its session, so it sets
 no fanout limit: with one, it hung 64 loads on single small buffers that
 routed far over the limit (seventh routing run).
 
+A second round of the ECO stage repairs on the extraction of the first
+round's route, because the first round's own new buffers drove long nets
+that it had read as unwired. It sizes up every buffer with a load over the
+slew limit until all loads of its net are 20% under the limit on the
+extracted wire, and then repeats the first round's repair with the nets that
+it creates or changes estimated from their Steiner trees. The whole block is
+routed again, as in the first round (eighth routing run).
+
 The skew over the registers of a clock is held to a tenth of its period less
 the setup uncertainty, the hold uncertainty and the 10 ps hold margin of the
 flow, which the constraints already charge to every path:
