@@ -45,7 +45,7 @@ First review
    * - The cell estimate exceeded 51,000 at the smallest lane count.
      - serious
      - Only control state is reset, the set lives in ``u_solve_mem``, and the core is sized from the measured synthesis. The planned size is now that synthesis, about 96,500 cells.
-     - First synthesis, cell counts by unit in the specification's unit table (95,164 flat in the sixth routing run).
+     - First synthesis, cell counts by unit in the specification's unit table (95,164 flat in the sixth routing run, whose synthesis the seventh and eighth keep).
    * - Lane counts of 19 to 22 add cells but no rate.
      - moderate
      - LANES is 18 or 23, chosen from the first synthesis.
@@ -53,15 +53,15 @@ First review
    * - Scan chain 15 could not be made as short as the others while the set was held in ``cfg_clk`` flops.
      - moderate
      - The set lives in ``u_solve_mem``, and chain 15 is topped up with core flops after a lockup latch.
-     - Floorplan and scan check in CI: 16 chains traced, 1,115 to 1,117 flops each (17,867 flops), chain 15 with 236 ``cfg_clk`` flops, the lockup latch and core flops (runs/sixth_routing.rst). Scan shift simulation (``make scan-shift``) passed on the routed netlist of the sixth routing run (runs/sixth_routing.rst), as on those of the second to fourth. In shift the lockup step is timed for setup and hold, with both clocks on the tester's edges (integration notes, clocks and resets).
+     - Floorplan and scan check in CI: 16 chains traced, 1,115 to 1,117 flops each (17,867 flops), chain 15 with 236 ``cfg_clk`` flops, the lockup latch and core flops (runs/sixth_routing.rst). Scan shift simulation (``make scan-shift``) passed on the routed netlist of the eighth routing run, 1,115 to 1,117 flops a chain (runs/eighth_routing.rst), as on those of the second to seventh. In shift the lockup step is timed for setup and hold, with both clocks on the tester's edges (integration notes, clocks and resets).
    * - The power grid skipped M7 although M6 and M8 are both horizontal.
      - moderate
      - Vertical M7 straps join M6 to M8 at the cut pitches of the kit.
-     - Unconnected-supply check at the floorplan in CI. The sign-off ``grid`` and ``macros`` checks passed on the routed databases of the second and third routing runs: every supply pin of the cells and SRAMs is on its net, and each net, joined from M6 to the M8 and M9 pins only through the M7 straps, passes the power-grid check (runs/second_routing.rst, runs/third_routing.rst), and so did the fourth and sixth routing runs' (runs/fourth_routing.rst, runs/sixth_routing.rst).
+     - Unconnected-supply check at the floorplan in CI. The sign-off ``grid`` and ``macros`` checks passed on the routed databases of the second and third routing runs: every supply pin of the cells and SRAMs is on its net, and each net, joined from M6 to the M8 and M9 pins only through the M7 straps, passes the power-grid check (runs/second_routing.rst, runs/third_routing.rst), and so did the fourth, sixth and eighth routing runs' (runs/fourth_routing.rst, runs/sixth_routing.rst, runs/eighth_routing.rst).
    * - The IR-drop limit was not shared with the level above.
      - moderate
      - None. The requirement gives this block 3% per rail and it is the only level built here. The integration notes give the measured drop.
-     - Sign-off IR check at 3%: on the routed database of the sixth routing run, which routed clean, with the ``workload`` run's activity (66.9 mW) and the supplies fed at the M9 pins, the worst static drop is 0.96% on VDD and 0.82% on VSS, and the check passes (runs/sixth_routing.rst).
+     - Sign-off IR check at 3%: on the routed database of the eighth routing run, which routed clean, with the ``workload`` run's activity (66.88 mW) and the supplies fed at the M9 pins, the worst static drop is 0.97% on VDD and 0.82% on VSS, and the check passes (release run on commit 181bd63, runs/eighth_routing.rst).
 
 Second review
 -------------

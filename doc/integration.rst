@@ -74,7 +74,7 @@ Physical
   inset by 2.16 um, long side west to east. This outline was fixed at RTL
   freeze (runs/third_placement.rst).
 * Signal pins, as the LEF abstract of the released database places them
-  (``make views``, seventh routing run with the Vt ECO; y counts from the
+  (``make views``, eighth routing run with the Vt ECO; y counts from the
   south edge, x from the west edge):
 
   ======== ====== ====================================================== =================
@@ -93,8 +93,8 @@ Physical
 * Signals use M1 to M7. M8 and M9 carry the supply straps, which are the
   block's power pins: ``VDD`` and ``VSS`` are pins on every M8 and M9
   strap in the LEF. The LEF obstructs the whole outline on M1 to M7.
-* The block's own static IR drop is 0.96% (6.70 mV) on VDD and 0.81% on VSS at 66.7 mW in the workload, fed at its M9 supply pins
-  (sign-off run of the Vt ECO's database, runs/seventh_routing.rst). The
+* The block's own static IR drop is 0.96% (6.74 mV) on VDD and 0.82% on VSS at 66.7 mW in the workload, fed at its M9 supply pins
+  (release run of the Vt ECO's database, runs/eighth_routing.rst). The
   block's limit is 3% per rail, fed at its own pins, and the encoder core's
   grid comes on top.
 
@@ -140,9 +140,9 @@ registers and the block's mean arrival.
      - 1.800
      -
 
-Worst slack measured at the ports by the sign-off run of the Vt ECO's
-database (``signoff run signoff/alf_est_eco.toml --record``, commit
-2b0aaa7, seventh routing run), functional mode, read from its timing
+Worst slack measured at the ports by the release run of the Vt ECO's
+database (``signoff run signoff/alf_est_eco.toml --release``, commit
+181bd63, eighth routing run), functional mode, read from its timing
 reports; setup at SS and hold at FF, in ps:
 
 .. list-table::
@@ -154,29 +154,29 @@ reports; setup at SS and hold at FF, in ps:
      - Outputs, setup at SS
      - Outputs, hold at FF
    * - ``in_*``
-     - +216.2
-     - +10.7
-     - +98.9 (``in_ready``)
-     - +177.6
+     - +219.4
+     - +10.9
+     - +99.4 (``in_ready``)
+     - +174.7
    * - ``out_*``
      -
      -
-     - +281.7
-     - +45.1
+     - +278.5
+     - +44.0
    * - ``reg_*``
-     - +1910.2
-     - +17.6
-     - +1920.9
-     - +51.6
+     - +1910.0
+     - +18.8
+     - +1923.1
+     - +51.2
    * - ``scan_*``
-     - +264.1
-     - +13.0
-     - +148.7
-     - +58.6
+     - +241.9
+     - +14.1
+     - +146.8
+     - +56.8
 
-In the same run the ``core_clk`` registers at the ports lie within 48.2 ps
-of the clock's mean arrival at SS (34.7 ps at TT, 27.7 ps at FF) against
-the 50 ps bar, and the ``cfg_clk`` ones within 9.0 ps.
+In the same run the ``core_clk`` registers at the ports lie within 48.1 ps
+of the clock's mean arrival at SS (34.6 ps at TT, 27.7 ps at FF) against
+the 50 ps bar, and the ``cfg_clk`` ones within 9.1 ps.
 
 Power
 -----
@@ -201,8 +201,8 @@ sign-off configuration state, so the total is an estimate.
      - 1.289
 
 Closed database: release run of ``signoff/alf_est.toml``; after the ECO:
-record run of ``signoff/alf_est_eco.toml``; both on commit 2b0aaa7,
-seventh routing run (runs/seventh_routing.rst, runs/vt_eco.rst).
+release run of ``signoff/alf_est_eco.toml``; both on commit 181bd63,
+eighth routing run (runs/eighth_routing.rst, runs/vt_eco.rst).
 
 Hand-off views
 --------------

@@ -493,6 +493,13 @@ The release run of the seventh routing run (commit 2b0aaa7, same RTL)
 drew the same set and left the same three survivors; its coverage, without
 the unit bench, was 99.36% of lines and 98.41% of branches.
 
+The release run of the eighth routing run (commit 181bd63, same RTL, with
+the model's check) drew the same set again and caught 28 of 30 and all 20
+control mutants, leaving the two solver survivors above. Its coverage,
+without the unit bench, was 99.36% of lines and 98.41% of branches, and the
+record run on the same commit, with it, 99.44% and 98.59%. The gate-level
+bench passed on the routed netlist with the model's check in.
+
 The sign-off run of the sixth routing run, on the RTL of commit 84b6a8b
 with the deferred-carry row add, drew a different set and caught 27 of 30
 (all 20 control mutants). Besides the two above, ``alf_stats.sv:49``

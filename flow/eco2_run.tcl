@@ -50,8 +50,8 @@ if {$changes != 0} {
   # A buffer that drives a load over the slew limit is sized up, one drive
   # strength at a time, until every load of its net is under the repair's
   # target on the extracted wire. repair_design leaves such nets alone: the
-  # first round's BUFx2 wire buffers drive 85 um of M2 and M3 with 44 fF, and
-  # their loads stayed at up to 418 ps after it.
+  # first round's BUFx2 wire buffers drive loads up to 82 um away through
+  # 44 fF of routed wire, and their loads stayed at up to 418 ps after it.
   set report $::env(REPORTS_DIR)/5_2_route_eco2_slew_before.rpt
   report_check_types -max_slew -violators -digits 1 > $report
   set stream [open $report]

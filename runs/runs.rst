@@ -426,3 +426,36 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 103,784
      - 
      - ``vt_eco.rst``
+   * - eighth routing A, ECO second round with a 10% margin and the untouched wires kept
+     - 
+     - detailed route, stopped in its first iteration
+     - +18.2 (repair session)
+     - 0.0
+     - +10.0 (repair session)
+     - 0
+     - 1,284,435 at 30% of the first iteration
+     - 
+     - 
+     - ``eighth_routing.rst``
+   * - eighth routing B, ECO second round with a 20% margin and a new route of the block; record and release runs (block and Vt ECO)
+     - 82b1baf, runs on 181bd63
+     - GDS, ``signoff run --release``
+     - +18.3
+     - 0.0
+     - +10.6 (flow, SS and FF)
+     - 0
+     - 0 (router), deck passes
+     - 103,887
+     - 15,594
+     - ``eighth_routing.rst``
+   * - Vt ECO on the eighth run's closed database, record and release runs
+     - 181bd63
+     - GDS, ``signoff run --release``
+     - +5.9
+     - 0.0
+     - +9.5 (FF)
+     - 0
+     - 0 (router), deck passes
+     - 103,887
+     - 
+     - ``vt_eco.rst``

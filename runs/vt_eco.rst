@@ -188,6 +188,51 @@ Faults found on the way
   they took (88.92% and 88.53%), and the step of 18 ps did not settle in 20
   rounds. The steps now end at 35 ps.
 
+Eighth routing run's closed database
+------------------------------------
+
+``make eco-apply eco-gds eco-vt`` on the eighth run's closed database
+(commit 181bd63, 4 threads) swapped 17,552 cells. The swap session's steps
+(``func``, SS, flow's extraction)::
+
+    frozen   func   slow   setup    18.34 ps  hold    20.45 ps  RVT  66.07%  LVT  26.56%  SLVT   7.36%
+    300 ps   func   slow   setup    17.41 ps  hold    22.89 ps  RVT  78.52%  LVT  15.15%  SLVT   6.33%
+    150 ps   func   slow   setup    17.82 ps  hold    24.86 ps  RVT  84.61%  LVT   9.95%  SLVT   5.45%
+    80 ps    func   slow   setup     5.77 ps  hold    24.86 ps  RVT  86.52%  LVT   8.41%  SLVT   5.07%
+    35 ps    func   slow   setup     5.87 ps  hold    20.45 ps  RVT  82.97%  LVT  11.59%  SLVT   5.45%
+
+As on the seventh run's database, the steps below 80 ps lost 3.6 points of
+RVT to their mending. All four check sessions passed in the first round
+with nothing swapped back, and the Vt script read RVT 82.97% (at least 35%)
+and SLVT 5.45% (at most 25%). The ECO's release run (``signoff run
+signoff/alf_est_eco.toml --release``, ``build/signoff_erel8``) passed::
+
+    PASS  frozen       24 of 24 items passed, 426 s
+    PASS  electrical   13 of 13 items passed, 1764 s
+    PASS  slack        36 of 36 items passed, 1769 s
+    SIGNOFF PASS alf_est_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup is +5.9 ps at SS and hold +9.5 ps at FF. The swap weakened drivers, so
+the worst data slew at SS rose from 271.8 to 313.8 ps (``_114984_/B``), 6 ps
+under the limit: the ECO's checks time setup and hold but not slew, and the
+sign-off alone guards it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TT, workload
+     - Closed database (``signoff/alf_est.toml``, release run)
+     - After the ECO (``signoff/alf_est_eco.toml``, release run)
+   * - leakage power (mW)
+     - 1.345
+     - 1.289
+   * - total power (mW)
+     - 66.88
+     - 66.71
+
+Both runs are on commit 181bd63. Leakage falls by 4.2%, as in the seventh
+run.
+
 Seventh routing run's closed database
 -------------------------------------
 
