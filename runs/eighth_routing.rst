@@ -139,7 +139,10 @@ machine's 47 GB did not hold them: the block's record run lost its
 ``routing`` check to the kernel's out-of-memory kill (``openroad exited with
 -9``), and the ECO's record run was killed whole. The block's ``routing``
 check was run again with ``--only routing --record``
-(``build/signoff_rec8_routing``) and the ECO's record run again on its own.
+(``build/signoff_rec8_routing``, passed) and the ECO's record run again on
+its own (``SIGNOFF PASS alf_est_eco: 29 passed``, ``record`` not compared
+while it writes). ``runs/signoff.csv`` holds the figures of these record
+runs for both configurations.
 The block's release run::
 
     PASS  electrical   13 of 13 items passed, 1280 s

@@ -3,33 +3,33 @@ alf_est,bench_cycles,381710
 alf_est,bench_picture_gap_cycles,120424
 alf_est,bench_solve_cycles,117544
 alf_est,bench_throughput_msps,200
-alf_est,cell_area_um2,15567.8
+alf_est,cell_area_um2,15593.9
 alf_est,core_area_um2,48977.6
 alf_est,die_area_um2,50961.4
 alf_est,excepted_endpoints,2930
 alf_est,exceptions,12
-alf_est,hold_slack_ns,0.008322
+alf_est,hold_slack_ns,0.008937
 alf_est,max_delays_ns,1
 alf_est,period_ns,1
-alf_est,power_mw,66.8789
-alf_est,setup_slack_ns,0.018033
+alf_est,power_mw,66.884
+alf_est,setup_slack_ns,0.018342
 alf_est,synth_cells,95155
 alf_est,timed_endpoints,75419
-alf_est,wire_length_um,869691
+alf_est,wire_length_um,872790
 alf_est_eco,bench_cycles,381710
 alf_est_eco,bench_picture_gap_cycles,120424
 alf_est_eco,bench_solve_cycles,117544
 alf_est_eco,bench_throughput_msps,200
-alf_est_eco,cell_area_um2,15579.2
+alf_est_eco,cell_area_um2,15593.9
 alf_est_eco,core_area_um2,48977.6
 alf_est_eco,die_area_um2,50961.4
 alf_est_eco,excepted_endpoints,2930
 alf_est_eco,exceptions,12
-alf_est_eco,hold_slack_ns,0.005518
+alf_est_eco,hold_slack_ns,0.009534
 alf_est_eco,max_delays_ns,1
 alf_est_eco,period_ns,1
-alf_est_eco,power_mw,66.7097
-alf_est_eco,setup_slack_ns,0.005223
+alf_est_eco,power_mw,66.7074
+alf_est_eco,setup_slack_ns,0.005869
 alf_est_eco,synth_cells,95155
 alf_est_eco,timed_endpoints,75419
-alf_est_eco,wire_length_um,873150
+alf_est_eco,wire_length_um,872790
