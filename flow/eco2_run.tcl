@@ -25,11 +25,21 @@ proc eco_report {label} {
 }
 eco_report before
 
+# CLOCK GROUPS
+# The registers' clock groups are balanced on this extraction
+# (flow/clock_balance.tcl); the skew over the registers is measured first.
+source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
+set clock_groups [cb_groups]
+lassign [cb_measure $clock_groups] clock_means clock_summary
+cb_report before $clock_summary
+set clock_spread [expr {max([dict get $clock_summary slow skew], [dict get $clock_summary fast skew])}]
+
 # NOTHING TO REPAIR
 set changes -1
 if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= $::env(HOLD_SLACK_MARGIN)
-    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
-  puts "ECO round 2: setup, hold margin and electrical limits met, nothing to repair"
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+    && $clock_spread <= $::env(CLOCK_BALANCE_WINDOW)} {
+  puts "ECO round 2: setup, hold margin, electrical limits and clock groups met, nothing to repair"
   set changes 0
 }
 
@@ -95,6 +105,10 @@ if {$changes != 0} {
   }
   puts "ECO round 2: $sized buffers sized up on long nets"
 
+  # Late clock groups get faster cells while the extraction is still valid
+  # for every net.
+  cb_fast
+
   # Placement estimates come first and the extraction is read again, so that
   # a net that the repair creates or changes below is estimated from its
   # Steiner tree. Without them such a net has no wire at all, which is how
@@ -102,6 +116,11 @@ if {$changes != 0} {
   estimate_parasitics -placement
   read_spef $::env(RESULTS_DIR)/5_2_route_eco2.spef
   eco_report sized
+
+  # Early clock groups get buffers behind their heads, before the repair,
+  # so that it times setup and hold on the balanced tree.
+  cb_pad_step
+  eco_report balanced
 
   repair_design -slew_margin $::env(ECO2_SLEW_MARGIN) -cap_margin $::env(ECO2_SLEW_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose

@@ -68,10 +68,14 @@ FLOW_ECO1_ODB = $(FLOW_RESULTS)/5_2_route_eco1.odb
 FLOW_ECO_DONE = $(FLOW_RESULTS)/5_2_route_eco.done
 FLOW_ECO2_DONE = $(FLOW_RESULTS)/5_2_route_eco2.done
 FLOW_ECO_SOURCES = flow/eco.tcl flow/eco_run.tcl flow/eco_route.tcl flow/config.mk constraints/alf_est.sdc
-FLOW_ECO2_SOURCES = flow/eco2_run.tcl flow/eco2_route.tcl
+FLOW_ECO2_SOURCES = flow/eco2_run.tcl flow/eco2_route.tcl flow/clock_balance.tcl
 # The second round's electrical repair aims as far under the limits as the
 # first round's, since its detailed route is a new one as well.
 FLOW_ECO2_SLEW_MARGIN = 20
+# The second round balances the registers' clock groups to this window at
+# the slow corner (ps), in at most this many passes of added buffers.
+FLOW_CLOCK_BALANCE_WINDOW = 30
+FLOW_CLOCK_BALANCE_PASSES = 6
 sum = $$(sha256sum < $(1) | cut -d' ' -f1)
 
 flow-eco:
@@ -91,13 +95,14 @@ flow-eco:
 	  echo $(call sum,$(FLOW_ROUTE_ODB)) > $(FLOW_ECO_DONE).odb && \
 	  echo "$$key" > $(FLOW_ECO_DONE) || exit 1; \
 	fi; \
-	key2=$$( (echo "$$key"; cat $(FLOW_ECO2_SOURCES); echo $(FLOW_ECO2_SLEW_MARGIN)) | sha256sum | cut -d' ' -f1); \
+	key2=$$( (echo "$$key"; cat $(FLOW_ECO2_SOURCES); echo $(FLOW_ECO2_SLEW_MARGIN) $(FLOW_CLOCK_BALANCE_WINDOW) $(FLOW_CLOCK_BALANCE_PASSES)) | sha256sum | cut -d' ' -f1); \
 	if [ "$$(cat $(FLOW_ECO2_DONE) 2>/dev/null)" = "$$key2" ]; then \
 	  echo "ECO stage, second round up to date"; \
 	else \
 	  rm -f $(FLOW_ECO2_DONE) $(FLOW_ECO2_DONE).odb && \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco2_run.tcl) RUN_LOG_NAME_STEM=5_2_route_eco2 \
-	    ECO2_SLEW_MARGIN=$(FLOW_ECO2_SLEW_MARGIN) && \
+	    ECO2_SLEW_MARGIN=$(FLOW_ECO2_SLEW_MARGIN) CLOCK_BALANCE_WINDOW=$(FLOW_CLOCK_BALANCE_WINDOW) \
+	    CLOCK_BALANCE_PASSES=$(FLOW_CLOCK_BALANCE_PASSES) && \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco2_route.tcl) RUN_LOG_NAME_STEM=5_2_route_eco2_drt && \
 	  echo $(call sum,$(FLOW_ROUTE_ODB)) > $(FLOW_ECO2_DONE).odb && \
 	  echo "$$key2" > $(FLOW_ECO2_DONE); \
