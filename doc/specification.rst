@@ -525,6 +525,23 @@ extracted wire, and then repeats the first round's repair with the nets that
 it creates or changes estimated from their Steiner trees. The whole block is
 routed again, as in the first round (eighth routing run).
 
+The second round also balances the clock tree of ``core_clk``. The registers
+fall into groups that share a clock gate, or a leaf buffer where no gate is
+above them. On an extraction, the registers of a group arrive within a few
+ps of each other, while the tree builder, which balances on its own
+estimates, leaves the groups' means spread over 145 ps at SS. A group's
+offset from the mean changes by 0.9 ps (standard deviation) from the flow's
+detailed route to a route of the whole block two ECO routes later, so a
+balance made on one extraction carries to the next route. At global routing
+the offsets are still 7.4 ps off, and after the tree 16.4 ps (eighth
+routing run). So, before its repair, the second round makes groups that are
+more than 30 ps late faster (the gate and the buffers below it, or the leaf
+buffer, and tree buffers above that drive only late groups, become SLVT
+cells), and then gives every group that is early by more than half a buffer
+step a clock buffer behind its gate or leaf buffer, in passes, until each
+group's mean is within half a step of the target: the latest group less
+15 ps at SS. The repair then times setup and hold on the balanced tree.
+
 The skew over the registers of a clock is held to a tenth of its period less
 the setup uncertainty, the hold uncertainty and the 10 ps hold margin of the
 flow, which the constraints already charge to every path:
