@@ -53,7 +53,7 @@ First review
    * - Scan chain 15 could not be made as short as the others while the set was held in ``cfg_clk`` flops.
      - moderate
      - The set lives in ``u_solve_mem``, and chain 15 is topped up with core flops after a lockup latch.
-     - Floorplan and scan check in CI: 16 chains traced, 1,115 to 1,117 flops each (17,867 flops), chain 15 with 236 ``cfg_clk`` flops, the lockup latch and core flops (runs/sixth_routing.rst). Scan shift simulation (``make scan-shift``) passed on the routed netlist of the eighth routing run, 1,115 to 1,117 flops a chain (runs/eighth_routing.rst), as on those of the second to seventh. In shift the lockup step is timed for setup and hold, with both clocks on the tester's edges (integration notes, clocks and resets).
+     - Floorplan and scan check in CI: 16 chains traced, 1,115 to 1,117 flops each (17,867 flops), chain 15 with 236 ``cfg_clk`` flops, the lockup latch and core flops (runs/sixth_routing.rst). Scan shift simulation (``make scan-shift``) passed on the routed netlist of the ninth routing run, 1,115 to 1,117 flops a chain (runs/ninth_routing.rst), as on those of the second to eighth. In shift the lockup step is timed for setup and hold, with both clocks on the tester's edges (integration notes, clocks and resets).
    * - The power grid skipped M7 although M6 and M8 are both horizontal.
      - moderate
      - Vertical M7 straps join M6 to M8 at the cut pitches of the kit.

@@ -459,3 +459,14 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 103,887
      - 
      - ``vt_eco.rst``
+   * - ninth routing, ECO second round with the clock group balance; record run (block); Vt ECO stopped
+     - 9cfb301, record run on b1f55ff
+     - GDS, ``signoff run --record``
+     - +4.5 (flow)
+     - 0.0
+     - +10.7 (flow, SS and FF)
+     - 0
+     - 0 (router)
+     - 106,339 (own count)
+     - 
+     - ``ninth_routing.rst``

@@ -6,7 +6,9 @@
 
 The routed block of the eighth routing run (`runs/eighth_routing.rst`): the eight statistics SRAMs along the south edge in four facing pairs, the solver's SRAM on the north edge, and the cells over the rest of the core.
 
-**Status: release 1.1. The sign-off passes on the block, but the design is not yet signed off.** The block's release run on commit 181bd63 (`signoff run signoff/alf_est.toml --release`) ends `SIGNOFF PASS alf_est: 29 passed`. The eighth routing run (flow of commit 82b1baf) added a second round to the ECO stage, which sized up the first round's long-net buffers on the extraction of its route and routed the block again, and data slew, the last open sign-off item, closed. The Vt ECO (`make eco`) swapped 17,552 cells to 82.97% RVT and 5.45% SLVT, and its own release run on the same commit ends `SIGNOFF PASS alf_est_eco: 30 passed`, with `frozen` at 24 of 24 items. The hand-off views were built from the ECO's database by `make views`, and their port check passes. Two things stand between this and a signed-off design: the project's own clock-skew check fails (144.9 ps against 52 ps, listed in `signoff/pending`), and the stages were run as separate make targets, not as one `make signoff` from a clean checkout.
+**Status: release 1.1. The sign-off passes on the block, but the design is not yet signed off.** The block's release run on commit 181bd63 (`signoff run signoff/alf_est.toml --release`) ends `SIGNOFF PASS alf_est: 29 passed`. The eighth routing run (flow of commit 82b1baf) added a second round to the ECO stage, which sized up the first round's long-net buffers on the extraction of its route and routed the block again, and data slew, the last open sign-off item, closed. The Vt ECO (`make eco`) swapped 17,552 cells to 82.97% RVT and 5.45% SLVT, and its own release run on the same commit ends `SIGNOFF PASS alf_est_eco: 30 passed`, with `frozen` at 24 of 24 items. The hand-off views were built from the ECO's database by `make views`, and their port check passes. On release 1.1 the project's own clock-skew check failed (144.9 ps against 52 ps).
+
+**Ninth routing run (flow of commit 9cfb301, not released).** The ECO stage's second round now balances the registers' clock groups on the extraction of the first round's route (`runs/ninth_routing.rst`). On its final database the own skew check passes: 38.4 ps at SS and 38.0 ps at FF against 52 ps. SIGNOFF_REC9. The balance took the flow's setup slack from +18.3 to +4.5 ps, and the Vt ECO stops on that database, because one endpoint is already 0.5 ps under its 5 ps setup margin (row `vt_eco` in `signoff/pending`); the Vt ECO, its sign-off and the hand-off views still stand on the eighth run's database. So the design is not yet signed off: no database has both passed, the release run of the ninth database was not made, and the stages were run as separate make targets, not as one `make signoff` from a clean checkout.
 
 ## Targets and results
 
@@ -15,7 +17,7 @@ The routed block of the eighth routing run (`runs/eighth_routing.rst`): the eigh
 | Core clock at sign-off, routed database, extracted, both modes | setup and hold met at SS, TT and FF | closed database: setup +18.3 ps at SS, hold +8.9 ps at FF (an SRAM input), +15.1 ps at TT; after the Vt ECO: setup +5.9 ps, hold +9.5 ps | release runs of both configurations, commit 181bd63, `runs/eighth_routing.rst` |
 | Clocks at sign-off | port registers within 50 ps of their clock's mean, clock-pin slew at most 60 ps at TT | 48.2 ps at SS, 34.7 at TT, 27.7 at FF; 46.1 ps | release run, commit 181bd63 |
 | Data slew and capacitance, all corners | at most 320 ps | worst 271.8 ps at SS, 257.5 at TT, 255.8 at FF; no pin over | release run, commit 181bd63, `runs/eighth_routing.rst` |
-| Clock skew over the registers of `core_clk` (own check) | 52 ps (a tenth of the period less the uncertainties and the hold margin) | 144.9 ps at SS, 81.4 ps at FF; open | `make clocks-final`, eighth routing run |
+| Clock skew over the registers of `core_clk` (own check) | 52 ps (a tenth of the period less the uncertainties and the hold margin) | 38.4 ps at SS, 38.0 ps at FF (ninth run); 144.9 ps and 81.4 ps on release 1.1 | `make clocks-final`, ninth and eighth routing runs |
 | Detailed routing violations | 0 | 0 after the ECO stage's second round (1 h 25 min); the `routing` check passes | eighth routing run |
 | Function of the routed netlist | equal to the synthesised netlist and the RTL, bench passes | `equiv`, `rtl` and `gatesim` pass on both databases | release runs, commit 181bd63 |
 | Throughput within a picture (`bench_throughput_msps`) | at least 199.07 Msample/s | 200.0 | release run, commit 181bd63 |
@@ -41,7 +43,7 @@ Closed: every check of the sign-off on the block (`SIGNOFF PASS`), among them se
 
 Open, in `signoff/pending` with its figures:
 
-- Own clock-skew check: 144.9 ps against 52 ps, the spread between gated groups and single registers on upper tree nets. The tree is the sixth run's.
+- The Vt ECO on the ninth run's database: it stops on an endpoint at +4.51 ps setup, under its 5 ps margin, which the clock group balance left (`runs/ninth_routing.rst`). The own clock-skew check, open on release 1.1, passes on the ninth run's database (38.4 ps).
 
 Also open: hold at two SRAM inputs is +8.9 and +9.7 ps at FF on the closed database, below the flow's 10 ps margin; the ECO stage routes the whole block again in each round (a route that keeps the untouched wires did not converge); after the Vt ECO the worst data slew at SS is 313.8 ps against 320, since the ECO's own checks do not time slew (`runs/vt_eco.rst`); two mutant survivors in the solver have no test that the mutation check counts (`doc/verification.rst`). Release 1.1 is commit 181bd63. Release 1.0 (commit 2b0aaa7, seventh routing run) was not signed off.
 
@@ -82,7 +84,7 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It checks the model and that the cases are up to date, runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. The flow of CI (`make ci-flow`) runs in `build/flow_ci`, apart from the real flow, and its global placement is neither timing-driven nor routability-driven, because its checks judge the constraints, floorplan, pins, chains and taps and not the timing. Its four checks run side by side. `make place` and `make signoff` keep the settings of `flow/config.mk`. CI passed all four steps in a clean clone with an empty HOME on 15 cores in 18.5 minutes on commit 64668f4, with synthesis taking 7.8 minutes, the floorplan 2.0, placement to the stitched chains 4.8 and the four checks 3.9 (`runs/ci_time.rst`), in 7 min 14 s on commit 84b6a8b on a faster machine of the same kind, in about 8 minutes on commit e899ee8 with a detailed route running beside it, in 14.5 minutes on commit 181bd63 beside two sign-off runs, and in 9.4 minutes on commit ebfbe5d beside one. Before the split it took 51 minutes on commit 8a61694, 27 of them in the placer's timing-driven resizing.
+It checks the model and that the cases are up to date, runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. The flow of CI (`make ci-flow`) runs in `build/flow_ci`, apart from the real flow, and its global placement is neither timing-driven nor routability-driven, because its checks judge the constraints, floorplan, pins, chains and taps and not the timing. Its four checks run side by side. `make place` and `make signoff` keep the settings of `flow/config.mk`. CI passed all four steps in a clean clone with an empty HOME on 15 cores in 18.5 minutes on commit 64668f4, with synthesis taking 7.8 minutes, the floorplan 2.0, placement to the stitched chains 4.8 and the four checks 3.9 (`runs/ci_time.rst`), in 7 min 14 s on commit 84b6a8b on a faster machine of the same kind, in about 8 minutes on commit e899ee8 with a detailed route running beside it, in 14.5 minutes on commit 181bd63 beside two sign-off runs, in 9.4 minutes on commit ebfbe5d beside one, and in 8.0 minutes on commit b1f55ff beside one. Before the split it took 51 minutes on commit 8a61694, 27 of them in the placer's timing-driven resizing.
 
 `make signoff` runs the flow from a clean checkout to the GDS, including the ECO stage's two rounds on the routed database, then the whole `signoff run` and the project's own checks on the final database and netlist: the four-state check on RTL and netlist (`make xcheck`, `make xcheck-netlist`), the scan shift through all chains (`make scan-shift`), clock skew and insertion at both corners, utilization against the frozen outline, and the Vt shares; then the Vt ECO on a copy of the closed database with its own sign-off run (`make eco`), and the hand-off views of the ECO's database with their port check (`make views`). Each check's log goes to `build/signoff_logs`, and the target fails if any of them failed. `SIGNOFF_ARGS` passes options such as `-j` to both sign-off runs; a release run (`signoff run CONFIG --release`) is made on its own afterwards, since it compares the figures with `runs/signoff.csv` and may not write it.
 
