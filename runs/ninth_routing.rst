@@ -194,7 +194,49 @@ margin on the balanced tree.
 Sign-off
 --------
 
-The sign-off record run on commit b1f55ff (``signoff run
-signoff/alf_est.toml --record -j 6``, ``build/signoff_rec9``) is given
-below where it ended in this session; the release run of this database, and
-the Vt ECO's sign-off on it, were not run.
+Record run on commit b1f55ff, in a checkout of its own (``signoff run
+signoff/alf_est.toml --record -j 6``, ``build/signoff_rec9``, 37 min)::
+
+    PASS  electrical   13 of 13 items passed, 698 s
+    PASS  slack        36 of 36 items passed, 700 s
+    PASS  clocks       16 of 16 items passed, 1529 s
+    PASS  routing      6 of 6 items passed, 2070 s
+    PASS  drc          3 of 3 items passed, 2136 s
+    PASS  mutants      2 of 2 items passed, 2193 s
+    SIGNOFF PASS alf_est: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds its figures. The release run of this database
+and the Vt ECO's sign-off on it were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Eighth run (release run, 181bd63)
+     - Ninth run (record run, b1f55ff)
+   * - Setup at SS (ps)
+     - +18.3
+     - +4.5 (``u_solver.u_merge.cls[1]`` -> ``live_pairs[5]``)
+   * - Hold at FF (ps)
+     - +8.9 (into SRAM ``u_stats_b0_m3``)
+     - +6.3 (``u_fwd.stage[693]`` -> ``u_fwd.out_data[33]``)
+   * - Port registers from their mean (sign-off figure ``port_skew_ns``, ps)
+     - 48.2 at SS
+     - 13.7
+   * - Clock-pin slew at TT (ps, limit 60)
+     - 46.1
+     - 45.5
+   * - Static IR drop, VDD
+     - 0.97%
+     - 1.02%
+   * - Power in the workload at TT (mW), leakage, clock
+     - 66.88, 1.345, not recorded here
+     - 68.52, 1.354, 8.50
+   * - Standard-cell area (um2)
+     - 15,594
+     - 15,825
+
+The balance costs 1.64 mW, nearly all in the tree's new buffers. Hold at FF
+is +6.3 ps on a register-to-register path of the forward path, under the
+flow's 10 ps margin, which the second round's repair had met on its own
+estimates.

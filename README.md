@@ -8,7 +8,7 @@ The routed block of the eighth routing run (`runs/eighth_routing.rst`): the eigh
 
 **Status: release 1.1. The sign-off passes on the block, but the design is not yet signed off.** The block's release run on commit 181bd63 (`signoff run signoff/alf_est.toml --release`) ends `SIGNOFF PASS alf_est: 29 passed`. The eighth routing run (flow of commit 82b1baf) added a second round to the ECO stage, which sized up the first round's long-net buffers on the extraction of its route and routed the block again, and data slew, the last open sign-off item, closed. The Vt ECO (`make eco`) swapped 17,552 cells to 82.97% RVT and 5.45% SLVT, and its own release run on the same commit ends `SIGNOFF PASS alf_est_eco: 30 passed`, with `frozen` at 24 of 24 items. The hand-off views were built from the ECO's database by `make views`, and their port check passes. On release 1.1 the project's own clock-skew check failed (144.9 ps against 52 ps).
 
-**Ninth routing run (flow of commit 9cfb301, not released).** The ECO stage's second round now balances the registers' clock groups on the extraction of the first round's route (`runs/ninth_routing.rst`). On its final database the own skew check passes: 38.4 ps at SS and 38.0 ps at FF against 52 ps. SIGNOFF_REC9. The balance took the flow's setup slack from +18.3 to +4.5 ps, and the Vt ECO stops on that database, because one endpoint is already 0.5 ps under its 5 ps setup margin (row `vt_eco` in `signoff/pending`); the Vt ECO, its sign-off and the hand-off views still stand on the eighth run's database. So the design is not yet signed off: no database has both passed, the release run of the ninth database was not made, and the stages were run as separate make targets, not as one `make signoff` from a clean checkout.
+**Ninth routing run (flow of commit 9cfb301, not released).** The ECO stage's second round now balances the registers' clock groups on the extraction of the first round's route (`runs/ninth_routing.rst`). On its final database the own skew check passes: 38.4 ps at SS and 38.0 ps at FF against 52 ps. Its sign-off record run on commit b1f55ff ends `SIGNOFF PASS alf_est: 27 passed` (setup +4.5 ps at SS, hold +6.3 ps at FF, port registers within 13.7 ps, 68.52 mW). The balance took the flow's setup slack from +18.3 to +4.5 ps, and the Vt ECO stops on that database, because one endpoint is already 0.5 ps under its 5 ps setup margin (row `vt_eco` in `signoff/pending`); the Vt ECO, its sign-off and the hand-off views still stand on the eighth run's database. So the design is not yet signed off: no database has both passed, the release run of the ninth database was not made, and the stages were run as separate make targets, not as one `make signoff` from a clean checkout.
 
 ## Targets and results
 
@@ -45,7 +45,7 @@ Open, in `signoff/pending` with its figures:
 
 - The Vt ECO on the ninth run's database: it stops on an endpoint at +4.51 ps setup, under its 5 ps margin, which the clock group balance left (`runs/ninth_routing.rst`). The own clock-skew check, open on release 1.1, passes on the ninth run's database (38.4 ps).
 
-Also open: hold at two SRAM inputs is +8.9 and +9.7 ps at FF on the closed database, below the flow's 10 ps margin; the ECO stage routes the whole block again in each round (a route that keeps the untouched wires did not converge); after the Vt ECO the worst data slew at SS is 313.8 ps against 320, since the ECO's own checks do not time slew (`runs/vt_eco.rst`); two mutant survivors in the solver have no test that the mutation check counts (`doc/verification.rst`). Release 1.1 is commit 181bd63. Release 1.0 (commit 2b0aaa7, seventh routing run) was not signed off.
+Also open: on the ninth run's database hold at FF is +6.3 ps (a forward-path register pair) and setup at SS +4.5 ps, both under the flow's margins, and its release run was not made; on release 1.1 hold at two SRAM inputs is +8.9 and +9.7 ps at FF, below the flow's 10 ps margin; the ECO stage routes the whole block again in each round (a route that keeps the untouched wires did not converge); after the Vt ECO the worst data slew at SS is 313.8 ps against 320, since the ECO's own checks do not time slew (`runs/vt_eco.rst`); two mutant survivors in the solver have no test that the mutation check counts (`doc/verification.rst`). Release 1.1 is commit 181bd63. Release 1.0 (commit 2b0aaa7, seventh routing run) was not signed off.
 
 ## RTL freeze
 
