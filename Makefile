@@ -60,7 +60,8 @@ ci:
 	bash .ci/run
 
 # FULL SIGN-OFF
-# From a clean checkout: the flow to the detailed route, the ECO stage, the
+# From a clean checkout: the flow's stages whose content keys are unchanged
+# are kept (flow-restore), then the flow to the detailed route, the ECO stage, the
 # finishing stages to the GDS, then the whole sign-off run and the project's
 # own checks on the final database and netlist, and last the Vt ECO on a copy
 # of the closed database with its own sign-off run, and the hand-off views of
@@ -70,7 +71,11 @@ ci:
 SIGNOFF_CHECKS = signoff-run xcheck xcheck-netlist scan-shift clocks-final utilization-final vt-final eco views
 
 signoff:
+	$(MAKE) --no-print-directory flow-restore
+	$(MAKE) --no-print-directory flow-grt
+	$(MAKE) --no-print-directory flow-stamp FLOW_STAMP='synth floorplan place cts grt'
 	$(MAKE) --no-print-directory flow-route
+	$(MAKE) --no-print-directory flow-stamp FLOW_STAMP=route
 	$(MAKE) --no-print-directory flow-eco
 	$(MAKE) --no-print-directory flow-final
 	@mkdir -p build/signoff_logs

@@ -1,7 +1,12 @@
 FLOW_BUILD ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_CONFIG ?= flow/config.mk
+# Thread counts are pinned, since the tools repeat a run exactly only at the
+# same count: synthesis to global routing on 8, detailed routing, the ECO
+# stage and the finishing stages on 14 (the router's first iteration took 58
+# minutes on 8 threads in the third routing run, 37 on 14).
 FLOW_CORES ?= 8
+FLOW_ROUTE_CORES ?= 14
 PYTHON_EXE ?= python3
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
@@ -23,6 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(FLOW_BUILD)) \
   NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS_ROUTE = $(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES)
 
 .PHONY: synth floorplan place resize flow-cts flow-grt flow-route flow-eco flow-final place-timing report-units ci-flow check-constraints check-floorplan check-clocks check-utilization check-vt early-signoff \
   flow-image flow-unit-image flow-times flow-clean
@@ -48,10 +54,35 @@ flow-grt:
 	$(ORFS) grt
 
 flow-route:
-	$(ORFS) route
+	$(ORFS_ROUTE) route
 
 flow-final:
-	$(ORFS) finish
+	$(ORFS_ROUTE) finish
+
+# STAGE KEYS
+# The platform flow decides by dates, which a new checkout makes newer than
+# every result, and it does not see the hooks and the configuration. Each
+# stage is therefore keyed by the content of what it reads, the settings
+# below and the tools (scripts/flow_stages.py): flow-restore keeps the stages
+# whose keys are unchanged, moves the build's dates past the checkout's in
+# their old order, and removes the first changed stage and all later ones,
+# so that the flow builds them again; flow-stamp keeps the keys of stages
+# that have run.
+FLOW_STAGE_SETTINGS = dont_use=$(FLOW_DONT_USE) cores=$(FLOW_CORES) route_cores=$(FLOW_ROUTE_CORES)
+FLOW_STAGES = $(PYTHON_EXE) scripts/flow_stages.py --build $(FLOW_BUILD) --flow-home $(FLOW_HOME) \
+  --settings '$(FLOW_STAGE_SETTINGS)'
+FLOW_STAMP ?= synth floorplan place cts grt route
+
+.PHONY: flow-restore flow-stamp flow-keys
+
+flow-restore:
+	$(FLOW_STAGES) restore
+
+flow-stamp:
+	$(FLOW_STAGES) stamp $(FLOW_STAMP)
+
+flow-keys:
+	$(FLOW_STAGES) show
 
 # ECO STAGE
 # Between detailed routing and the finishing stages, in two rounds. A
@@ -89,8 +120,8 @@ flow-eco:
 	  echo "ECO stage, first round up to date"; \
 	else \
 	  rm -f $(FLOW_ECO_DONE) $(FLOW_ECO_DONE).odb $(FLOW_ECO2_DONE) $(FLOW_ECO2_DONE).odb && \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_run.tcl) RUN_LOG_NAME_STEM=5_2_route_eco && \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_2_route_eco_drt && \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_run.tcl) RUN_LOG_NAME_STEM=5_2_route_eco && \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_2_route_eco_drt && \
 	  cp $(FLOW_ROUTE_ODB) $(FLOW_ECO1_ODB) && \
 	  echo $(call sum,$(FLOW_ROUTE_ODB)) > $(FLOW_ECO_DONE).odb && \
 	  echo "$$key" > $(FLOW_ECO_DONE) || exit 1; \
@@ -100,10 +131,10 @@ flow-eco:
 	  echo "ECO stage, second round up to date"; \
 	else \
 	  rm -f $(FLOW_ECO2_DONE) $(FLOW_ECO2_DONE).odb && \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco2_run.tcl) RUN_LOG_NAME_STEM=5_2_route_eco2 \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco2_run.tcl) RUN_LOG_NAME_STEM=5_2_route_eco2 \
 	    ECO2_SLEW_MARGIN=$(FLOW_ECO2_SLEW_MARGIN) CLOCK_BALANCE_WINDOW=$(FLOW_CLOCK_BALANCE_WINDOW) \
 	    CLOCK_BALANCE_PASSES=$(FLOW_CLOCK_BALANCE_PASSES) && \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco2_route.tcl) RUN_LOG_NAME_STEM=5_2_route_eco2_drt && \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco2_route.tcl) RUN_LOG_NAME_STEM=5_2_route_eco2_drt && \
 	  echo $(call sum,$(FLOW_ROUTE_ODB)) > $(FLOW_ECO2_DONE).odb && \
 	  echo "$$key2" > $(FLOW_ECO2_DONE); \
 	fi
