@@ -73,7 +73,7 @@ FLOW_STAGES = $(PYTHON_EXE) scripts/flow_stages.py --build $(FLOW_BUILD) --flow-
   --settings '$(FLOW_STAGE_SETTINGS)'
 FLOW_STAMP ?= synth floorplan place cts grt route
 
-.PHONY: flow-restore flow-stamp flow-keys
+.PHONY: flow-restore flow-stamp flow-keys flow-stages-test
 
 flow-restore:
 	$(FLOW_STAGES) restore
@@ -83,6 +83,10 @@ flow-stamp:
 
 flow-keys:
 	$(FLOW_STAGES) show
+
+# Stamps, edits a hook and a setting on a scratch copy, and checks what is kept.
+flow-stages-test:
+	$(PYTHON_EXE) scripts/test_flow_stages.py
 
 # ECO STAGE
 # Between detailed routing and the finishing stages, in two rounds. A
