@@ -593,6 +593,16 @@ limit and worse than before. The swapped cells behind a failure are swapped
 back, and the check is repeated until a whole round of the four sessions
 changes nothing.
 
+The cells behind a setup failure are those of its path, the loads of the
+path's nets, the capture register and the registers on its clock net. If
+none of them is swapped, the cones of the path cells' side inputs are
+searched three nets deep: the timer gives a cell's output the worst slew
+over all its input arcs, so a slower edge at a side input slows the path's
+next stage. Searched for every failure, those cones swapped back 4,000 to
+6,000 cells a step on the ninth routing run's database, so they are taken
+only when the path itself holds no swapped cell. A failure with no swapped
+cell behind it stops the ECO.
+
 .. list-table::
    :header-rows: 1
 

@@ -358,6 +358,20 @@ proc path_suspects {path_end delay} {
       }
     }
     lappend names {*}[clock_net_insts $capture]
+    # The timer gives an output the worst slew over all its input arcs, so a
+    # slower edge at a side input of a path cell slows the path's next
+    # stage. On the ninth routing run's database such a side input took
+    # 1.3 ps from a path whose own cells and loads were unchanged. Taken for
+    # every failure, the side inputs' cones swapped back 4,000 to 6,000 cells
+    # a step there, so they are searched only when the path itself holds no
+    # swapped cell.
+    if {[llength [only_swapped $names]] == 0} {
+      foreach pin $path_pins {
+        if {[$pin is_driver] && ![sta::is_clock $pin] && ![$pin is_top_level_port]} {
+          lappend names {*}[side_input_suspects [$pin instance] $path_pins]
+        }
+      }
+    }
   } else {
     # The path runs back from the endpoint, so the first clock pin met is
     # the launch register's.
@@ -385,6 +399,46 @@ proc path_suspects {path_end delay} {
     }
   }
   return [only_swapped $names]
+}
+
+# The drivers of a path cell's inputs that are not on the path, up to
+# SIDE_LEVELS levels back, with the loads of each net they drive, since a
+# swapped load slows its driver's edge as well.
+set side_levels 3
+
+proc side_input_suspects {inst path_pins} {
+  global side_levels
+  set on_path [dict create]
+  foreach pin $path_pins {
+    dict set on_path [get_full_name $pin] 1
+  }
+  set names {}
+  set drivers {}
+  set pins [$inst pin_iterator]
+  while {[$pins has_next]} {
+    set input [$pins next]
+    if {[$input is_load] && ![sta::is_clock $input] && ![dict exists $on_path [get_full_name $input]]} {
+      lappend names {*}[net_insts $input]
+      lappend drivers {*}[net_drivers $input]
+    }
+  }
+  $pins finish
+  for {set level 1} {$level < $side_levels && [llength $drivers] > 0} {incr level} {
+    set upstream {}
+    foreach driver [lsort -unique $drivers] {
+      set pins [$driver pin_iterator]
+      while {[$pins has_next]} {
+        set input [$pins next]
+        if {[$input is_load] && ![sta::is_clock $input]} {
+          lappend names {*}[net_insts $input]
+          lappend upstream {*}[net_drivers $input]
+        }
+      }
+      $pins finish
+    }
+    set drivers $upstream
+  }
+  return $names
 }
 
 proc pin_suspects {name} {
