@@ -61,13 +61,16 @@ ci:
 
 # FULL SIGN-OFF
 # From a clean checkout: the flow's stages whose content keys are unchanged
-# are kept (flow-restore), then the flow to the detailed route, the ECO stage, the
-# finishing stages to the GDS, then the whole sign-off run and the project's
-# own checks on the final database and netlist, and last the Vt ECO on a copy
-# of the closed database with its own sign-off run, and the hand-off views of
-# the ECO's database. Every check runs, each log goes to build/signoff_logs,
-# and the target fails at the end if any of them failed. Items in
+# are kept (flow-restore), then the flow to the detailed route, the ECO
+# stage, the finishing stages to the GDS, then the checks in three groups
+# side by side: the whole sign-off run; the Vt ECO on a copy of the closed
+# database with its own sign-off run, then the hand-off views of the ECO's
+# database; and the project's own checks on the final database and netlist,
+# one after another. Two sign-off runs side by side fit the machine's memory,
+# four did not. Every check runs, each log goes to build/signoff_logs, and
+# the target fails at the end if any of them failed. Items in
 # signoff/pending leave the sign-off runs OPEN.
+SIGNOFF_GROUPS = 'signoff-run' 'eco views' 'xcheck xcheck-netlist scan-shift clocks-final utilization-final vt-final'
 SIGNOFF_CHECKS = signoff-run xcheck xcheck-netlist scan-shift clocks-final utilization-final vt-final eco views
 
 signoff:
@@ -78,12 +81,20 @@ signoff:
 	$(MAKE) --no-print-directory flow-stamp FLOW_STAMP=route
 	$(MAKE) --no-print-directory flow-eco
 	$(MAKE) --no-print-directory flow-final
-	@mkdir -p build/signoff_logs
+	@rm -rf build/signoff_logs && mkdir -p build/signoff_logs
+	@for group in $(SIGNOFF_GROUPS); do \
+	  ( for check in $$group; do \
+	      start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory $$check > build/signoff_logs/$$check.log 2>&1; then rc=0; else rc=1; fi; \
+	      echo $$rc > build/signoff_logs/$$check.rc; \
+	      echo "$$check: $$( [ $$rc = 0 ] && echo passed || echo FAILED ) in $$(( ($$(date +%s) - start) / 60 )) min"; \
+	    done ) & \
+	done; wait
 	@failed=""; for check in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > build/signoff_logs/$$check.log 2>&1; then \
-	    echo "$$check: passed"; else echo "$$check: FAILED"; failed="$$failed $$check"; fi; \
+	  [ "$$(cat build/signoff_logs/$$check.rc 2>/dev/null)" = 0 ] || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "every check passed"
 
 # SIGNOFF_ARGS can add --record or -j to the sign-off run.
 SIGNOFF_ARGS ?=

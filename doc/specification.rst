@@ -106,8 +106,8 @@ sum is below 2^17.
 * ``transpose = transposeTable[2 * main + (second >> 1)]`` with
   ``transposeTable = {0,1,0,2,2,3,1,3}``
 
-Note that VVC reference software forms the direction products in 32 bits. We
-use exact products, so a block at the extreme of the range may classify
+Note that VVC reference software forms the direction products in 32 bits. This
+design uses exact products, so a block at the extreme of the range may classify
 differently from that software.
 
 Differences and target

@@ -427,8 +427,8 @@ with the model before it. Both were built outside the sign-off on the same
 RTL and run one after the other on a machine shared with other jobs. Cycle counts did not
 change.
 
-Two mutants survive, and no bench of the sign-off can catch them. We have
-found no input that shows either of them at the ports of ``alf_est``, for
+Two mutants survive, and no bench of the sign-off can catch them. No input
+was found that shows either of them at the ports of ``alf_est``, for
 the reasons below. Neither touches a statistics SRAM, so the model's check
 does not see them either. The solver unit testbench catches both, but the
 mutation check mutates only the flattened top (its ``mutated.v`` holds the module

@@ -3,8 +3,8 @@ Fifth routing
 
 The fifth run keeps the fourth run's placement and rebuilds everything from
 the clock tree on, with the clock-tree changes of commit f4cb478. Before it,
-we read the fourth run's routed database for the causes of its clock, slew
-and setup misses, and tried four fixes that were not adopted. This record
+the fourth run's routed database was read for the causes of its clock, slew
+and setup misses, and four fixes were tried and not adopted. This record
 gives the causes, the trials and the run.
 
 Causes on the fourth run's routed database

@@ -11,8 +11,8 @@ Cause
 -----
 
 The ``rtl`` check of the third routing run left 3,225 registers unmatched
-because 182 registers of the RTL and 197 of the netlist had no partner. We
-traced three causes in synthesis:
+because 182 registers of the RTL and 197 of the netlist had no partner. Three
+causes were traced in synthesis:
 
 - Yosys's ``fsm`` pass recodes state machines one-hot and keeps the old name
   on the new register. The merge unit's 5-bit ``state`` became 23 flops and
