@@ -180,8 +180,11 @@ in its first swap session:
     step 300     mend round 1: 2 failures, 12 cells swapped back
     Error: vt_swap.tcl, 33 Vt ECO: 1 failures with no swapped cell behind them: {u_stats.g_slice[2].chunk_word[126]$_DFF_P_/D max 4.51}
 
-The closed database itself is 0.5 ps under the ECO's 5 ps setup margin, so
-the ECO finds a failure that no swap caused and stops, as it is written to.
+This record first read the stop as a miss of the closed database itself.
+That was wrong: the endpoint has +5.80 ps there, over the margin, and the
+swap took 1.3 ps from it through a side input of a path cell, which the
+ECO's list of suspects did not hold (``runs/vt_eco.rst``, ninth routing
+run's closed database). The paragraph below is kept as it was written.
 The balance cost the flow's setup 13.8 ps (+18.3 to +4.5 ps): the second
 round's repair met its 10 ps margin on the session's estimates (+11.1 ps),
 and the new route and extraction read 6.6 ps less. The Vt ECO, its own

@@ -20,16 +20,16 @@ alf_est_eco,bench_cycles,381710
 alf_est_eco,bench_picture_gap_cycles,120424
 alf_est_eco,bench_solve_cycles,117544
 alf_est_eco,bench_throughput_msps,200
-alf_est_eco,cell_area_um2,15593.9
+alf_est_eco,cell_area_um2,15825
 alf_est_eco,core_area_um2,48977.6
 alf_est_eco,die_area_um2,50961.4
 alf_est_eco,excepted_endpoints,2930
 alf_est_eco,exceptions,12
-alf_est_eco,hold_slack_ns,0.009534
+alf_est_eco,hold_slack_ns,0.007941
 alf_est_eco,max_delays_ns,1
 alf_est_eco,period_ns,1
-alf_est_eco,power_mw,66.7074
-alf_est_eco,setup_slack_ns,0.005869
+alf_est_eco,power_mw,68.3542
+alf_est_eco,setup_slack_ns,0.004518
 alf_est_eco,synth_cells,95155
 alf_est_eco,timed_endpoints,75419
-alf_est_eco,wire_length_um,872790
+alf_est_eco,wire_length_um,876084
