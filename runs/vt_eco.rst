@@ -188,6 +188,106 @@ Faults found on the way
   they took (88.92% and 88.53%), and the step of 18 ps did not settle in 20
   rounds. The steps now end at 35 ps.
 
+Ninth routing run's closed database
+-----------------------------------
+
+The first attempt (commit b1f55ff) stopped in its swap session at the
+step of 300 ps with "1 failures with no swapped cell behind them"
+(``u_stats.g_slice[2].chunk_word[126]``, +4.51 ps). A diagnosis session
+outside the repository timed that endpoint on the frozen database and after
+the same step, full clock expanded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point of the path
+     - Frozen
+     - After the 300 ps step
+   * - ``_091731_/Y`` (``MAJx2``, 7th of 13 in the carry chain), slew
+     - 24.09 ps
+     - 24.59 ps
+   * - data arrival at ``chunk_word[126]/D``
+     - 1387.47 ps
+     - 1388.75 ps
+   * - capture clock at ``chunk_word[126]/CLK``
+     - 1428.62 ps
+     - 1428.57 ps
+   * - slack
+     - +5.80 ps
+     - +4.44 ps
+
+The endpoint is over the 5 ps margin on the frozen database, so the
+failure is the swap's. The path's cells, the loads of its nets and its
+input slews were unchanged up to ``_091731_``, whose output slew still rose:
+the timer gives an output the worst slew over all its input arcs, and a
+side input of the cell had become slower. The ECO's suspects held the
+path's cells, its nets' loads and the capture clock net's registers, but no
+side input. The swap list took them back (12 cells) and the endpoint stayed
+at +4.51 ps, with nothing left to suspect.
+
+Fix (commit eeadd10): when a setup failure's path holds no swapped cell,
+the cones of its cells' side inputs are searched three nets deep. A first
+version searched them for every failure; it swapped back 4,000 to 6,000
+cells a step (5,066 at the step of 110 ps, for 2,301 taken) and reached
+only 69.36% RVT, so it was stopped and changed to search them only for
+failures that have no other suspect.
+
+``make eco-apply eco-gds eco-vt`` on the ninth run's closed database
+(commit eeadd10 sources, 4 threads, 11 minutes) swapped 17,064 cells. The
+swap session's steps (``func``, SS, flow's extraction)::
+
+    frozen   func   slow   setup     4.52 ps  hold    13.87 ps  RVT  65.89%  LVT  26.72%  SLVT   7.39%
+    300 ps   func   slow   setup     4.52 ps  hold    20.70 ps  RVT  77.37%  LVT  16.19%  SLVT   6.44%
+    150 ps   func   slow   setup     4.47 ps  hold    22.52 ps  RVT  83.62%  LVT  10.85%  SLVT   5.53%
+    80 ps    func   slow   setup     4.52 ps  hold    22.48 ps  RVT  85.37%  LVT   9.45%  SLVT   5.17%
+    35 ps    func   slow   setup     4.52 ps  hold    22.54 ps  RVT  81.94%  LVT  12.45%  SLVT   5.61%
+
+The step of 300 ps needed two mending rounds (12, then 323 cells back; the
+second round is the side-input search). All four check sessions passed in
+the first round with nothing swapped back::
+
+    frozen   func   fast   setup   299.75 ps  hold     6.27 ps
+    swapped  func   fast   setup   274.83 ps  hold     7.94 ps
+    frozen   shift  slow   setup   412.20 ps  hold    16.21 ps
+    swapped  shift  slow   setup   332.09 ps  hold    23.33 ps
+
+The Vt script read RVT 81.94% (at least 35%) and SLVT 5.61% (at most 25%).
+The ECO's record run on commit eeadd10, in a checkout of its own
+(``signoff run signoff/alf_est_eco.toml --record -j 6``,
+``build/signoff_erec10``, 38 min), ended::
+
+    PASS  frozen       24 of 24 items passed, 258 s
+    PASS  electrical   13 of 13 items passed, 622 s
+    PASS  slack        36 of 36 items passed, 627 s
+    PASS  clocks       16 of 16 items passed, 1554 s
+    SIGNOFF PASS alf_est_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, record runs)
+     - Closed database (b1f55ff)
+     - After the ECO (eeadd10)
+   * - setup at SS (ps)
+     - +4.5
+     - +4.5
+   * - hold at FF (ps)
+     - +6.3
+     - +7.9
+   * - worst data slew at SS (ps, limit 320)
+     - 273.5 (``_093599_/A``)
+     - 311.3 (``_099937_/B``)
+   * - leakage at TT, workload (mW)
+     - 1.354
+     - 1.301
+   * - total power at TT, workload (mW)
+     - 68.52
+     - 68.35
+
+Leakage falls by 3.9%. As on the eighth run's database, the swap weakens
+drivers and the worst SS slew comes within 9 ps of the limit, which only the
+sign-off guards.
+
 Eighth routing run's closed database
 ------------------------------------
 
