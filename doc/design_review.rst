@@ -45,7 +45,7 @@ First review
    * - The cell estimate exceeded 51,000 at the smallest lane count.
      - serious
      - Only control state is reset, the set lives in ``u_solve_mem``, and the core is sized from the measured synthesis. The planned size is now that synthesis, about 96,500 cells.
-     - First synthesis, cell counts by unit in the specification's unit table (95,164 flat in the sixth routing run, whose synthesis the seventh and eighth keep).
+     - First synthesis, cell counts by unit in the specification's unit table (95,164 flat in the sixth routing run, whose synthesis the seventh, eighth and ninth keep; the flow's rebuild from synthesis on a new machine at commit e4fe587 gave 95,164 again, runs/clean_rebuild.rst).
    * - Lane counts of 19 to 22 add cells but no rate.
      - moderate
      - LANES is 18 or 23, chosen from the first synthesis.
@@ -57,11 +57,11 @@ First review
    * - The power grid skipped M7 although M6 and M8 are both horizontal.
      - moderate
      - Vertical M7 straps join M6 to M8 at the cut pitches of the kit.
-     - Unconnected-supply check at the floorplan in CI. The sign-off ``grid`` and ``macros`` checks passed on the routed databases of the second and third routing runs: every supply pin of the cells and SRAMs is on its net, and each net, joined from M6 to the M8 and M9 pins only through the M7 straps, passes the power-grid check (runs/second_routing.rst, runs/third_routing.rst), and so did the fourth, sixth and eighth routing runs' (runs/fourth_routing.rst, runs/sixth_routing.rst, runs/eighth_routing.rst).
+     - Unconnected-supply check at the floorplan in CI. The sign-off ``grid`` and ``macros`` checks passed on the routed databases of the second and third routing runs: every supply pin of the cells and SRAMs is on its net, and each net, joined from M6 to the M8 and M9 pins only through the M7 straps, passes the power-grid check (runs/second_routing.rst, runs/third_routing.rst), and so did the fourth, sixth, eighth and ninth routing runs' (runs/fourth_routing.rst, runs/sixth_routing.rst, runs/eighth_routing.rst, and the ninth run's record run on commit b1f55ff, runs/ninth_routing.rst).
    * - The IR-drop limit was not shared with the level above.
      - moderate
      - None. The requirement gives this block 3% per rail and it is the only level built here. The integration notes give the measured drop.
-     - Sign-off IR check at 3%: on the routed database of the eighth routing run, which routed clean, with the ``workload`` run's activity (66.88 mW) and the supplies fed at the M9 pins, the worst static drop is 0.97% on VDD and 0.82% on VSS, and the check passes (release run on commit 181bd63, runs/eighth_routing.rst).
+     - Sign-off IR check at 3%: on the routed database of the eighth routing run, which routed clean, with the ``workload`` run's activity (66.88 mW) and the supplies fed at the M9 pins, the worst static drop is 0.97% on VDD and 0.82% on VSS, and the check passes (release run on commit 181bd63, runs/eighth_routing.rst). On the ninth routing run's database, with the clock group balance, the drop is 1.02% on VDD at 68.52 mW (record run on commit b1f55ff, runs/ninth_routing.rst), and 1.01% after its Vt ECO at 68.35 mW (record run on commit eeadd10, runs/vt_eco.rst).
 
 Second review
 -------------

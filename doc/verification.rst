@@ -500,6 +500,13 @@ without the unit bench, was 99.36% of lines and 98.41% of branches, and the
 record run on the same commit, with it, 99.44% and 98.59%. The gate-level
 bench passed on the routed netlist with the model's check in.
 
+The record run of the ninth routing run (commit b1f55ff, same RTL) caught
+28 of 30 and all 20 control mutants, leaving the two solver survivors above,
+with 99.44% of lines and 98.59% of branches covered with the unit bench. The
+CI run on commit e4fe587, in a clean clone on a new machine, left the same
+two survivors, numbered 7 and 28 as above (28 of 30, 93.3%; control 100%;
+lines 99.4% and branches 98.4% by the ten runs alone).
+
 The sign-off run of the sixth routing run, on the RTL of commit 84b6a8b
 with the deferred-carry row add, drew a different set and caught 27 of 30
 (all 20 control mutants). Besides the two above, ``alf_stats.sv:49``

@@ -470,3 +470,14 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 106,339 (own count)
      - 
      - ``ninth_routing.rst``
+   * - Vt ECO on the ninth run's closed database, side inputs searched for failures with no other suspect; record run
+     - eeadd10
+     - GDS, ``signoff run --record``
+     - +4.5
+     - 0.0
+     - +7.9 (FF)
+     - 0
+     - 0 (router), deck passes
+     - 
+     - 15,825
+     - ``vt_eco.rst``

@@ -283,6 +283,15 @@ The ECO's record run on commit eeadd10, in a checkout of its own
    * - total power at TT, workload (mW)
      - 68.52
      - 68.35
+   * - static IR drop, VDD
+     - 1.02%
+     - 1.01%
+   * - port registers from their clock's mean (ps)
+     - 13.7
+     - 13.8
+   * - clock-pin slew at TT (ps, limit 60)
+     - 45.5
+     - 45.5
 
 Leakage falls by 3.9%. As on the eighth run's database, the swap weakens
 drivers and the worst SS slew comes within 9 ps of the limit, which only the
