@@ -481,3 +481,25 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 
      - 15,825
      - ``vt_eco.rst``
+   * - clean rebuild on a new machine, ``make signoff`` from a clean clone on an empty build folder; stopped at the ECO stage
+     - e4fe587
+     - detailed routing
+     - +19.4 (global routing)
+     - 0.0
+     - +9.9 (global routing)
+     - 0
+     - 0 (router)
+     - 95,164 (synthesis)
+     - 
+     - ``clean_rebuild.rst``
+   * - ECO stage's first round with the untouched wires kept, two trials on the clean rebuild's route (scratch copy)
+     - e4fe587, scripts changed outside the repository
+     - detailed route, stopped in its first iteration
+     - +20.3 (repair session)
+     - 0.0
+     - +10.0 (repair session)
+     - 
+     - 3,153,225 after the first iteration (first trial); 1,001,201 at 30% (second)
+     - 
+     - 
+     - ``clean_rebuild.rst``
