@@ -3,8 +3,8 @@
 # routing wrote. On extracted parasitics: slew and capacitance repair, setup
 # repair, and hold repair that takes no setup slack. Only new and resized
 # cells move, and only the nets on their pins or with changed pins are routed
-# again globally. The detailed router then routes the whole block from the
-# global routes in a session of its own (flow/eco_route.tcl).
+# again. Every other net keeps its detailed wire, and the detailed router
+# routes the open nets in a session of its own (flow/eco_route.tcl).
 set block [ord::get_db_block]
 
 set_propagated_clock [all_clocks]
@@ -14,12 +14,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 
 # EXTRACTED PARASITICS
 # One set of extraction rules serves both corners, as in the final report.
-# M8 and M9 get the extraction rules' resistance (flow/final_rc.tcl).
+# M8 and M9 get the extraction rules' resistance (flow/final_rc.tcl). The
+# extraction runs in a session of its own (flow/eco_extract.tcl), which
+# leaves the wires of the database as the router wrote them.
 source $::env(PROJECT_ROOT)/flow/final_rc.tcl
+source $::env(PROJECT_ROOT)/flow/eco_guides.tcl
 proc eco_extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
   read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 }
 
@@ -56,6 +56,7 @@ foreach net [$block getNets] {
 
 # REPAIR
 # The repair sees the extracted parasitics of every net it leaves alone.
+set start_guides [eco_guide_snapshot $block]
 global_route -start_incremental
 # Setup is repaired to a margin of its own, because the Vt swap that follows
 # the block's sign-off spends setup slack on these paths.
@@ -131,13 +132,6 @@ dict for {name net} $touched {
 }
 puts "ECO: [dict size $touched] nets with new global routes"
 global_route -end_incremental
-
-# The detailed router then takes every net again from its global route. On
-# the fourth routing run, with the untouched nets' wires kept, its first
-# iteration counted 1,235,610 violations at 30% and was stopped.
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+set regrouted [eco_guide_changes $block $start_guides $touched]
+puts "ECO: $regrouted other nets got new global routes and lose their wires too"
+eco_wire_report $block "ECO"

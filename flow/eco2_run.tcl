@@ -10,10 +10,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports {scan_en test_mode}]
 source $::env(PROJECT_ROOT)/flow/final_rc.tcl
 
+source $::env(PROJECT_ROOT)/flow/eco_guides.tcl
+
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route_eco2.spef
+# Extracted in a session of its own (flow/eco_extract.tcl), which leaves the
+# wires of the database as the router wrote them.
 read_spef $::env(RESULTS_DIR)/5_2_route_eco2.spef
 
 proc eco_report {label} {
@@ -54,6 +55,7 @@ if {$changes != 0} {
   }
 
   # REPAIR
+  set start_guides [eco_guide_snapshot $block]
   global_route -start_incremental
 
   # LONG NETS
@@ -184,17 +186,9 @@ if {$changes != 0} {
   }
   puts "ECO round 2: [dict size $touched] nets with new global routes"
   global_route -end_incremental
-
-  # The detailed router takes every net again, as in the first round. With
-  # the untouched wires kept, its first iteration counted 1,284,435
-  # violations at 30% and 2,796,817 at 80%, at 46 GB, and was stopped; it did
-  # the same with the guides of those nets removed.
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+  set regrouted [eco_guide_changes $block $start_guides $touched]
+  puts "ECO round 2: $regrouted other nets got new global routes and lose their wires too"
+  eco_wire_report $block "ECO round 2"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco2_grt.odb

@@ -91,19 +91,23 @@ flow-stages-test:
 # ECO STAGE
 # Between detailed routing and the finishing stages, in two rounds. A
 # detailed route that neither round wrote is first saved as
-# 5_2_route_drt.odb. The first round repairs on its extraction, and the
-# detailed router takes the whole block again in a session of its own. The
-# second round repairs what that new route left, on its extraction, and
-# routes the block again. Each round writes 5_2_route.odb,
-# which the finishing stages read, and is skipped while its input and its
-# own sources are those of its last run.
+# 5_2_route_drt.odb. Each round extracts its input in a session of its own
+# (flow/eco_extract.tcl), repairs on that extraction, and routes in a third
+# session: only the nets on new and resized cells, nets whose pins changed
+# and nets that the global router gave new guides lose their wires, and
+# every other net keeps its detailed wire. If that route fails or leaves
+# violations, the round routes the whole block again from its global
+# routes. The second round repairs what the first round's route left. Each
+# round writes 5_2_route.odb, which the finishing stages read, and is
+# skipped while its input and its own sources are those of its last run.
 FLOW_ROUTE_ODB = $(FLOW_RESULTS)/5_2_route.odb
 FLOW_DRT_ODB = $(FLOW_RESULTS)/5_2_route_drt.odb
 FLOW_ECO1_ODB = $(FLOW_RESULTS)/5_2_route_eco1.odb
 FLOW_ECO_DONE = $(FLOW_RESULTS)/5_2_route_eco.done
 FLOW_ECO2_DONE = $(FLOW_RESULTS)/5_2_route_eco2.done
-FLOW_ECO_SOURCES = flow/eco.tcl flow/eco_run.tcl flow/eco_route.tcl flow/config.mk constraints/alf_est.sdc
-FLOW_ECO2_SOURCES = flow/eco2_run.tcl flow/eco2_route.tcl flow/clock_balance.tcl
+FLOW_ECO_SOURCES = flow/eco.tcl flow/eco_run.tcl flow/eco_extract.tcl flow/eco_guides.tcl flow/eco_route.tcl \
+  flow/config.mk constraints/alf_est.sdc
+FLOW_ECO2_SOURCES = flow/eco2_run.tcl flow/clock_balance.tcl
 # The second round's electrical repair aims as far under the limits as the
 # first round's, since its detailed route is a new one as well.
 FLOW_ECO2_SLEW_MARGIN = 20
@@ -112,6 +116,13 @@ FLOW_ECO2_SLEW_MARGIN = 20
 FLOW_CLOCK_BALANCE_WINDOW = 30
 FLOW_CLOCK_BALANCE_PASSES = 6
 sum = $$(sha256sum < $(1) | cut -d' ' -f1)
+
+# $(call eco_route,round log stem,input database,changes file)
+eco_route = $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=$(1) \
+    ECO_ROUTE_INPUT=$(2) ECO_ROUTE_CHANGES=$(3) ECO_ROUTE_FULL=0 || \
+  { echo "ECO stage: the route that keeps the untouched wires failed or left violations ($(1)); the whole block is routed again"; \
+    $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=$(1)_full \
+    ECO_ROUTE_INPUT=$(2) ECO_ROUTE_CHANGES=$(3) ECO_ROUTE_FULL=1; }
 
 flow-eco:
 	test -f $(FLOW_ROUTE_ODB)
@@ -124,8 +135,10 @@ flow-eco:
 	  echo "ECO stage, first round up to date"; \
 	else \
 	  rm -f $(FLOW_ECO_DONE) $(FLOW_ECO_DONE).odb $(FLOW_ECO2_DONE) $(FLOW_ECO2_DONE).odb && \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_2_route_eco_rcx \
+	    ECO_EXTRACT_ODB=5_2_route_drt.odb ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_2_route_eco.spef && \
 	  $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_run.tcl) RUN_LOG_NAME_STEM=5_2_route_eco && \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_2_route_eco_drt && \
+	  { $(call eco_route,5_2_route_eco_drt,5_2_route_eco_grt.odb,5_2_route_eco.changes); } && \
 	  cp $(FLOW_ROUTE_ODB) $(FLOW_ECO1_ODB) && \
 	  echo $(call sum,$(FLOW_ROUTE_ODB)) > $(FLOW_ECO_DONE).odb && \
 	  echo "$$key" > $(FLOW_ECO_DONE) || exit 1; \
@@ -135,10 +148,12 @@ flow-eco:
 	  echo "ECO stage, second round up to date"; \
 	else \
 	  rm -f $(FLOW_ECO2_DONE) $(FLOW_ECO2_DONE).odb && \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_2_route_eco2_rcx \
+	    ECO_EXTRACT_ODB=5_2_route_eco1.odb ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_2_route_eco2.spef && \
 	  $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco2_run.tcl) RUN_LOG_NAME_STEM=5_2_route_eco2 \
 	    ECO2_SLEW_MARGIN=$(FLOW_ECO2_SLEW_MARGIN) CLOCK_BALANCE_WINDOW=$(FLOW_CLOCK_BALANCE_WINDOW) \
 	    CLOCK_BALANCE_PASSES=$(FLOW_CLOCK_BALANCE_PASSES) && \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco2_route.tcl) RUN_LOG_NAME_STEM=5_2_route_eco2_drt && \
+	  { $(call eco_route,5_2_route_eco2_drt,5_2_route_eco2_grt.odb,5_2_route_eco2.changes); } && \
 	  echo $(call sum,$(FLOW_ROUTE_ODB)) > $(FLOW_ECO2_DONE).odb && \
 	  echo "$$key2" > $(FLOW_ECO2_DONE); \
 	fi
