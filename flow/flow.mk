@@ -158,6 +158,13 @@ flow-eco:
 	  echo "$$key2" > $(FLOW_ECO2_DONE); \
 	fi
 
+# The ECO route's probe on the platform's small design (tests/eco_route):
+# a route after extraction in the repair session must fail, and one after
+# reading the extraction session's SPEF must be clean. About 3 minutes.
+.PHONY: eco-route-probe
+eco-route-probe:
+	FLOW_HOME=$(FLOW_HOME) tests/eco_route/run.sh
+
 # PLACED TIMING
 # Setup repair with ideal clocks at the slow corner, after the resizer, to judge
 # the design before the clock tree. It takes too long for CI and its database
