@@ -511,8 +511,15 @@ paths, the library's limit.
 
 The ECO stage on the routed database repairs data slew and capacitance to
 20% under these limits. Its repair reads the extraction of the route that
-it starts from, but the whole block is then routed again, and a load pin's
-slew moved by up to 23% between the two routes in the sixth routing run.
+it starts from, made in a session of its own that writes no database,
+because the extractor orders the wires that it reads and a database written
+after it no longer routes with those wires kept. Only the nets on new and
+resized cells, the nets whose pins changed and the nets that the global
+router gave new guides are then routed again, and every other net keeps its
+detailed wire; if that route fails or leaves violations, the round routes
+the whole block again. The margin dates from the rounds that routed the
+whole block again: a load pin's slew moved by up to 23% between the two
+routes in the sixth routing run.
 Nets that the repair creates have no parasitics in its session, so it sets
 no fanout limit: with one, it hung 64 loads on single small buffers that
 routed far over the limit (seventh routing run).
@@ -522,8 +529,8 @@ round's route, because the first round's own new buffers drove long nets
 that it had read as unwired. It sizes up every buffer with a load over the
 slew limit until all loads of its net are 20% under the limit on the
 extracted wire, and then repeats the first round's repair with the nets that
-it creates or changes estimated from their Steiner trees. The whole block is
-routed again, as in the first round (eighth routing run).
+it creates or changes estimated from their Steiner trees, and routes as the
+first round does (eighth routing run).
 
 The second round also balances the clock tree of ``core_clk``. The registers
 fall into groups that share a clock gate, or a leaf buffer where no gate is

@@ -21,6 +21,33 @@ if {$changes == 0} {
   exit
 }
 
+# PINS WITHOUT ACCESS
+# The router can stop with DRT-1231 (a pin without an access point) on a net
+# that the repair did not touch. Given the log of such a run as
+# ECO_ROUTE_OPEN_FROM, the nets of the pins that it names lose their wires
+# as well, and the route is run again.
+if {[info exists ::env(ECO_ROUTE_OPEN_FROM)] && $::env(ECO_ROUTE_OPEN_FROM) ne ""} {
+  set stream [open $::env(ECO_ROUTE_OPEN_FROM)]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  set opened 0
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "ECO route: pin $pin of DRT-1231 not found"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr opened
+    }
+  }
+  if {$opened == 0} {
+    error "ECO route: no net to open from the DRT-1231 lines of $::env(ECO_ROUTE_OPEN_FROM)"
+  }
+  puts "ECO route: $opened nets of pins without access points lose their wires"
+}
+
 if {$::env(ECO_ROUTE_FULL)} {
   foreach net [$block getNets] {
     set wire [$net getWire]

@@ -118,8 +118,14 @@ FLOW_CLOCK_BALANCE_PASSES = 6
 sum = $$(sha256sum < $(1) | cut -d' ' -f1)
 
 # $(call eco_route,round log stem,input database,changes file)
+# The route that keeps the untouched wires; on DRT-1231 once more with the
+# named pins' nets opened too; then the whole block.
 eco_route = $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=$(1) \
     ECO_ROUTE_INPUT=$(2) ECO_ROUTE_CHANGES=$(3) ECO_ROUTE_FULL=0 || \
+  { grep -q 'DRT-1231' $(abspath $(FLOW_LOGS))/$(1).log && \
+    echo "ECO stage: pins without access points ($(1)); their nets are opened and routed again" && \
+    $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=$(1)_open \
+    ECO_ROUTE_INPUT=$(2) ECO_ROUTE_CHANGES=$(3) ECO_ROUTE_FULL=0 ECO_ROUTE_OPEN_FROM=$(abspath $(FLOW_LOGS))/$(1).log; } || \
   { echo "ECO stage: the route that keeps the untouched wires failed or left violations ($(1)); the whole block is routed again"; \
     $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=$(1)_full \
     ECO_ROUTE_INPUT=$(2) ECO_ROUTE_CHANGES=$(3) ECO_ROUTE_FULL=1; }
