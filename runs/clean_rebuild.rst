@@ -152,3 +152,8 @@ ECO session itself (extraction, repair, legalisation of the 661 cells and
 ``global_route -start_incremental`` / ``-end_incremental``); which part of it
 the router reacts to was not found in this session. The ECO stage keeps its
 full routes.
+
+The cause was found in the tenth routing run (``runs/tenth_routing.rst``):
+the repair session ran the extractor, which orders the wires of every net
+in the database that the session then wrote. Since commit c38b96f the
+extraction runs in a session of its own.

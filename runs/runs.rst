@@ -503,3 +503,14 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 
      - 
      - ``clean_rebuild.rst``
+   * - tenth routing: ``make signoff --record`` from a clean clone on the kept stages; ECO stage with its extraction in a session of its own and the untouched wires kept; stopped in the first round's route at the session's end
+     - 8aa1cb0 (stages up to detailed routing from f7d02c4, same inputs)
+     - ECO stage, first round's detailed route
+     - +20.3 (repair session)
+     - 0.0
+     - +10.0 (repair session)
+     - 0
+     - 7,659 after the first iteration, 3,451 after the second (full route: 29,826 and 3,425)
+     - 
+     - 
+     - ``tenth_routing.rst``

@@ -10,7 +10,8 @@ The routed block of the ninth routing run (`runs/ninth_routing.rst`): the eight 
 
 - Release 1.1: `signoff run signoff/alf_est.toml --release` ends `SIGNOFF PASS alf_est: 29 passed`, and the Vt ECO's release run `SIGNOFF PASS alf_est_eco: 30 passed`; the own clock-skew check failed on it (144.9 ps at SS against 52 ps).
 - Ninth routing run (flow of commit 9cfb301): the ECO stage's second round balances the registers' clock groups, and the own skew check passes (38.4 ps at SS, 38.0 ps at FF). Its record run on commit b1f55ff ends `SIGNOFF PASS alf_est: 27 passed` (setup +4.5 ps at SS, hold +6.3 ps at FF). The Vt ECO on it (commit eeadd10, `runs/vt_eco.rst`) swapped 17,064 cells to 81.94% RVT, and its record run ends `SIGNOFF PASS alf_est_eco: 28 passed` (setup +4.5 ps, hold +7.9 ps). Neither configuration's release run was made on this database, and its hand-off views were not built.
-- Clean rebuild (`runs/clean_rebuild.rst`): the machine that held the ninth run's build folder was replaced. `make signoff` from a clean clone of commit e4fe587 on an empty build folder rebuilt synthesis to detailed routing with the first runs' figures (95,164 cells; setup +19.38 ps and hold +9.94 ps after global routing; detailed routing clean after the eighth iteration, in 2 h 3 min). It was stopped at the start of the ECO stage, since on this machine the ECO stage's two full detailed routes and the checks take about six hours more, which the session could not hold. The build folder keeps those stages' keys, so a later `make signoff` from a clean checkout on it starts at the ECO stage. A cold `make signoff` would take about nine and a half hours here, estimated from the measured stages.
+- Clean rebuild (`runs/clean_rebuild.rst`): the machine that held the ninth run's build folder was replaced. `make signoff` from a clean clone of commit e4fe587 on an empty build folder rebuilt synthesis to detailed routing with the first runs' figures and was stopped at the ECO stage, which the session could not hold.
+- Tenth routing run (`runs/tenth_routing.rst`): the ECO stage's route now keeps the untouched nets' wires. The earlier attempts broke down (millions of violations, `checkConnectivity` breaks) because the repair session ran the extractor, which orders the wires of every net in the database that the session then wrote; the extraction now runs in a session of its own, and `make eco-route-probe` shows the failure and the fix on the platform's small design. On the machine of this session, the stages up to detailed routing were rebuilt from the RTL with the first runs' figures (detailed routing 1 h 38 min), and `make signoff SIGNOFF_ARGS='--record -j 4'` from a clean clone of commit 8aa1cb0 kept them by their keys and ran the ECO stage. Its first round repeated the recorded repair (661 cells, 1,331 nets routed again, 102,532 nets keeping their wires), and its route converged like a full one (7,659 and 3,451 violations after the first two iterations, against 29,826 and 3,425) but was no faster (26.5 and 23 minutes an iteration), since each iteration still sweeps the whole core. The run was stopped in that route at the end of the session. A cold `make signoff` therefore still takes about nine hours here (estimated), more than a session.
 
 ## Targets and results
 
@@ -47,10 +48,10 @@ Closed on the ninth run's database: every check of the sign-off on the block and
 
 Open:
 
-- One `make signoff` from a clean checkout has not yet run to its end with every check passing (`runs/clean_rebuild.rst`). On this machine a cold rebuild takes longer than the part of a working session that a run may use: detailed routing runs three times (the flow's route and one full route in each round of the ECO stage). The stage keys let a later `make signoff` from a clean checkout keep every stage that the build folder holds with unchanged inputs.
+- One `make signoff` from a clean checkout has not yet run to its end with every check passing (`runs/clean_rebuild.rst`, `runs/tenth_routing.rst`). On this machine a cold rebuild takes longer than the part of a working session that a run may use: detailed routing runs three times (the flow's route and one route in each round of the ECO stage), and the ECO's routes cost about as much as the first though they keep the untouched wires. The stage keys let a later `make signoff` from a clean checkout keep every stage that the build folder holds with unchanged inputs. The next step is a flow whose routed database needs no ECO: the clock groups balanced after global routing, and hold and slew repaired before detailed routing to margins that cover their moves from estimate to extraction (`runs/tenth_routing.rst`, Next).
 - The release runs of the ninth run's database (block and Vt ECO) and its hand-off views.
 - Margins under the flow's own: hold at FF +6.3 ps on the ninth run (the flow's 10 ps hold margin was met on the flow's extraction, +10.7 ps); setup +4.5 ps at SS; after the Vt ECO the worst data slew at SS is 311.3 ps against 320, since the ECO's own checks time setup and hold, not slew.
-- The ECO stage routes the whole block again in each round, which is most of the rebuild's time. A route that keeps the untouched wires did not converge in the eighth run, nor in two trials on the clean rebuild's route (3.15 million violations after the first iteration; 1.0 million at 30% with the wires of the changed cells' neighbours also taken off), while the same router on the unchanged route counted 1,406 at 30%; the cause is not found (`runs/clean_rebuild.rst`).
+- The ECO stage's route keeps the untouched wires since commit c38b96f, and its first round's route converged in the tenth run as far as it went, but no round with it has run to its end, so no database with it has been signed off; the ninth run's records stand on full routes. If the route that keeps the wires fails or leaves violations, the round opens the nets of pins without access points and routes once more, and then routes the whole block again; the first fallback was tried on the small design only.
 - Two mutant survivors in the solver have no test that the mutation check counts (`doc/verification.rst`).
 
 Release 1.0 (commit 2b0aaa7, seventh routing run) was not signed off.
@@ -92,8 +93,8 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It checks the model and that the cases are up to date, runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. The flow of CI (`make ci-flow`) runs in `build/flow_ci`, apart from the real flow, and its global placement is neither timing-driven nor routability-driven, because its checks judge the constraints, floorplan, pins, chains and taps and not the timing. Its four checks run side by side. `make place` and `make signoff` keep the settings of `flow/config.mk`. CI passed all four steps in a clean clone with an empty HOME on 15 cores in 18.5 minutes on commit 64668f4, with synthesis taking 7.8 minutes, the floorplan 2.0, placement to the stitched chains 4.8 and the four checks 3.9 (`runs/ci_time.rst`), in 7 min 14 s on commit 84b6a8b on a faster machine of the same kind, in about 8 minutes on commit e899ee8 with a detailed route running beside it, in 14.5 minutes on commit 181bd63 beside two sign-off runs, in 9.4 minutes on commit ebfbe5d beside one, in 8.0 minutes on commit b1f55ff beside one, and in 10.4 minutes (622 s) on commit e4fe587 on a new, slower machine of the same kind beside the flow's placement at 8 threads. Before the split it took 51 minutes on commit 8a61694, 27 of them in the placer's timing-driven resizing.
+It checks the model and that the cases are up to date, runs the ECO route probe (`make eco-route-probe`, about 3 minutes on the platform's small design), runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. The flow of CI (`make ci-flow`) runs in `build/flow_ci`, apart from the real flow, and its global placement is neither timing-driven nor routability-driven, because its checks judge the constraints, floorplan, pins, chains and taps and not the timing. Its four checks run side by side. `make place` and `make signoff` keep the settings of `flow/config.mk`. CI passed all four steps in a clean clone with an empty HOME on 15 cores in 18.5 minutes on commit 64668f4, with synthesis taking 7.8 minutes, the floorplan 2.0, placement to the stitched chains 4.8 and the four checks 3.9 (`runs/ci_time.rst`), in 7 min 14 s on commit 84b6a8b on a faster machine of the same kind, in about 8 minutes on commit e899ee8 with a detailed route running beside it, in 14.5 minutes on commit 181bd63 beside two sign-off runs, in 9.4 minutes on commit ebfbe5d beside one, in 8.0 minutes on commit b1f55ff beside one, and in 10.4 minutes (622 s) on commit e4fe587 on a new, slower machine of the same kind beside the flow's placement at 8 threads. Before the split it took 51 minutes on commit 8a61694, 27 of them in the placer's timing-driven resizing.
 
-`make signoff` runs the flow from a clean checkout to the GDS, including the ECO stage's two rounds on the routed database, then the whole `signoff run` and the project's own checks on the final database and netlist. First, `make flow-restore` compares each stage's key (the content of its repository inputs, the flow settings and thread counts, the tool versions and the platform flow's files, `scripts/flow_stages.py`) with the key kept in the build folder: stages with unchanged keys are kept and their files' dates moved past the checkout's, in their old order; the first changed stage and all later ones are removed and built again. The ECO stage keys its two rounds by the content of their sources and input database. Thread counts are pinned (8 up to global routing, 14 from detailed routing on), since a run repeats exactly only at the same count. The checks then run in three groups side by side: the block's `signoff run`; the Vt ECO on a copy of the closed database with its own sign-off run (`make eco`), then the hand-off views of the ECO's database with their port check (`make views`); and the own checks, the four-state check on RTL and netlist (`make xcheck`, `make xcheck-netlist`), the scan shift through all chains (`make scan-shift`), clock skew and insertion at both corners, utilization against the frozen outline and the Vt shares. Each check's log, result and minutes go to `build/signoff_logs`, and the target fails if any of them failed. `SIGNOFF_ARGS` passes options such as `--release` or `-j` to both sign-off runs; a release run compares the figures with `runs/signoff.csv`, which the record runs write. From an empty build folder on this machine the whole target would take about nine and a half hours (estimated), most of it in three full detailed routes (`runs/clean_rebuild.rst`).
+`make signoff` runs the flow from a clean checkout to the GDS, including the ECO stage's two rounds on the routed database, then the whole `signoff run` and the project's own checks on the final database and netlist. First, `make flow-restore` compares each stage's key (the content of its repository inputs, the flow settings and thread counts, the tool versions and the platform flow's files, `scripts/flow_stages.py`) with the key kept in the build folder: stages with unchanged keys are kept and their files' dates moved past the checkout's, in their old order; the first changed stage and all later ones are removed and built again. The ECO stage keys its two rounds by the content of their sources and input database. Thread counts are pinned (8 up to global routing, 14 from detailed routing on), since a run repeats exactly only at the same count. The checks then run in three groups side by side: the block's `signoff run`; the Vt ECO on a copy of the closed database with its own sign-off run (`make eco`), then the hand-off views of the ECO's database with their port check (`make views`); and the own checks, the four-state check on RTL and netlist (`make xcheck`, `make xcheck-netlist`), the scan shift through all chains (`make scan-shift`), clock skew and insertion at both corners, utilization against the frozen outline and the Vt shares. Each check's log, result and minutes go to `build/signoff_logs`, and the target fails if any of them failed. `SIGNOFF_ARGS` passes options such as `--release` or `-j` to both sign-off runs; a release run compares the figures with `runs/signoff.csv`, which the record runs write. Each ECO round extracts its input in a session of its own, repairs on that extraction, and routes the open nets with every other net's wire kept (`flow/eco_route.tcl`). From an empty build folder the whole target would take about nine hours (estimated from the tenth run's stages on the machine of that session), most of it in three detailed routes of the whole core (`runs/tenth_routing.rst`).
 
-Other targets: `make bench`, `make mutants`, `make model-test`, `make cases`, `make lint`, `make synth`, `make place`, `make place-timing`, `make flow-cts`, `make flow-grt`, `make flow-route`, `make flow-eco` (the ECO stage's two rounds on the routed database, each skipped while its sources and input are those of its last run), `make flow-final`, `make ci-flow`, `make check-clocks`, `make flow-image`, `make views` (the hand-off views of the Vt ECO's database, or of the one given as `VIEWS_ODB`, in `build/views`, with the port check `make views-check`), `make views-check-selftest`, `make eco` (the Vt ECO on a copy of the closed database, its Vt checks and its own sign-off run, `signoff/alf_est_eco.toml`) and `make eco-dev` (the same swap and checks on the clock-tree database with placement parasitics).
+Other targets: `make bench`, `make mutants`, `make model-test`, `make cases`, `make lint`, `make synth`, `make place`, `make place-timing`, `make flow-cts`, `make flow-grt`, `make flow-route`, `make flow-eco` (the ECO stage's two rounds on the routed database, each skipped while its sources and input are those of its last run), `make eco-route-probe`, `make flow-final`, `make ci-flow`, `make check-clocks`, `make flow-image`, `make views` (the hand-off views of the Vt ECO's database, or of the one given as `VIEWS_ODB`, in `build/views`, with the port check `make views-check`), `make views-check-selftest`, `make eco` (the Vt ECO on a copy of the closed database, its Vt checks and its own sign-off run, `signoff/alf_est_eco.toml`) and `make eco-dev` (the same swap and checks on the clock-tree database with placement parasitics).
