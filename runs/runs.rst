@@ -503,7 +503,7 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 
      - 
      - ``clean_rebuild.rst``
-   * - tenth routing: ``make signoff --record`` from a clean clone on the kept stages; ECO stage with its extraction in a session of its own and the untouched wires kept; stopped in the first round's route at the session's end
+   * - tenth routing: ``make signoff --record`` from a clean clone on the kept stages; ECO stage with its extraction in a session of its own and the untouched wires kept; stopped in the first round's route (third iteration), which could not end within the session
      - 8aa1cb0 (stages up to detailed routing from f7d02c4, same inputs)
      - ECO stage, first round's detailed route
      - +20.3 (repair session)

@@ -108,7 +108,7 @@ The ECO stage's first round:
        their detailed wires
    * - detailed route, untouched wires kept
      - pin access 8 min; first iteration 26 min 35 s, second 23 min 9 s,
-       third still running at 02:15 (over 35 min)
+       third at 20% after 45 min, when the run was stopped
      - 7,659 violations after the first iteration, 3,451 after the second;
        up to 42.3 GB; no ``checkConnectivity`` error so far (both earlier
        trials reported it after their first iteration)
@@ -119,13 +119,16 @@ faster. The router's first three iterations skip the nets that have a wire
 its workers and checks every shape in them, and the first iteration took
 5 h 45 min of processor time against 4 h 59 min for the full route's. The
 full route of the same block took 23 min 21 s, 36 min 23 s and 20 min 33 s
-for its first three iterations. So the ECO stage still costs about as much
-as before, and a cold ``make signoff`` stays near nine hours here.
+for its first three iterations, and the third iteration of the kept-wire
+route was slower still. So the ECO stage costs at least as much as before,
+and a cold ``make signoff`` stays near nine hours here.
 
-The run was still in the first round's route when the session's landing
-time came; it is stopped with the session. The first round's done file is
+The run was stopped in the third iteration of the first round's route at
+02:22, because it could not end within the session and a CI run beside it
+had brought the machine to 45 of its 47 GB. The first round's done file is
 written only after its route, so a later ``make signoff`` on a kept build
-folder runs the first round again.
+folder runs the first round again. The run made no new layout (its detailed
+route is the sixth run's, repeated), so this record has no picture.
 
 Next
 ----

@@ -11,7 +11,7 @@ The routed block of the ninth routing run (`runs/ninth_routing.rst`): the eight 
 - Release 1.1: `signoff run signoff/alf_est.toml --release` ends `SIGNOFF PASS alf_est: 29 passed`, and the Vt ECO's release run `SIGNOFF PASS alf_est_eco: 30 passed`; the own clock-skew check failed on it (144.9 ps at SS against 52 ps).
 - Ninth routing run (flow of commit 9cfb301): the ECO stage's second round balances the registers' clock groups, and the own skew check passes (38.4 ps at SS, 38.0 ps at FF). Its record run on commit b1f55ff ends `SIGNOFF PASS alf_est: 27 passed` (setup +4.5 ps at SS, hold +6.3 ps at FF). The Vt ECO on it (commit eeadd10, `runs/vt_eco.rst`) swapped 17,064 cells to 81.94% RVT, and its record run ends `SIGNOFF PASS alf_est_eco: 28 passed` (setup +4.5 ps, hold +7.9 ps). Neither configuration's release run was made on this database, and its hand-off views were not built.
 - Clean rebuild (`runs/clean_rebuild.rst`): the machine that held the ninth run's build folder was replaced. `make signoff` from a clean clone of commit e4fe587 on an empty build folder rebuilt synthesis to detailed routing with the first runs' figures and was stopped at the ECO stage, which the session could not hold.
-- Tenth routing run (`runs/tenth_routing.rst`): the ECO stage's route now keeps the untouched nets' wires. The earlier attempts broke down (millions of violations, `checkConnectivity` breaks) because the repair session ran the extractor, which orders the wires of every net in the database that the session then wrote; the extraction now runs in a session of its own, and `make eco-route-probe` shows the failure and the fix on the platform's small design. On the machine of this session, the stages up to detailed routing were rebuilt from the RTL with the first runs' figures (detailed routing 1 h 38 min), and `make signoff SIGNOFF_ARGS='--record -j 4'` from a clean clone of commit 8aa1cb0 kept them by their keys and ran the ECO stage. Its first round repeated the recorded repair (661 cells, 1,331 nets routed again, 102,532 nets keeping their wires), and its route converged like a full one (7,659 and 3,451 violations after the first two iterations, against 29,826 and 3,425) but was no faster (26.5 and 23 minutes an iteration), since each iteration still sweeps the whole core. The run was stopped in that route at the end of the session. A cold `make signoff` therefore still takes about nine hours here (estimated), more than a session.
+- Tenth routing run (`runs/tenth_routing.rst`): the ECO stage's route now keeps the untouched nets' wires. The earlier attempts broke down (millions of violations, `checkConnectivity` breaks) because the repair session ran the extractor, which orders the wires of every net in the database that the session then wrote; the extraction now runs in a session of its own, and `make eco-route-probe` shows the failure and the fix on the platform's small design. On the machine of this session, the stages up to detailed routing were rebuilt from the RTL with the first runs' figures (detailed routing 1 h 38 min), and `make signoff SIGNOFF_ARGS='--record -j 4'` from a clean clone of commit 8aa1cb0 kept them by their keys and ran the ECO stage. Its first round repeated the recorded repair (661 cells, 1,331 nets routed again, 102,532 nets keeping their wires), and its route converged like a full one (7,659 and 3,451 violations after the first two iterations, against 29,826 and 3,425) but was no faster (26.5 and 23 minutes an iteration, and the third at 20% after 45 minutes), since each iteration still sweeps the whole core. The run was stopped in that route, as it could not end within the session. A cold `make signoff` therefore still takes about nine hours here (estimated), more than a session.
 
 ## Targets and results
 
