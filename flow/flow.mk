@@ -89,37 +89,53 @@ flow-stages-test:
 	$(PYTHON_EXE) scripts/test_flow_stages.py
 
 # ECO STAGE
-# Between detailed routing and the finishing stages, in two rounds. A
-# detailed route that neither round wrote is first saved as
-# 5_2_route_drt.odb. Each round extracts its input in a session of its own
-# (flow/eco_extract.tcl), repairs on that extraction, and routes in a third
-# session: only the nets on new and resized cells, nets whose pins changed
-# and nets that the global router gave new guides lose their wires, and
-# every other net keeps its detailed wire. If that route fails or leaves
-# violations, the round routes the whole block again from its global
-# routes. The second round repairs what the first round's route left. Each
-# round writes 5_2_route.odb, which the finishing stages read, and is
-# skipped while its input and its own sources are those of its last run.
+# Between detailed routing and the finishing stages, in up to two rounds of
+# the same repair (flow/eco.tcl). A detailed route that neither round wrote
+# is first saved as 5_2_route_drt.odb. Each round extracts its input in a
+# session of its own (flow/eco_extract.tcl) and repairs on that extraction
+# in a second session: a route that meets the sign-off's limits passes
+# unchanged, else the round balances the clock groups, repairs to its
+# margins and routes in a third session (flow/eco_route.tcl). The second
+# round repairs what the first round's route left. Each round writes
+# 5_2_route.odb, which the finishing stages read, and is skipped while its
+# input and its own sources are those of its last run.
 FLOW_ROUTE_ODB = $(FLOW_RESULTS)/5_2_route.odb
 FLOW_DRT_ODB = $(FLOW_RESULTS)/5_2_route_drt.odb
 FLOW_ECO1_ODB = $(FLOW_RESULTS)/5_2_route_eco1.odb
 FLOW_ECO_DONE = $(FLOW_RESULTS)/5_2_route_eco.done
 FLOW_ECO2_DONE = $(FLOW_RESULTS)/5_2_route_eco2.done
 FLOW_ECO_SOURCES = flow/eco.tcl flow/eco_run.tcl flow/eco_extract.tcl flow/eco_guides.tcl flow/eco_route.tcl \
-  flow/config.mk constraints/alf_est.sdc
-FLOW_ECO2_SOURCES = flow/eco2_run.tcl flow/clock_balance.tcl
-# The second round's electrical repair aims as far under the limits as the
-# first round's, since its detailed route is a new one as well.
-FLOW_ECO2_SLEW_MARGIN = 20
-# The second round balances the registers' clock groups to this window at
-# the slow corner (ps), in at most this many passes of added buffers.
+  flow/clock_balance.tcl flow/config.mk constraints/alf_est.sdc
+# The rounds balance the registers' clock groups to this window at the slow
+# corner (ps), in at most this many passes of added buffers. A round accepts
+# a route whose skew over the core_clk registers is within the own clock
+# check's limit (CLOCK_SKEW_LIMITS below).
 FLOW_CLOCK_BALANCE_WINDOW = 30
 FLOW_CLOCK_BALANCE_PASSES = 6
+FLOW_ECO_SKEW_LIMIT = $(word 2,$(CLOCK_SKEW_LIMITS))
+# The route that keeps the untouched nets' wires (FLOW_ECO_KEEP_WIRES = 1)
+# was no faster on this block than a route of the whole block: in the tenth
+# routing run its first iteration took 26 min 35 s against 23 min 21 s, its
+# third was slower still, and it stopped once on DRT-1231 at a pin of a net
+# left alone. So the rounds route the whole block from its global routes
+# unless it is asked for; make eco-route-probe keeps that mode tested.
+FLOW_ECO_KEEP_WIRES ?= 0
+FLOW_ECO_SETTINGS = window=$(FLOW_CLOCK_BALANCE_WINDOW) passes=$(FLOW_CLOCK_BALANCE_PASSES) \
+  skew=$(FLOW_ECO_SKEW_LIMIT) keep_wires=$(FLOW_ECO_KEEP_WIRES)
 sum = $$(sha256sum < $(1) | cut -d' ' -f1)
 
+# $(call eco_repair,round label,input database,log and file stem)
+eco_repair = $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=$(3)_rcx \
+    ECO_EXTRACT_ODB=$(2) ECO_SPEF=$(abspath $(FLOW_RESULTS))/$(3).spef && \
+  $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_run.tcl) RUN_LOG_NAME_STEM=$(3) \
+    ECO_LABEL='$(1)' ECO_INPUT=$(2) ECO_STEM=$(3) ECO_SPEF=$(abspath $(FLOW_RESULTS))/$(3).spef \
+    ECO_SKEW_LIMIT=$(FLOW_ECO_SKEW_LIMIT) CLOCK_BALANCE_WINDOW=$(FLOW_CLOCK_BALANCE_WINDOW) \
+    CLOCK_BALANCE_PASSES=$(FLOW_CLOCK_BALANCE_PASSES)
+
 # $(call eco_route,round log stem,input database,changes file)
-# The route that keeps the untouched wires; on DRT-1231 once more with the
-# named pins' nets opened too; then the whole block.
+# With the untouched wires kept: on DRT-1231 once more with the named pins'
+# nets opened too; then the whole block. Else the whole block at once.
+ifeq ($(FLOW_ECO_KEEP_WIRES),1)
 eco_route = $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=$(1) \
     ECO_ROUTE_INPUT=$(2) ECO_ROUTE_CHANGES=$(3) ECO_ROUTE_FULL=0 || \
   { grep -q 'DRT-1231' $(abspath $(FLOW_LOGS))/$(1).log && \
@@ -129,6 +145,10 @@ eco_route = $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_N
   { echo "ECO stage: the route that keeps the untouched wires failed or left violations ($(1)); the whole block is routed again"; \
     $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=$(1)_full \
     ECO_ROUTE_INPUT=$(2) ECO_ROUTE_CHANGES=$(3) ECO_ROUTE_FULL=1; }
+else
+eco_route = $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=$(1)_full \
+    ECO_ROUTE_INPUT=$(2) ECO_ROUTE_CHANGES=$(3) ECO_ROUTE_FULL=1
+endif
 
 flow-eco:
 	test -f $(FLOW_ROUTE_ODB)
@@ -136,29 +156,23 @@ flow-eco:
 	if [ "$$route" != "$$(cat $(FLOW_ECO_DONE).odb 2>/dev/null)" ] && [ "$$route" != "$$(cat $(FLOW_ECO2_DONE).odb 2>/dev/null)" ]; then \
 	  echo "ECO stage: new detailed route"; cp $(FLOW_ROUTE_ODB) $(FLOW_DRT_ODB); \
 	  rm -f $(FLOW_ECO_DONE) $(FLOW_ECO_DONE).odb $(FLOW_ECO2_DONE) $(FLOW_ECO2_DONE).odb; fi; \
-	key=$$(cat $(FLOW_ECO_SOURCES) | sha256sum | cut -d' ' -f1); \
+	key=$$( (cat $(FLOW_ECO_SOURCES); echo '$(FLOW_ECO_SETTINGS)') | sha256sum | cut -d' ' -f1); \
 	if [ -f $(FLOW_ECO1_ODB) ] && [ "$$(cat $(FLOW_ECO_DONE) 2>/dev/null)" = "$$key" ]; then \
 	  echo "ECO stage, first round up to date"; \
 	else \
 	  rm -f $(FLOW_ECO_DONE) $(FLOW_ECO_DONE).odb $(FLOW_ECO2_DONE) $(FLOW_ECO2_DONE).odb && \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_2_route_eco_rcx \
-	    ECO_EXTRACT_ODB=5_2_route_drt.odb ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_2_route_eco.spef && \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_run.tcl) RUN_LOG_NAME_STEM=5_2_route_eco && \
+	  $(call eco_repair,ECO round 1,5_2_route_drt.odb,5_2_route_eco) && \
 	  { $(call eco_route,5_2_route_eco_drt,5_2_route_eco_grt.odb,5_2_route_eco.changes); } && \
 	  cp $(FLOW_ROUTE_ODB) $(FLOW_ECO1_ODB) && \
 	  echo $(call sum,$(FLOW_ROUTE_ODB)) > $(FLOW_ECO_DONE).odb && \
 	  echo "$$key" > $(FLOW_ECO_DONE) || exit 1; \
 	fi; \
-	key2=$$( (echo "$$key"; cat $(FLOW_ECO2_SOURCES); echo $(FLOW_ECO2_SLEW_MARGIN) $(FLOW_CLOCK_BALANCE_WINDOW) $(FLOW_CLOCK_BALANCE_PASSES)) | sha256sum | cut -d' ' -f1); \
+	key2=$$( (echo "$$key"; echo "round 2") | sha256sum | cut -d' ' -f1); \
 	if [ "$$(cat $(FLOW_ECO2_DONE) 2>/dev/null)" = "$$key2" ]; then \
 	  echo "ECO stage, second round up to date"; \
 	else \
 	  rm -f $(FLOW_ECO2_DONE) $(FLOW_ECO2_DONE).odb && \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_2_route_eco2_rcx \
-	    ECO_EXTRACT_ODB=5_2_route_eco1.odb ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_2_route_eco2.spef && \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco2_run.tcl) RUN_LOG_NAME_STEM=5_2_route_eco2 \
-	    ECO2_SLEW_MARGIN=$(FLOW_ECO2_SLEW_MARGIN) CLOCK_BALANCE_WINDOW=$(FLOW_CLOCK_BALANCE_WINDOW) \
-	    CLOCK_BALANCE_PASSES=$(FLOW_CLOCK_BALANCE_PASSES) && \
+	  $(call eco_repair,ECO round 2,5_2_route_eco1.odb,5_2_route_eco2) && \
 	  { $(call eco_route,5_2_route_eco2_drt,5_2_route_eco2_grt.odb,5_2_route_eco2.changes); } && \
 	  echo $(call sum,$(FLOW_ROUTE_ODB)) > $(FLOW_ECO2_DONE).odb && \
 	  echo "$$key2" > $(FLOW_ECO2_DONE); \
