@@ -96,22 +96,28 @@ foreach line $lines {
     }
     set net [get_nets -of_objects [get_pins $pin]]
     set driver [get_pins -of_objects $net -filter "direction==output"]
-    dict set drivers [get_full_name [$driver instance]] [expr {$limit * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
+    if {[llength $driver] != 1} {
+      error "$label: net [get_full_name $net] of $pin has [llength $driver] drivers"
+    }
+    set sta_inst [$driver instance]
+    set inst [sta::sta_to_db_inst $sta_inst]
+    dict set drivers [$inst getName] [list $inst $sta_inst [expr {$limit * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}]]
   } elseif {[regexp {VIOLATED} $line]} {
     error "$label: unparsed slew line '$line'"
   }
 }
 set sized 0
-dict for {name target} $drivers {
-  set inst [$block findInst $name]
+dict for {name entry} $drivers {
+  lassign $entry inst sta_inst target
   set master [[$inst getMaster] getName]
   if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
     puts "$label: $name ($master) is no buffer and is left to repair_design"
     continue
   }
-  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction==input"]
+  set output [get_pins -of_objects $sta_inst -filter "direction==output"]
+  set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]
   foreach size {4f 6f 12f 16f} {
-    replace_cell $name BUFx${size}_ASAP7_75t_$flavour
+    replace_cell $sta_inst BUFx${size}_ASAP7_75t_$flavour
     set worst 0
     foreach load $loads {
       set worst [expr {max($worst, [get_property $load slew_max])}]
