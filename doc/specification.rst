@@ -509,45 +509,59 @@ slow corner gives clock pins about 1.35 times the typical slew, so the
 constraints set 80 ps on clock paths at every corner, and 320 ps on data
 paths, the library's limit.
 
-The ECO stage on the routed database repairs data slew and capacitance to
-20% under these limits. Its repair reads the extraction of the route that
-it starts from, made in a session of its own that writes no database,
-because the extractor orders the wires that it reads and a database written
-after it no longer routes with those wires kept. Only the nets on new and
-resized cells, the nets whose pins changed and the nets that the global
-router gave new guides are then routed again, and every other net keeps its
-detailed wire; if that route fails or leaves violations, the round routes
-the whole block again. The margin dates from the rounds that routed the
-whole block again: a load pin's slew moved by up to 23% between the two
-routes in the sixth routing run.
-Nets that the repair creates have no parasitics in its session, so it sets
-no fanout limit: with one, it hung 64 loads on single small buffers that
-routed far over the limit (seventh routing run).
+The ECO stage on the routed database runs up to two rounds of one repair.
+Each round reads the extraction of the route that it starts from, made in a
+session of its own that writes no database, because the extractor orders
+the wires that it reads and a database written after it no longer routes
+with those wires kept. A round passes its route on unchanged when that
+route meets the sign-off's limits on the extraction: setup and hold slack at
+or above zero at both corners, no pin over the slew or capacitance limit,
+and the skew over the registers of ``core_clk`` within the limit below. The
+test is at the limits, not at the repair's margins, because a new route
+reads some paths lower than the repair's estimates did (in the ninth
+routing run hold was repaired to +10.0 ps and the route then gave
++6.3 ps), and a test at the margins would route again after every round.
+The second round repairs what the first round's route left.
 
-A second round of the ECO stage repairs on the extraction of the first
-round's route, because the first round's own new buffers drove long nets
-that it had read as unwired. It sizes up every buffer with a load over the
-slew limit until all loads of its net are 20% under the limit on the
-extracted wire, and then repeats the first round's repair with the nets that
-it creates or changes estimated from their Steiner trees, and routes as the
-first round does (eighth routing run).
+A round that has something to repair does, in order:
 
-The second round also balances the clock tree of ``core_clk``. The registers
-fall into groups that share a clock gate, or a leaf buffer where no gate is
-above them. On an extraction, the registers of a group arrive within a few
-ps of each other, while the tree builder, which balances on its own
-estimates, leaves the groups' means spread over 145 ps at SS. A group's
-offset from the mean changes by 0.9 ps (standard deviation) from the flow's
-detailed route to a route of the whole block two ECO routes later, so a
-balance made on one extraction carries to the next route. At global routing
-the offsets are still 7.4 ps off, and after the tree 16.4 ps (eighth
-routing run). So, before its repair, the second round makes groups that are
-more than 30 ps late faster (the gate and the buffers below it, or the leaf
-buffer, and tree buffers above that drive only late groups, become SLVT
-cells), and then gives every group that is early by more than half a buffer
-step a clock buffer behind its gate or leaf buffer, in passes, until each
-group's mean is within half a step of the target: the latest group less
-15 ps at SS. The repair then times setup and hold on the balanced tree.
+* It sizes up every buffer with a load over the slew limit until all loads
+  of its net are 20% under the limit on the extracted wire, since the
+  electrical repair leaves such nets alone (eighth routing run).
+* It balances the clock tree of ``core_clk`` (below).
+* It repairs data slew and capacitance to 20% under their limits, setup to
+  a margin of 10 ps and hold to 10 ps, with the nets that it creates or
+  changes estimated from their Steiner trees, and then the electrical limits
+  and hold once more after the hold buffers. The slew margin covers the
+  move of a load pin's slew from one route to the next: up to 23% in the
+  sixth routing run. Nets that the repair creates have no extracted
+  parasitics in its session, so it sets no fanout limit: with one, it hung
+  64 loads on single small buffers that routed far over the limit (seventh
+  routing run).
+* It legalizes only the new and resized cells, gives their nets and the
+  nets whose pins changed new global routes, and routes the whole block
+  again from its global routes, in a session of its own. A route that keeps
+  the wire of every net that the repair left alone is available
+  (``FLOW_ECO_KEEP_WIRES=1``), but on this block it was no faster than the
+  whole route (tenth routing run).
+
+The clock balance: the registers of ``core_clk`` fall into groups that share
+a clock gate, or a leaf buffer where no gate is above them. On an
+extraction, the registers of a group arrive within a few ps of each other,
+while the tree builder, which balances on its own estimates, leaves the
+groups' means spread over 145 ps at SS. A group's offset from the mean
+changes by 0.9 ps (standard deviation) from the flow's detailed route to a
+route of the whole block two ECO routes later, so a balance made on one
+extraction carries to the next route. At global routing the offsets are
+still 7.5 ps off (standard deviation; up to 30 ps for a gated group), and
+after the tree 16.4 ps (eighth and eleventh routing runs). So the round
+makes groups that are more than 30 ps late faster (the gate and the buffers
+below it, or the leaf buffer, and tree buffers above that drive only late
+groups, become SLVT cells), and then gives every group that is early by
+more than half a buffer step a clock buffer behind its gate or leaf buffer,
+in passes, until each group's mean is within half a step of the target: the
+latest group less 15 ps at SS. The repair then times setup and hold on the
+balanced tree.
 
 The skew over the registers of a clock is held to a tenth of its period less
 the setup uncertainty, the hold uncertainty and the 10 ps hold margin of the
