@@ -9,9 +9,9 @@
 # unchanged: setup and hold slack at or above zero at both corners, no pin
 # over the slew or capacitance limit, and the skew over the core_clk
 # registers within the project's own clock check (ECO_SKEW_LIMIT). Else the
-# round balances the registers' clock groups (flow/clock_balance.tcl), sizes
-# up buffers on long nets, and repairs slew, capacitance, setup and hold to
-# their margins. Only new and resized cells move, and every net on them or
+# round sizes up buffers on long nets, balances the registers' clock groups
+# while their skew is over the limit (flow/clock_balance.tcl), and repairs
+# slew, capacitance, wire length, setup and hold to their margins. Only new and resized cells move, and every net on them or
 # with changed pins gets a new global route.
 #
 # The round sets ::eco_changes: the number of cells new, resized or removed,
@@ -132,9 +132,18 @@ dict for {name entry} $drivers {
 }
 puts "$label: $sized buffers sized up on long nets"
 
-# Late clock groups get faster cells while the extraction is still valid
-# for every net.
-cb_fast
+# CLOCK BALANCE
+# Only while the skew over the registers is over the limit: on a tree that
+# is already within it the balance moves no closer (the eleventh routing
+# run's second round added 209 buffers and took the skew at SS from 38.3 to
+# 40.5 ps). Late clock groups get faster cells while the extraction is still
+# valid for every net.
+set balance [expr {$clock_spread > $::env(ECO_SKEW_LIMIT)}]
+if {$balance} {
+  cb_fast
+} else {
+  puts "$label: register skew [format %.1f $clock_spread] ps within $::env(ECO_SKEW_LIMIT) ps, no clock balance"
+}
 
 # Placement estimates come first and the extraction is read again, so that
 # a net that the repair creates or changes below is estimated from its
@@ -146,8 +155,10 @@ eco_report "$label sized"
 
 # Early clock groups get buffers behind their heads, before the repair,
 # so that it times setup and hold on the balanced tree.
-cb_pad_step
-eco_report "$label balanced"
+if {$balance} {
+  cb_pad_step
+  eco_report "$label balanced"
+}
 
 # Setup is repaired to a margin of its own, because the Vt swap that follows
 # the block's sign-off spends setup slack on these paths. Slew and
@@ -158,12 +169,20 @@ eco_report "$label balanced"
 # parasitics in this session, and with a limit of 64 the seventh run's
 # repair hung 64 loads on single BUFx3 cells, which the new route left at up
 # to 420 ps of slew and 41 ps short of setup.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+# Wires longer than ECO_MAX_WIRE get repeaters. The repair buffers a net by
+# its Steiner tree, where a long two-pin net is within the limits, while its
+# load may be far over them on the extracted wire: in the eleventh routing
+# run a BUFx16f drove a load 157 um away at 406.8 ps, which no size of the
+# driver changes, and both rounds left it. The limit lies just under the
+# repeater distance of the resizer's own buffers (151 um, RSZ-0065).
+set repair_args [list -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) \
+  -max_wire_length $::env(ECO_MAX_WIRE) -verbose]
+repair_design {*}$repair_args
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # Hold buffers are the last cells added: the electrical repair runs again
 # after them, and hold once more for any cell that it resized.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+repair_design {*}$repair_args
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 eco_report "$label repaired"
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/$::env(ECO_STEM)_electrical.rpt

@@ -113,6 +113,8 @@ FLOW_ECO_SOURCES = flow/eco.tcl flow/eco_run.tcl flow/eco_extract.tcl flow/eco_g
 FLOW_CLOCK_BALANCE_WINDOW = 30
 FLOW_CLOCK_BALANCE_PASSES = 6
 FLOW_ECO_SKEW_LIMIT = $(word 2,$(CLOCK_SKEW_LIMITS))
+# Wires longer than this (um) get repeaters in the rounds' repair (flow/eco.tcl).
+FLOW_ECO_MAX_WIRE = 150
 # The route that keeps the untouched nets' wires (FLOW_ECO_KEEP_WIRES = 1)
 # was no faster on this block than a route of the whole block: in the tenth
 # routing run its first iteration took 26 min 35 s against 23 min 21 s, its
@@ -121,7 +123,7 @@ FLOW_ECO_SKEW_LIMIT = $(word 2,$(CLOCK_SKEW_LIMITS))
 # unless it is asked for; make eco-route-probe keeps that mode tested.
 FLOW_ECO_KEEP_WIRES ?= 0
 FLOW_ECO_SETTINGS = window=$(FLOW_CLOCK_BALANCE_WINDOW) passes=$(FLOW_CLOCK_BALANCE_PASSES) \
-  skew=$(FLOW_ECO_SKEW_LIMIT) keep_wires=$(FLOW_ECO_KEEP_WIRES)
+  skew=$(FLOW_ECO_SKEW_LIMIT) max_wire=$(FLOW_ECO_MAX_WIRE) keep_wires=$(FLOW_ECO_KEEP_WIRES)
 sum = $$(sha256sum < $(1) | cut -d' ' -f1)
 
 # $(call eco_repair,round label,input database,log and file stem)
@@ -129,7 +131,7 @@ eco_repair = $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LO
     ECO_EXTRACT_ODB=$(2) ECO_SPEF=$(abspath $(FLOW_RESULTS))/$(3).spef && \
   $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_run.tcl) RUN_LOG_NAME_STEM=$(3) \
     ECO_LABEL='$(1)' ECO_INPUT=$(2) ECO_STEM=$(3) ECO_SPEF=$(abspath $(FLOW_RESULTS))/$(3).spef \
-    ECO_SKEW_LIMIT=$(FLOW_ECO_SKEW_LIMIT) CLOCK_BALANCE_WINDOW=$(FLOW_CLOCK_BALANCE_WINDOW) \
+    ECO_SKEW_LIMIT=$(FLOW_ECO_SKEW_LIMIT) ECO_MAX_WIRE=$(FLOW_ECO_MAX_WIRE) CLOCK_BALANCE_WINDOW=$(FLOW_CLOCK_BALANCE_WINDOW) \
     CLOCK_BALANCE_PASSES=$(FLOW_CLOCK_BALANCE_PASSES)
 
 # $(call eco_route,round log stem,input database,changes file)
