@@ -12,6 +12,7 @@ The routed block of the ninth routing run (`runs/ninth_routing.rst`): the eight 
 - Ninth routing run (flow of commit 9cfb301): the ECO stage's second round balances the registers' clock groups, and the own skew check passes (38.4 ps at SS, 38.0 ps at FF). Its record run on commit b1f55ff ends `SIGNOFF PASS alf_est: 27 passed` (setup +4.5 ps at SS, hold +6.3 ps at FF). The Vt ECO on it (commit eeadd10, `runs/vt_eco.rst`) swapped 17,064 cells to 81.94% RVT, and its record run ends `SIGNOFF PASS alf_est_eco: 28 passed` (setup +4.5 ps, hold +7.9 ps). Neither configuration's release run was made on this database, and its hand-off views were not built.
 - Clean rebuild (`runs/clean_rebuild.rst`): the machine that held the ninth run's build folder was replaced. `make signoff` from a clean clone of commit e4fe587 on an empty build folder rebuilt synthesis to detailed routing with the first runs' figures and was stopped at the ECO stage, which the session could not hold.
 - Tenth routing run (`runs/tenth_routing.rst`): the ECO stage's route now keeps the untouched nets' wires. The earlier attempts broke down (millions of violations, `checkConnectivity` breaks) because the repair session ran the extractor, which orders the wires of every net in the database that the session then wrote; the extraction now runs in a session of its own, and `make eco-route-probe` shows the failure and the fix on the platform's small design. On the machine of this session, the stages up to detailed routing were rebuilt from the RTL with the first runs' figures (detailed routing 1 h 38 min), and `make signoff SIGNOFF_ARGS='--record -j 4'` from a clean clone of commit 8aa1cb0 kept them by their keys and ran the ECO stage. Its first round repeated the recorded repair (661 cells, 1,331 nets routed again, 102,532 nets keeping their wires), and its route converged like a full one (7,659 and 3,451 violations after the first two iterations, against 29,826 and 3,425) but was no faster (26.5 and 23 minutes an iteration, and the third at 20% after 45 minutes), since each iteration still sweeps the whole core. The run was stopped in that route, as it could not end within the session. A cold `make signoff` therefore still takes about nine hours here (estimated), more than a session.
+- Eleventh routing run (`runs/eleventh_routing.rst`): the ECO stage's two rounds now run one repair, which balances the clock groups, and pass on a route that meets the sign-off's limits and the own skew limit; they route the whole block, since keeping the untouched wires was no faster. `make signoff SIGNOFF_ARGS='--record -j 4'` from a clean clone of commit 7524115 kept the stages up to the detailed route by their keys; the first round repaired the flow's route (982 clock buffers, 1,794 hold buffers, 3,127 cells) and routed the block in 2 h 14 min to 0 violations. On that route's extraction setup is +3.7 ps, hold +3.3 ps and the register skew 38.3 ps at SS and 34.1 ps at FF, but one pin is over the slew limit (406.8 ps at the end of a 157 um net that a BUFx16f drives), which neither sizing nor the Steiner-based `repair_design` fixes. The round's repair now gives wires over 150 um repeaters and balances the clock only while the skew is over the limit (commit 2034a41), and `make signoff` was started again from a clean clone of that commit; see the record for how far it came.
 
 ## Targets and results
 
@@ -95,6 +96,6 @@ The test command, which CI runs on every landing:
 
 It checks the model and that the cases are up to date, runs the ECO route probe (`make eco-route-probe`, about 3 minutes on the platform's small design), runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. The flow of CI (`make ci-flow`) runs in `build/flow_ci`, apart from the real flow, and its global placement is neither timing-driven nor routability-driven, because its checks judge the constraints, floorplan, pins, chains and taps and not the timing. Its four checks run side by side. `make place` and `make signoff` keep the settings of `flow/config.mk`. CI passed all four steps in a clean clone with an empty HOME on 15 cores in 18.5 minutes on commit 64668f4, with synthesis taking 7.8 minutes, the floorplan 2.0, placement to the stitched chains 4.8 and the four checks 3.9 (`runs/ci_time.rst`), in 7 min 14 s on commit 84b6a8b on a faster machine of the same kind, in about 8 minutes on commit e899ee8 with a detailed route running beside it, in 14.5 minutes on commit 181bd63 beside two sign-off runs, in 9.4 minutes on commit ebfbe5d beside one, in 8.0 minutes on commit b1f55ff beside one, in 10.4 minutes (622 s) on commit e4fe587 on a new, slower machine of the same kind beside the flow's placement at 8 threads, and in 9.9 minutes (595 s, five steps and the ECO route probe) on commit 10a8cf9, beside the ECO stage's detailed route for its first 6 minutes. Before the split it took 51 minutes on commit 8a61694, 27 of them in the placer's timing-driven resizing.
 
-`make signoff` runs the flow from a clean checkout to the GDS, including the ECO stage's two rounds on the routed database, then the whole `signoff run` and the project's own checks on the final database and netlist. First, `make flow-restore` compares each stage's key (the content of its repository inputs, the flow settings and thread counts, the tool versions and the platform flow's files, `scripts/flow_stages.py`) with the key kept in the build folder: stages with unchanged keys are kept and their files' dates moved past the checkout's, in their old order; the first changed stage and all later ones are removed and built again. The ECO stage keys its two rounds by the content of their sources and input database. Thread counts are pinned (8 up to global routing, 14 from detailed routing on), since a run repeats exactly only at the same count. The checks then run in three groups side by side: the block's `signoff run`; the Vt ECO on a copy of the closed database with its own sign-off run (`make eco`), then the hand-off views of the ECO's database with their port check (`make views`); and the own checks, the four-state check on RTL and netlist (`make xcheck`, `make xcheck-netlist`), the scan shift through all chains (`make scan-shift`), clock skew and insertion at both corners, utilization against the frozen outline and the Vt shares. Each check's log, result and minutes go to `build/signoff_logs`, and the target fails if any of them failed. `SIGNOFF_ARGS` passes options such as `--release` or `-j` to both sign-off runs; a release run compares the figures with `runs/signoff.csv`, which the record runs write. Each ECO round extracts its input in a session of its own, repairs on that extraction, and routes the open nets with every other net's wire kept (`flow/eco_route.tcl`). From an empty build folder the whole target would take about nine hours (estimated from the tenth run's stages on the machine of that session), most of it in three detailed routes of the whole core (`runs/tenth_routing.rst`).
+`make signoff` runs the flow from a clean checkout to the GDS, including the ECO stage's two rounds on the routed database, then the whole `signoff run` and the project's own checks on the final database and netlist. First, `make flow-restore` compares each stage's key (the content of its repository inputs, the flow settings and thread counts, the tool versions and the platform flow's files, `scripts/flow_stages.py`) with the key kept in the build folder: stages with unchanged keys are kept and their files' dates moved past the checkout's, in their old order; the first changed stage and all later ones are removed and built again. The ECO stage keys its rounds by the content of their sources and settings, and starts again when the detailed route changes. Thread counts are pinned (8 up to global routing, 14 from detailed routing on), since a run repeats exactly only at the same count. The checks then run in three groups side by side: the block's `signoff run`; the Vt ECO on a copy of the closed database with its own sign-off run (`make eco`), then the hand-off views of the ECO's database with their port check (`make views`); and the own checks, the four-state check on RTL and netlist (`make xcheck`, `make xcheck-netlist`), the scan shift through all chains (`make scan-shift`), clock skew and insertion at both corners, utilization against the frozen outline and the Vt shares. Each check's log, result and minutes go to `build/signoff_logs`, and the target fails if any of them failed. `SIGNOFF_ARGS` passes options such as `--release` or `-j` to both sign-off runs; a release run compares the figures with `runs/signoff.csv`, which the record runs write. Each ECO round extracts its input in a session of its own and repairs on that extraction (`flow/eco.tcl`): a route that meets the sign-off's limits and the own skew limit there is passed on unchanged, else the round balances the clock groups, repairs to its margins and routes the whole block again (`flow/eco_route.tcl`; `FLOW_ECO_KEEP_WIRES=1` keeps the untouched nets' wires instead, which was no faster on this block). The second round repairs what the first round's route left.
 
-Other targets: `make bench`, `make mutants`, `make model-test`, `make cases`, `make lint`, `make synth`, `make place`, `make place-timing`, `make flow-cts`, `make flow-grt`, `make flow-route`, `make flow-eco` (the ECO stage's two rounds on the routed database, each skipped while its sources and input are those of its last run), `make eco-route-probe`, `make flow-final`, `make ci-flow`, `make check-clocks`, `make flow-image`, `make views` (the hand-off views of the Vt ECO's database, or of the one given as `VIEWS_ODB`, in `build/views`, with the port check `make views-check`), `make views-check-selftest`, `make eco` (the Vt ECO on a copy of the closed database, its Vt checks and its own sign-off run, `signoff/alf_est_eco.toml`) and `make eco-dev` (the same swap and checks on the clock-tree database with placement parasitics).
+Other targets: `make bench`, `make mutants`, `make model-test`, `make cases`, `make lint`, `make synth`, `make place`, `make place-timing`, `make flow-cts`, `make flow-grt`, `make flow-route`, `make flow-eco` (the ECO stage's rounds on the routed database, each skipped while its sources and input are those of its last run), `make eco-route-probe`, `make flow-final`, `make ci-flow`, `make check-clocks`, `make flow-image`, `make views` (the hand-off views of the Vt ECO's database, or of the one given as `VIEWS_ODB`, in `build/views`, with the port check `make views-check`), `make views-check-selftest`, `make eco` (the Vt ECO on a copy of the closed database, its Vt checks and its own sign-off run, `signoff/alf_est_eco.toml`) and `make eco-dev` (the same swap and checks on the clock-tree database with placement parasitics).
