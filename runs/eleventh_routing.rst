@@ -212,3 +212,38 @@ Second run
 the detailed route were kept by their keys again, and the first round ran
 on the flow's detailed route with the same figures up to the repair, which
 now found 19 long wires.
+The first round's repair: 19 long wires, 139 buffers in 119 nets for
+slew, 1,795 hold buffers; setup +11.2 ps, hold +10.0 ps, no pin over the
+limits; 3,144 cells new or resized, 5,886 nets given new global routes. Its
+route of the whole block: 31,015 violations after the first iteration,
+then 3,598, 1,965, 67, 11, 11 and 0, in 111 min, 42.1 GB peak.
+
+The second round, on the extraction of that route::
+
+    ECO round 2 before, worst over both corners
+    worst slack max -16.2
+    worst slack min 3.3
+    slew violations 0, capacitance violations 0
+    Clock balance before: slow corner, 17632 registers, mean 484.1 ps, skew 40.1 ps
+    ECO round 2: register skew 40.1 ps within 52 ps, no clock balance
+
+The long wire and the slew class are closed on this route, but setup is
+16.2 ps short (TNS -48.9 ps), against +3.7 ps on the first run's route of
+the same repair with 33 fewer buffers: the route moves setup by more than
+the round's 10 ps margin. The failing paths were not read in this session.
+The second round repaired (1 long wire, 13 setup endpoints, 116 hold
+buffers; setup +10.4 ps, hold +10.0 ps; 199 cells, 404 nets) and its route
+of the whole block was in its second iteration when the run was stopped at
+08:47 at the end of the session. No database of this run reached the
+finishing stages or the sign-off.
+
+Next
+----
+
+* Read the setup paths of the first round's route (``5_2_route_eco1.odb``
+  with ``5_2_route_eco2.spef``) and find why the route costs up to 26 ps
+  against the repair's estimates; the setup margin of the rounds
+  (``ECO_SETUP_MARGIN``, 10 ps) did not cover it.
+* The second round's route was stopped; a ``make signoff`` on this build
+  folder runs the second round again (about 2 h), then the finishing stages
+  and the checks (about 1 h 15 min).

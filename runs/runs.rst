@@ -514,3 +514,25 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 
      - 
      - ``tenth_routing.rst``
+   * - eleventh routing, first run: ``make signoff --record`` from a clean clone on the kept stages; both ECO rounds run one repair with the clock balance and accept a route at the sign-off's limits; whole-block routes
+     - 7524115 (stages up to detailed routing from f7d02c4, same inputs)
+     - ECO stage, second round's route, stopped after 7 minutes
+     - +3.7 (first round's route, extracted)
+     - 0.0
+     - +3.3 (first round's route, extracted)
+     - 0
+     - 0 after the first round's route (2 h 14 min)
+     - 
+     - 
+     - ``eleventh_routing.rst``
+   * - eleventh routing, second run: as the first, with repeaters on wires over 150 um and the clock balance only while the skew is over the limit
+     - 2034a41
+     - ECO stage, second round's route, stopped in its second iteration
+     - -16.2 (first round's route, extracted)
+     - -0.05
+     - +3.3 (first round's route, extracted)
+     - 0
+     - 0 after the first round's route (111 min)
+     - 
+     - 
+     - ``eleventh_routing.rst``

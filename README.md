@@ -12,7 +12,7 @@ The routed block of the ninth routing run (`runs/ninth_routing.rst`): the eight 
 - Ninth routing run (flow of commit 9cfb301): the ECO stage's second round balances the registers' clock groups, and the own skew check passes (38.4 ps at SS, 38.0 ps at FF). Its record run on commit b1f55ff ends `SIGNOFF PASS alf_est: 27 passed` (setup +4.5 ps at SS, hold +6.3 ps at FF). The Vt ECO on it (commit eeadd10, `runs/vt_eco.rst`) swapped 17,064 cells to 81.94% RVT, and its record run ends `SIGNOFF PASS alf_est_eco: 28 passed` (setup +4.5 ps, hold +7.9 ps). Neither configuration's release run was made on this database, and its hand-off views were not built.
 - Clean rebuild (`runs/clean_rebuild.rst`): the machine that held the ninth run's build folder was replaced. `make signoff` from a clean clone of commit e4fe587 on an empty build folder rebuilt synthesis to detailed routing with the first runs' figures and was stopped at the ECO stage, which the session could not hold.
 - Tenth routing run (`runs/tenth_routing.rst`): the ECO stage's route now keeps the untouched nets' wires. The earlier attempts broke down (millions of violations, `checkConnectivity` breaks) because the repair session ran the extractor, which orders the wires of every net in the database that the session then wrote; the extraction now runs in a session of its own, and `make eco-route-probe` shows the failure and the fix on the platform's small design. On the machine of this session, the stages up to detailed routing were rebuilt from the RTL with the first runs' figures (detailed routing 1 h 38 min), and `make signoff SIGNOFF_ARGS='--record -j 4'` from a clean clone of commit 8aa1cb0 kept them by their keys and ran the ECO stage. Its first round repeated the recorded repair (661 cells, 1,331 nets routed again, 102,532 nets keeping their wires), and its route converged like a full one (7,659 and 3,451 violations after the first two iterations, against 29,826 and 3,425) but was no faster (26.5 and 23 minutes an iteration, and the third at 20% after 45 minutes), since each iteration still sweeps the whole core. The run was stopped in that route, as it could not end within the session. A cold `make signoff` therefore still takes about nine hours here (estimated), more than a session.
-- Eleventh routing run (`runs/eleventh_routing.rst`): the ECO stage's two rounds now run one repair, which balances the clock groups, and pass on a route that meets the sign-off's limits and the own skew limit; they route the whole block, since keeping the untouched wires was no faster. `make signoff SIGNOFF_ARGS='--record -j 4'` from a clean clone of commit 7524115 kept the stages up to the detailed route by their keys; the first round repaired the flow's route (982 clock buffers, 1,794 hold buffers, 3,127 cells) and routed the block in 2 h 14 min to 0 violations. On that route's extraction setup is +3.7 ps, hold +3.3 ps and the register skew 38.3 ps at SS and 34.1 ps at FF, but one pin is over the slew limit (406.8 ps at the end of a 157 um net that a BUFx16f drives), which neither sizing nor the Steiner-based `repair_design` fixes. The round's repair now gives wires over 150 um repeaters and balances the clock only while the skew is over the limit (commit 2034a41), and `make signoff` was started again from a clean clone of that commit; see the record for how far it came.
+- Eleventh routing run (`runs/eleventh_routing.rst`): the ECO stage's two rounds now run one repair, which balances the clock groups, and pass on a route that meets the sign-off's limits and the own skew limit; they route the whole block, since keeping the untouched wires was no faster. `make signoff SIGNOFF_ARGS='--record -j 4'` from a clean clone of commit 7524115 kept the stages up to the detailed route by their keys; the first round repaired the flow's route (982 clock buffers, 1,794 hold buffers, 3,127 cells) and routed the block in 2 h 14 min to 0 violations. On that route's extraction setup is +3.7 ps, hold +3.3 ps and the register skew 38.3 ps at SS and 34.1 ps at FF, but one pin is over the slew limit (406.8 ps at the end of a 157 um net that a BUFx16f drives), which neither sizing nor the Steiner-based `repair_design` fixes. The round's repair now gives wires over 150 um repeaters and balances the clock only while the skew is over the limit (commit 2034a41), and `make signoff` was started again from a clean clone of that commit. Its first round fixed the slew class (0 pins over) but its route read setup 16.2 ps short at SS on the extraction; the second round repaired that and its route was stopped in its second iteration at the end of the session. No database of the eleventh run was signed off.
 
 ## Targets and results
 
