@@ -49,7 +49,7 @@ Closed on the ninth run's database: every check of the sign-off on the block and
 
 Open:
 
-- One `make signoff` from a clean checkout has not yet run to its end with every check passing (`runs/clean_rebuild.rst`, `runs/tenth_routing.rst`). On this machine a cold rebuild takes longer than the part of a working session that a run may use: detailed routing runs three times (the flow's route and one route in each round of the ECO stage), and the ECO's routes cost about as much as the first though they keep the untouched wires. The stage keys let a later `make signoff` from a clean checkout keep every stage that the build folder holds with unchanged inputs. The next step is a flow whose routed database needs no ECO: the clock groups balanced after global routing, and hold and slew repaired before detailed routing to margins that cover their moves from estimate to extraction (`runs/tenth_routing.rst`, Next).
+- One `make signoff` from a clean checkout has not yet run to its end with every check passing (`runs/clean_rebuild.rst`, `runs/tenth_routing.rst`). On this machine a cold rebuild takes longer than the part of a working session that a run may use: detailed routing runs three times (the flow's route and one route in each round of the ECO stage), and the ECO's routes cost about as much as the first though they keep the untouched wires. The stage keys let a later `make signoff` from a clean checkout keep every stage that the build folder holds with unchanged inputs. A repair before detailed routing was measured and not taken (hold moves up to 24 ps and slew from 0 to 59 pins between global routing and extraction, `runs/eleventh_routing.rst`); the next step is the setup loss of the ECO round's route (`runs/eleventh_routing.rst`, Next).
 - The release runs of the ninth run's database (block and Vt ECO) and its hand-off views.
 - Margins under the flow's own: hold at FF +6.3 ps on the ninth run (the flow's 10 ps hold margin was met on the flow's extraction, +10.7 ps); setup +4.5 ps at SS; after the Vt ECO the worst data slew at SS is 311.3 ps against 320, since the ECO's own checks time setup and hold, not slew.
 - The ECO stage's route keeps the untouched wires since commit c38b96f, and its first round's route converged in the tenth run as far as it went, but no round with it has run to its end, so no database with it has been signed off; the ninth run's records stand on full routes. If the route that keeps the wires fails or leaves violations, the round opens the nets of pins without access points and routes once more, and then routes the whole block again; the first fallback was tried on the small design only.
