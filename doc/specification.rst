@@ -99,8 +99,9 @@ sum is below 2^17.
   ``hvd1 = hv1``, ``hvd0 = hv0``, ``main = dirHV``, ``second = dirD``
 * ``strength = 2`` if ``2 hvd1 > 9 hvd0``, else 1 if ``hvd1 > 2 hvd0``,
   else 0
-* ``activity = min(15, (sumV + sumH) >> 7)``, which is the VVC
-  ``(sum * 64) >> (3 + BitDepth)`` at 10 bits
+* ``activity = min(15, (sumV + sumH) >> 8)``, which is H.266's
+  ``Clip3(0, 15, (sumOfHV * 64) >> (4 + BitDepthY))`` (clause 8.8.5.3,
+  away from the virtual boundary) at 10 bits
 * ``class = varTab[activity]``, plus ``5 * (2 * (main & 1) + strength)`` when
   ``strength`` is not 0, with ``varTab = {0,1,2,2,2,2,2,3,3,3,3,3,3,3,3,4}``
 * ``transpose = transposeTable[2 * main + (second >> 1)]`` with

@@ -67,7 +67,7 @@ def classify(window):
     else:
         strength = 0
 
-    activity = min(15, (sum_v + sum_h) >> 7)
+    activity = min(15, (sum_v + sum_h) >> 8)
     klass = VAR_TAB[activity]
     if strength != 0:
         klass += 5 * (2 * (main & 1) + strength)

@@ -180,7 +180,7 @@ module alf_classify (
   logic        order_valid;
   logic        order_clk;
 
-  assign activity_sum = 11'(({1'b0, sums[0]} + {1'b0, sums[1]}) >> 7);
+  assign activity_sum = 11'(({1'b0, sums[0]} + {1'b0, sums[1]}) >> 8);
 
   assign vertical = sums[0] > sums[1];
   assign diag_zero = sums[2] > sums[3];

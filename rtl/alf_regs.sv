@@ -123,7 +123,8 @@ module alf_regs (
   // this domain, so a request left over from before the reset completes
   // without setting the flag. A core reset stays pending in the core until
   // this domain has recorded it, since both domains leave reset together at
-  // power-up.
+  // power-up. The flag follows a pending core reset during a reset of this
+  // domain too, so an access served at the first edge after it reads 1.
   logic core_fresh_ack;
   logic core_reset_flag;
   logic frame_error_flag;
@@ -135,7 +136,7 @@ module alf_regs (
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
-      core_reset_flag <= 1'b0;
+      core_reset_flag <= core_reset_seen || core_fresh_cfg;
       core_fresh_ack <= 1'b0;
       frame_error_flag <= 1'b0;
       frame_ack <= frame_req_cfg;

@@ -71,6 +71,7 @@ module alf_solver_pic (
   logic [4:0]  trial_pointer;
   logic [31:0] reference;
   logic        reference_valid;
+  logic [1:0]  trial_entry;      // entry of the picture that took the active trial
 
   // START DECISION
   // A start that was dropped before its snapshot arrived still takes its
@@ -305,7 +306,12 @@ module alf_solver_pic (
   assign solved_trial = entry_trial[head];
   assign solved_trial_en = head_ctrl[1];
   assign solved_clip = entry_clip[head];
-  assign kept = solved_trial && trial_state == TRIAL_ACTIVE && ratio < reference;
+  // Only the picture that took the active trial judges it: a picture whose
+  // trial was cancelled can be solved while a newer trial is active.
+  logic solved_active;
+
+  assign solved_active = solved_trial && trial_state == TRIAL_ACTIVE && trial_entry == head;
+  assign kept = solved_active && ratio < reference;
 
   // Search of the trial order from the pointer, over the clip set that the
   // solve leaves current. A step up fails only at index 3, where the step
@@ -351,7 +357,7 @@ module alf_solver_pic (
   logic   reference_after;
 
   always_comb begin
-    if (solved_trial && trial_state == TRIAL_ACTIVE) begin
+    if (solved_active) begin
       state_after = TRIAL_NONE;
     end else begin
       state_after = trial_state;
@@ -368,11 +374,15 @@ module alf_solver_pic (
       current_valid <= 1'b0;
       reference_valid <= 1'b0;
       trial_pointer <= '0;
+      trial_entry <= '0;
     end else begin
       if (snap_arrive) begin
         current_valid <= 1'b1;
         current_clip <= start_current;
         trial_state <= start_state;
+      end
+      if (push && start_with_trial) begin
+        trial_entry <= tail;
       end
       if (dropped_trial) begin
         trial_state <= TRIAL_NONE;

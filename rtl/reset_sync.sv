@@ -19,9 +19,10 @@ module reset_sync (
     late <= sync;
   end
 
-  // The port reset starts one cycle before the logic reset and ends one
-  // cycle after it, so the handshake output is low whenever the logic
-  // behind it is reset.
+  // The port reset starts one cycle before the logic reset, and both end
+  // at the same edge, when late falls. The handshake outputs are
+  // registers, so they are low at least until the edge after the logic
+  // leaves reset.
   assign rst_port = test_mode ? !rst_n : sync || late;
   assign rst = test_mode ? !rst_n : late;
 
