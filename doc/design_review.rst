@@ -76,7 +76,7 @@ Second review
      - Covered by
    * - The hold ended at publication, but the set reaches the filter stage only through the register port. Its 75 reads take at least 1,200 core cycles, so about 15 blocks of every picture left the east edge before their set.
      - serious
-     - The hold ends only when the host writes ``RELEASE`` after the publication, or at once while the configuration domain is in reset. ``picture_gap_cycles`` includes the host's read.
+     - The hold ends only when the host writes ``RELEASE`` after the publication, or at once when a configuration reset is under way at or after the publication. ``picture_gap_cycles`` includes the host's read.
      - ``workload``: the bench asserts that no beat of the next picture is accepted before the set is read and ``RELEASE`` written.
    * - Gating ``in_ready`` asynchronously at the pin could drop it in mid-cycle, so the source counted a beat as accepted that the block never took, and either side could go metastable.
      - serious

@@ -35,7 +35,7 @@ Host
 The host reads a set as count, set, count (``COUNT``, the 75 ``FILTER``
 words, ``COUNT``) after clearing ``STATUS.CORE_RESET``, and writes
 ``RELEASE`` once it has passed the set to the filter stage. A read of a result
-register takes about 20 ``cfg_clk`` cycles.
+register completes within 8 ``cfg_clk`` cycles.
 
 Clocks and resets
 -----------------

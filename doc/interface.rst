@@ -64,8 +64,8 @@ specification.
 * after the first block of a picture until its settings snapshot and clip set
   are taken
 * after the last beat of a gathered picture whose ``HOLD_EN`` is set, until
-  its filter set is published and ``RELEASE`` is written after that, or the
-  configuration domain is in reset
+  its filter set is published and ``RELEASE`` is written after that, or a
+  configuration reset ends the hold
 * while the statistics of the previous picture are still held by the solver
   and a new picture's first update waits for that bank
 * from the first ``core_clk`` edge after the core reset is seen by its
@@ -92,8 +92,11 @@ is 0. ``reg_rdata`` is 0 when ``reg_ack`` is 0 and after a write.
 
 An access to a configuration register completes within 4 ``cfg_clk`` cycles.
 A read of a result register crosses into the core domain and completes within
-about 20 ``cfg_clk`` cycles. Writes to read-only or unused addresses are
-ignored and reads of unused addresses return 0, and both complete.
+8 ``cfg_clk`` cycles. Both times count from the rise of ``reg_req`` to the
+rise of ``reg_ack``. The result read time and the status delays below hold
+for ``core_clk`` at 1.0 GHz and ``cfg_clk`` at 250 MHz and are derived in the
+specification. Writes to read-only or unused addresses are ignored and reads
+of unused addresses return 0, and both complete.
 
 Registers
 ---------
@@ -105,7 +108,7 @@ Address   Name         Access Reset        Fields
 ========= ============ ====== ============ =========================================================
 0x0000    ``ID``       RO     0x0A1F0001   block identifier
 0x0001    ``CTRL``     RW     0x00000003   bit 0 ``HOLD_EN``, bit 1 ``TRIAL_EN``
-0x0002    ``LAMBDA``   RW     0x00001000   rate weight, squared sample error per filter
+0x0002    ``LAMBDA``   RW     0x00001000   bits 31:0, unsigned, rate weight in squared sample error per filter
 0x0003    ``CLIP``     RW     0x00000000   bits 2j+1:2j, clip index of coefficient j (j = 0 to 11)
 0x0004    ``STATUS``   RW1C   0x00000000   bit 0 ``CORE_RESET``, bit 1 ``FRAME_ERROR`` (sticky, write 1 to clear), bit 2 ``WAIT_RELEASE`` (read only)
 0x0005    ``RELEASE``  WO                  any write ends a picture-end hold that waits for it
@@ -116,12 +119,20 @@ Address   Name         Access Reset        Fields
 0x0100    ``FILTER``   RO                  75 words, 0x0100 + 3c + m: coefficients 4m to 4m+3 of class c, coefficient 4m+b in bits 8b+7:8b, signed
 ========= ============ ====== ============ =========================================================
 
+Unused bits read as 0 and are ignored on write. ``RELEASE`` reads as 0.
+
 ``ID``, ``CTRL``, ``LAMBDA``, ``CLIP`` and ``STATUS`` live in the
 configuration domain. ``COUNT`` to ``FILTER`` are results in the core domain.
-``CORE_RESET`` is set by every core reset, including the first after power-up.
-``FRAME_ERROR`` is set by every framing error. ``WAIT_RELEASE`` is 1 while a
-picture-end hold waits for ``RELEASE``. ``INFO``, ``PCLIP``, ``RATIO`` and
-``FILTER`` are undefined until ``COUNT`` is at least 1.
+``CORE_RESET`` is set by every core reset, including the first after power-up,
+and ``FRAME_ERROR`` by every framing error. Each reads 1 within 6 ``cfg_clk``
+cycles of the core reset pin's assertion or of the beat with the framing
+error. A configuration reset clears both. ``CORE_RESET`` still reads 1 from
+the first access after that reset when a core reset is under way or not yet
+recorded by the configuration domain, and a framing error during that reset
+can be lost. ``WAIT_RELEASE`` is 1 from the publication of a picture with
+``HOLD_EN`` set until ``RELEASE`` or a reset ends the hold. ``INFO``,
+``PCLIP``, ``RATIO`` and ``FILTER`` are undefined, unused bits included, until
+``COUNT`` is at least 1.
 
 Reading a filter set
 ~~~~~~~~~~~~~~~~~~~~
@@ -136,23 +147,24 @@ it holds the set, and the next picture can then start.
 Where requests meet
 -------------------
 
-======================================================= ===========================================================
-Case                                                    Outcome
-======================================================= ===========================================================
-Setting written while a picture is gathered             used from the next picture start on
-Setting write and a picture start in the same period    a write acknowledged before the picture's first beat is accepted is used by that picture; a write whose ``reg_req`` rises after the first beat of the picture's second block is accepted is not; between the two the order is free, and each register is taken whole, old or new
-Two settings written around a picture start             each is taken old or new on its own, as above
-Setting written during a solve                          no effect on that solve, which uses its picture's snapshot
-Read of the set during a publication                    the whole read returns the old set or the new one, and ``COUNT`` tells which
-``RELEASE`` written before the publication              ignored; the hold waits for a later write
-Result read while the core is in reset                  completes with data 0
-Core reset during a result read                         the read completes with data 0 or with the value before the reset
-Configuration reset during an access                    the access is abandoned, ``reg_ack`` falls with the reset, and the core is not held up
-Configuration reset over a picture start                the picture takes the reset defaults
-Configuration reset during a hold                       the hold ends as if ``RELEASE`` were written
-Core reset during a picture                             the picture is dropped, no set is published for it, and ``COUNT`` returns to 0
-Core reset alone with non-default settings              the next picture takes a fresh snapshot of the settings
-======================================================= ===========================================================
+=========================================================== ===========================================================
+Case                                                        Outcome
+=========================================================== ===========================================================
+Setting written while a picture is gathered                 used from the next picture start on, or as the row below allows
+Setting write and a picture start in the same period        a write acknowledged before the picture's first beat is accepted is used by that picture. A write whose ``reg_req`` rises after the first beat of the next block accepted after the picture's first block, of whatever picture, is not used by it. Between the two the order is free, also after the picture's last beat, and each register is taken whole, old or new
+Two settings written around a picture start                 each is taken old or new on its own, as above
+Setting written during a solve                              no effect on that solve, which uses its picture's snapshot
+Read of the set during a publication                        the whole read returns the old set or the new one, and ``COUNT`` tells which
+``RELEASE`` written before the publication                  ignored, and the hold waits for a later write
+Result read while the core is in reset                      completes with data 0
+Core reset during a result read                             the read completes with data 0 or with the value before the reset
+Configuration reset during an access                        the access is abandoned and the core is not held up. ``reg_ack`` can still rise at the three ``cfg_clk`` edges after ``cfg_rst_n`` asserts, and falls with the reset. A host that drops ``reg_req`` raises its next request only after the third of those edges
+Request raised while the configuration domain is in reset   served once the reset ends
+Configuration reset over a picture start                    the picture takes the reset defaults
+Configuration reset during a hold                           a reset at or after the publication ends the hold as if ``RELEASE`` were written. A reset that ends before the publication leaves the hold waiting for ``RELEASE``, except that one ending less than 2 ``core_clk`` cycles before it can do either
+Core reset during a picture                                 the picture is dropped, no set is published for it, and ``COUNT`` returns to 0
+Core reset alone with non-default settings                  the next picture takes a fresh snapshot of the settings
+=========================================================== ===========================================================
 
 Reset behaviour at the ports
 ----------------------------

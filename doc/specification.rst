@@ -398,10 +398,11 @@ Cycle budget
 A picture takes at most 25 single solves, 24 pair solves and two pair solves
 for each of 23 later merge steps, 95 solves in all, plus the prefix pass and
 the copies of the filter set. The solver takes at most 150,000 cycles per
-picture, measured by the testbench and recorded with the run. With the
-picture-end hold, a 2160p24 picture at 18 lanes is 518,400 blocks of 80 cycles
-in 41.67 ms, which leaves 194,667 cycles for the solve, the host's read of the
-set and the settings snapshot.
+picture, from the later of the picture's last beat and the previous
+publication, to its publication. The testbench measures it and the run
+records it. With the picture-end hold, a 2160p24 picture at 18 lanes is
+518,400 blocks of 80 cycles in 41.67 ms, which leaves 194,667 cycles for the
+solve, the host's read of the set and the settings snapshot.
 
 A picture with non-zero target energy is never published sooner than 200
 cycles after its last beat is accepted, so a core reset asserted within that
@@ -412,19 +413,21 @@ Picture-end hold
 
 When ``HOLD_EN`` is set for a picture, ``in_ready`` stays 0 after the picture's
 last beat until its filter set is published and the host has written
-``RELEASE`` after the publication, or while the configuration domain is in
-reset. The filter stage filters the next picture with the new set, and the set
-reaches it only through the register port, so the hold covers the host's read.
+``RELEASE`` after the publication, or until a configuration reset ends the
+hold as the interface description states (Where requests meet). The filter
+stage filters the next picture with the new set, and the set reaches it only
+through the register port, so the hold covers the host's read.
 With ``HOLD_EN`` clear the next picture flows on while the solver works.
 
 Settings
 --------
 
 The settings live in configuration-domain registers. The core takes a
-snapshot of all of them through one crossing of the held set when a picture
-starts, and the picture uses that snapshot throughout, including its solve and
-its hold. While the configuration domain is in reset the core takes the reset
-defaults, which it also holds as constants, and never waits for that domain.
+snapshot of all of them through one crossing of the held set after a picture
+starts and before the next block is accepted, and the picture uses that
+snapshot throughout, including its solve and its hold. While the
+configuration domain is in reset the core takes the reset defaults, which it
+also holds as constants, and never waits for that domain.
 
 Clocks and resets
 -----------------
@@ -466,6 +469,64 @@ until the next ``in_pic_start``. The forward path keeps running. A block cut by
 the reset carries class 0 and transpose 0. The host's accesses still complete.
 A configuration reset alone returns the settings to their defaults and leaves
 the data path running at full rate.
+
+Register port timing
+~~~~~~~~~~~~~~~~~~~~
+
+The result read time and the status delays of the interface description are
+derived here for ``core_clk`` at 1.0 GHz and ``cfg_clk`` at 250 MHz. A
+two-flop synchronizer samples a change at the first edge of its clock that
+comes after it. If that edge goes metastable and resolves to the old value,
+the next edge samples it, so a change is sampled at most one period of the
+receiving clock after it happens, and it leaves the synchronizer one edge
+later. Edge 1 below is the first ``cfg_clk`` edge after the event.
+
+A result read whose ``reg_req`` rises before edge 1 takes these steps:
+
+* Edge 1 registers the request and edge 2 raises the read level.
+* The level crosses in up to 2 core cycles. Two more raise ``res_req`` and
+  mark the read as pending in the solver.
+* The read waits up to 7 cycles for the solver memory port, where writes come
+  first. Only write-backs of the arithmetic pipeline come more than 3 in a
+  row, and while they come no slot can read, so they stop after the 7 stages
+  of the pipeline. The writes of the bank and merge units come at most 3 in a
+  row and never meet those of the pipeline.
+* The memory read, the read data register and ``res_valid`` take 3 cycles,
+  and the acknowledge level rises in 1 more, at most 15 core cycles after
+  edge 2.
+* Edge 6 comes 16 ns after edge 2, at least 1 ns after the acknowledge
+  level rises, so it samples the level at the latest. Edge 7 passes it on
+  and edge 8 raises ``reg_ack``.
+
+A publication or a settings snapshot does not delay a read. A result read
+that follows another at once is not delayed either. The core drops its busy
+and acknowledge levels within 3 core cycles of the edge that raises
+``reg_ack``, so they are back at 0 in the configuration domain two edges
+later, before the host's next request can be registered.
+
+The configuration reset synchronizer samples a falling ``cfg_rst_n`` at edge
+1, or at edge 2 when edge 1 goes metastable, and raises the port reset one
+edge later. ``reg_ack`` can therefore still rise at edges 1 to 3 and is 0
+from edge 4 at the latest. A request first registered at edge 4 or later is
+served only after the reset.
+
+``CORE_RESET`` follows the core's port reset through one register. The core's
+reset synchronizer and that register raise it within 3 core cycles of the
+pin, so a pin asserted before edge 1 is sampled by edge 2, leaves the
+synchronizer at edge 3 and sets the flag at edge 4. A framing error raises a
+four-phase request 1 core cycle after its beat, and a beat accepted before
+edge 1 likewise sets ``FRAME_ERROR`` at edge 4. A request waits until the
+previous one has completed its handshake:
+
+* A flag set at edge F can be cleared at edge F + 1 at the earliest. The
+  previous request is then still returning, and the next one sets the flag at
+  edge F + 6, 5 edges after a beat that follows the clear.
+* A request raised during a configuration reset is acknowledged without
+  setting the flag, and the core lowers it only once it sees the domain out
+  of reset. With the domain's reset ending at edge R, the next request sets
+  the flag at edge R + 6, 6 edges after a beat that follows the reset.
+
+The bound is therefore 6 ``cfg_clk`` cycles for both flags.
 
 Modes
 -----

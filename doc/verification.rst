@@ -350,6 +350,8 @@ Limits
   away from both edges.
 * ``WAIT_RELEASE`` is checked only at 1, while a published set holds the
   input.
+* The bench allows a result read 64 ``cfg_clk`` cycles and a status flag 20,
+  against the 8 and 6 of the interface description.
 * The bench does not bound how soon the input flows again after a picture
   end while the configuration domain is in reset, since the solve time is
   not known to it. A core that waits for that domain is caught only when the
@@ -549,19 +551,22 @@ check runs in CI.
 Known weaknesses
 ----------------
 
-* The model accepts a ``CTRL`` write while the snapshot of a one-block
-  picture waits for a free picture slot, and predicts the old value. The RTL
-  takes the new one, which the interface allows, since the order is free
-  there. A random script with such a write (a one-block picture with
+* The model refuses a script with a settings write in the 13 beats from a
+  picture's first beat, where the order is free, and otherwise predicts that
+  the picture keeps the settings of its start. The interface leaves the order
+  free up to the first beat of the next block accepted after the picture's
+  first block. For a one-block picture whose snapshot waits for a free
+  picture slot that beat comes much later, and the model predicts the old
+  value of a ``CTRL`` write made in between, where the RTL can take the new
+  one. A random script with such a write (a one-block picture with
   ``HOLD_EN`` clear, the snapshot held about 3,600 cycles, ``PCLIP`` 0x400
-  against 0x100 predicted) fails for that reason. The interface's rule names
-  the picture's second block, which a one-block picture does not have. Both
-  the rule and the model's check should count from the next beat accepted
-  after the start's block. No committed case has such a write.
+  against 0x100 predicted) fails for that reason. No committed case has such
+  a write.
 * The ``cfg_reset`` run's part "held over three picture ends" asserts the
   configuration reset right after the picture's first block, inside the
-  window where the interface leaves the outcome free (between the first beat
-  of the picture and the first beat of its second block), and its committed
+  window where the interface leaves the outcome free (from the picture's
+  first beat to the first beat of the next block accepted after its first
+  block), and its committed
   result expects the snapshot to win. A trial RTL in which the settings
   snapshot also followed the core's own synchronizer of the ``cfg_rst_n``
   pin, a few cycles sooner, took the defaults there, and the run failed at
