@@ -77,18 +77,18 @@ Physical
   (``make views``, eighth routing run with the Vt ECO; y counts from the
   south edge, x from the west edge):
 
-  ======== ====== ====================================================== =================
-  Edge     Layer  Pins                                                   Span (um)
-  ======== ====== ====================================================== =================
-  west     M4     ``in_valid``, ``in_data``, ``in_last``, ``in_pic_start``, y 105.6 to 118.3
+  ======== ====== ========================================================== =================
+  Edge     Layer  Pins                                                       Span (um)
+  ======== ====== ========================================================== =================
+  west     M4     ``in_valid``, ``in_data``, ``in_last``, ``in_pic_start``,  y 105.6 to 118.3
                   ``in_pic_end``, ``in_ready``
-  west     M4     ``scan_en``, ``test_mode``, ``scan_in``                 y 52.1 to 53.8
-  east     M4     ``out_*``, above the SRAM row                          y 140.9 to 171.7
-  north    M5     ``core_clk``, ``core_rst_n``, ``cfg_clk``,              x 147.5 to 147.8
+  west     M4     ``scan_en``, ``test_mode``, ``scan_in``                    y 52.1 to 53.8
+  east     M4     ``out_*``, above the SRAM row                              y 140.9 to 171.7
+  north    M5     ``core_clk``, ``core_rst_n``, ``cfg_clk``,                 x 147.5 to 147.8
                   ``cfg_rst_n``
-  north    M5     ``reg_*``                                              x 210.4 to 218.3
-  north    M5     ``scan_out``                                           x 17.1 to 49.0
-  ======== ====== ====================================================== =================
+  north    M5     ``reg_*``                                                  x 210.4 to 218.3
+  north    M5     ``scan_out``                                               x 17.1 to 49.0
+  ======== ====== ========================================================== =================
 
 * Signals use M1 to M7. M8 and M9 carry the supply straps, which are the
   block's power pins: ``VDD`` and ``VSS`` are pins on every M8 and M9
