@@ -563,14 +563,13 @@ Known weaknesses
   against 0x100 predicted) fails for that reason. No committed case has such
   a write.
 * The ``cfg_reset`` run's part "held over three picture ends" asserts the
-  configuration reset right after the picture's first block, inside the
-  window where the interface leaves the outcome free (from the picture's
-  first beat to the first beat of the next block accepted after its first
-  block), and its committed
-  result expects the snapshot to win. A trial RTL in which the settings
-  snapshot also followed the core's own synchronizer of the ``cfg_rst_n``
-  pin, a few cycles sooner, took the defaults there, and the run failed at
-  set 6 (``PCLIP is 001b1b17, expected 001b1b1f``). The run passes on the
-  RTL as it stands, where the snapshot follows the configuration domain's
-  port reset, but it tests an order-free outcome as if it were fixed
+  configuration reset right after the picture's first block, inside the window
+  where the interface leaves the outcome free (from the picture's first beat
+  to the first beat of the next block accepted after its first block), and its
+  committed result expects the snapshot to win. A trial RTL in which the
+  settings snapshot also followed the core's own synchronizer of the
+  ``cfg_rst_n`` pin, a few cycles sooner, took the defaults there, and the run
+  failed at set 6 (``PCLIP is 001b1b17, expected 001b1b1f``). The run passes
+  on the RTL as it stands, where the snapshot follows the configuration
+  domain's port reset, but it tests an order-free outcome as if it were fixed
   (runs/power_up_reset.rst).
