@@ -195,9 +195,16 @@ def clip_word(indices):
 
 
 # RUNS
+def activity_block():
+    """Rows of 512 and 517 at alternate columns: sumH is 320, and (sumV + sumH) >> 8 and >> 7 fall in different varTab entries."""
+    window = [[517 if x % 2 else 512 for x in range(10)] for y in range(10)]
+    return window, [[514] * 4 for _ in range(4)]
+
+
 def case_workload(pool):
     rng = random.Random(11)
     script = Script()
+    script.block(activity_block())
     for _ in range(2):
         blocks = [pool.take(c) for c in range(NUM_CLASSES) for _ in range(4)]
         rng.shuffle(blocks)

@@ -7,7 +7,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from alf_model import OP_BEAT, OP_END, OP_WRITE, AlfModel, decode_op, encode_op
 from classify import classify, gradient_sums
-from gen_cases import Script, pack_block
+from gen_cases import Script, activity_block, pack_block
 from solver import ldl_solve, round_coefficient, solve_system
 
 
@@ -39,6 +39,12 @@ class ClassifyTest(unittest.TestCase):
 
     def test_flat(self):
         self.assertEqual(classify(flat_block()[0]), (0, 3))
+
+    def test_activity_shift(self):
+        # sumV + sumH = 320 gives activity 1 at a shift of 8, where a shift of 7 gives 2
+        window = activity_block()[0]
+        self.assertEqual(gradient_sums(window), (0, 320, 320, 320))
+        self.assertEqual(classify(window), (21, 3))
 
 
 class SolverTest(unittest.TestCase):
