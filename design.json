@@ -70,7 +70,7 @@
       "+test=hold_off +seed=3 +gap=10",
       "+test=clip_trial +seed=4",
       "+test=core_reset +seed=5 +gap=5",
-      "+test=cfg_reset +seed=6 +host_delay=2",
+      "+test=cfg_reset +seed=6 +host_delay=2 +core_first=1",
       "+test=framing +seed=7 +gap=20",
       "+test=settings +seed=8 +host_delay=5 +early_release=1",
       "+test=host_race +seed=9 +host_delay=1",

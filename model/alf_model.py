@@ -313,7 +313,7 @@ class AlfModel:
         self.epoch += 1
         self.time = assert_time + cycles + 2
 
-    def cfg_reset(self, cycles, delay, wait_end):
+    def cfg_reset(self, cycles, delay, wait_end, read_status=0):
         start = self.time + delay + 1
         end = start + CFG_CYCLE * cycles + CFG_SYNC_MARGIN
         for picture in self.pending:
@@ -376,7 +376,7 @@ def encode_op(op):
     elif code == OP_CORE_RST:
         payload = op[1] | (op[2] << 16)
     elif code == OP_CFG_RST:
-        payload = op[1] | (op[2] << 16) | (int(op[3]) << 24)
+        payload = op[1] | (op[2] << 16) | (int(op[3]) << 24) | (int(op[4]) << 25)
     elif code == OP_WAIT:
         payload = op[1]
     return "%02X%034X" % (code, payload)
@@ -394,7 +394,7 @@ def decode_op(line):
     if code == OP_CORE_RST:
         return (code, payload & 0xFFFF, (payload >> 16) & 0xFF)
     if code == OP_CFG_RST:
-        return (code, payload & 0xFFFF, (payload >> 16) & 0xFF, (payload >> 24) & 1)
+        return (code, payload & 0xFFFF, (payload >> 16) & 0xFF, (payload >> 24) & 1, (payload >> 25) & 1)
     if code == OP_WAIT:
         return (code, payload & 0xFFFFFFFF)
     return (code,)

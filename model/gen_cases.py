@@ -150,8 +150,8 @@ class Script:
     def core_reset(self, cycles=16, delay=0):
         self.ops.append((OP_CORE_RST, cycles, delay))
 
-    def cfg_reset(self, cycles=12, delay=0, wait_end=False):
-        self.ops.append((OP_CFG_RST, cycles, delay, int(wait_end)))
+    def cfg_reset(self, cycles=12, delay=0, wait_end=False, read_status=False):
+        self.ops.append((OP_CFG_RST, cycles, delay, int(wait_end), int(read_status)))
 
     def wait(self, cycles):
         self.ops.append((OP_WAIT, cycles))
@@ -382,7 +382,18 @@ def case_cfg_reset(pool):
     script.write(REG_LAMBDA, 0x2000)
     script.write(REG_CTRL, 0x1)
     script.picture([take(), take()])
-    script.picture([take()])
+    last = take()
+    script.picture([last])
+
+    # STATUS read held over the release, with a core reset inside and one still asserted
+    script.drain()
+    script.cfg_reset(cycles=60, read_status=True)
+    script.core_reset(cycles=16, delay=100)
+    script.wait(400)
+    script.cfg_reset(cycles=20, read_status=True)
+    script.core_reset(cycles=200, delay=20)
+    script.wait(400)
+    script.picture([last])
     return script
 
 

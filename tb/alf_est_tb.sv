@@ -67,6 +67,7 @@ module alf_est_tb;
   int    gap_pct = 0;
   int    host_delay = 0;
   int    early_release = 0;
+  int    core_first = 0;
   real   period_ns = 1.0;
 
   // DUT
@@ -433,6 +434,8 @@ module alf_est_tb;
   int          early_number = 0;                // held set that has had its early RELEASE
   int          pc = 0;
   bit          beat_loaded = 1'b0;              // the next beat is already offered
+  bit          status_reset_due = 1'b0;         // host starts a configuration reset and reads STATUS over it
+
 
   // WEST AND EAST MONITOR
   always @(negedge core_clk) begin
@@ -931,6 +934,10 @@ module alf_est_tb;
     logic [31:0] rdata;
     bit reset_hit;
 
+    if (core_first != 0) begin
+      host_status_after_cfg_reset("power-up");
+      expect_read(A_COUNT, 32'h8000_0000);
+    end
     expect_read(A_ID, ID_VALUE);
     expect_read(A_CTRL, CTRL_RESET);
     expect_read(A_LAMBDA, LAMBDA_RESET);
@@ -952,6 +959,32 @@ module alf_est_tb;
   endtask
 
   // STATUS and COUNT after a core reset that came before any picture
+  // A read of STATUS that was raised during a configuration reset and held over its release.
+  // Every core reset that was asserted during the configuration reset has set CORE_RESET by
+  // then, even when it is still asserted.
+  task automatic host_status_after_cfg_reset(string name);
+    logic [31:0] rdata;
+    bit reset_hit;
+    bit core_met;
+
+    reg_read(A_STATUS, rdata, reset_hit);
+    core_met = core_fall_time + 4 * CFG_PERIOD < cfg_rise_time
+               && (core_in_reset() || core_rise_time > cfg_fall_time + 4 * CFG_PERIOD);
+    if (core_met && !rdata[0])
+      fail($sformatf("STATUS read over the release of the %s configuration reset is %h, without CORE_RESET of the core reset during it",
+                     name, rdata));
+  endtask
+
+  // The host starts the reset between two accesses, so the STATUS read is the one that meets
+  // the release.
+  task automatic host_status_over_reset();
+    cfg_reset_pending = 1'b1;
+    status_reset_due = 1'b0;
+    while (cfg_reset_pending || !cfg_in_reset())
+      @(cfg_tick);
+    host_status_after_cfg_reset("script's");
+  endtask
+
   task automatic host_take_core_reset(string name);
     logic [31:0] rdata;
     bit reset_hit;
@@ -1265,7 +1298,9 @@ module alf_est_tb;
       host_test_mode();
     host_ready = 1'b1;
     forever begin
-      if (write_pending)
+      if (status_reset_due)
+        host_status_over_reset();
+      else if (write_pending)
         host_write_op();
       else
         host_poll();
@@ -1347,16 +1382,19 @@ module alf_est_tb;
       @(core_tick);
   endtask
 
-  task automatic source_cfg_reset(int cycles, int delay, bit wait_end);
-    while (cfg_reset_pending || cfg_in_reset()) begin
+  task automatic source_cfg_reset(int cycles, int delay, bit wait_end, bit read_status);
+    while (status_reset_due || cfg_reset_pending || cfg_in_reset()) begin
       drive_idle();
       @(core_tick);
     end
     cfg_reset_cycles = cycles;
     cfg_reset_delay = delay;
-    cfg_reset_pending = 1'b1;
+    if (read_status)
+      status_reset_due = 1'b1;
+    else
+      cfg_reset_pending = 1'b1;
     if (wait_end) begin
-      while (cfg_reset_pending || cfg_in_reset()) begin
+      while (status_reset_due || cfg_reset_pending || cfg_in_reset()) begin
         drive_idle();
         @(core_tick);
       end
@@ -1419,6 +1457,7 @@ module alf_est_tb;
     void'($value$plusargs("gap=%d", gap_pct));
     void'($value$plusargs("host_delay=%d", host_delay));
     void'($value$plusargs("early_release=%d", early_release));
+    void'($value$plusargs("core_first=%d", core_first));
     rng = rng ^ (32'(seed) * 32'h9E37_79B9);
     if (rng == 0)
       rng = 1;
@@ -1437,16 +1476,27 @@ module alf_est_tb;
     $display("test %s seed %0d gap %0d%% host_delay %0d early_release %0d, core period %0.3f ns",
              test_name, seed, gap_pct, host_delay, early_release, period_ns);
 
-    // power-up, configuration domain released first
-    @(cfg_tick);
-    while (cfg_edge < 12)
+    // power-up, configuration domain released first unless +core_first=1
+    if (core_first != 0) begin
+      while (core_edge < 20)
+        @(core_tick);
+      #(phase(period_ns));
+      core_reset_rise();
+      while (cfg_edge < 40)
+        @(cfg_tick);
+      #(phase(CFG_PERIOD));
+      cfg_reset_rise();
+    end else begin
       @(cfg_tick);
-    #(phase(CFG_PERIOD));
-    cfg_reset_rise();
-    while (core_edge < 100)
-      @(core_tick);
-    #(phase(period_ns));
-    core_reset_rise();
+      while (cfg_edge < 12)
+        @(cfg_tick);
+      #(phase(CFG_PERIOD));
+      cfg_reset_rise();
+      while (core_edge < 100)
+        @(core_tick);
+      #(phase(period_ns));
+      core_reset_rise();
+    end
 
     wait (host_ready);
     @(core_tick);
@@ -1474,7 +1524,7 @@ module alf_est_tb;
         OP_CFG_RST: begin
           if (payload[15:0] < 10)
             fail($sformatf("script line %0d holds the configuration reset for %0d cycles", pc, payload[15:0]));
-          source_cfg_reset(int'(payload[15:0]), int'(payload[23:16]), payload[24]);
+          source_cfg_reset(int'(payload[15:0]), int'(payload[23:16]), payload[24], payload[25]);
         end
         OP_WAIT:
           wait_core(int'(payload[31:0]));
