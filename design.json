@@ -69,6 +69,7 @@
       "+test=stalls +seed=2 +gap=30 +host_delay=3 +early_release=1",
       "+test=hold_off +seed=3 +gap=10",
       "+test=clip_trial +seed=4",
+      "+test=trial_cancel +seed=11",
       "+test=core_reset +seed=5 +gap=5",
       "+test=cfg_reset +seed=6 +host_delay=2 +core_first=1",
       "+test=framing +seed=7 +gap=20",

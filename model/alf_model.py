@@ -15,6 +15,8 @@ OP_CORE_RST = 0x02
 OP_CFG_RST = 0x03
 OP_WAIT = 0x04
 OP_DRAIN = 0x05
+OP_WAIT_COUNT = 0x06
+OP_BEFORE_COUNT = 0x07
 OP_END = 0xFF
 
 # REGISTERS
@@ -161,15 +163,20 @@ class AlfModel:
         self.trial_state = "none"
         self.trial_clip = None
         self.trial_picture = None
+        self.unsolved_from = None
 
     # PICTURE START AND TRIAL SELECTION
     def start_picture(self):
         if self.picture is not None:
             self.drop_picture()
 
-        for picture in self.pending:
-            if picture.with_trial or picture.settings.trial_en:
+        # A BEFORE_COUNT ahead of this start makes the pending pictures from that
+        # count on certainly unsolved, so the model's order of start first is right for them.
+        for index, picture in enumerate(self.pending):
+            unsolved = self.unsolved_from is not None and self.published + 1 + index >= self.unsolved_from
+            if not unsolved and (picture.with_trial or picture.settings.trial_en):
                 raise AmbiguousScript("picture starts while a clip trial may still be decided by an earlier solve")
+        self.unsolved_from = None
 
         for window in self.cfg_windows:
             early = self.time - window.start < CFG_SYNC_MARGIN
@@ -248,6 +255,17 @@ class AlfModel:
             last.read_guaranteed = True
             self.time = max(self.time, last.picture.end_time + PUBLISH_LATENCY_MIN)
 
+    def wait_count(self, count):
+        upto = count - self.published
+        if upto > len(self.pending):
+            raise ValueError("WAIT_COUNT %d waits for a set that no picture end has made certain" % count)
+        self.flush(max(0, upto))
+
+    def before_count(self, count):
+        if count <= self.published:
+            raise AmbiguousScript("BEFORE_COUNT %d names a set that is already published" % count)
+        self.unsolved_from = count
+
     def drain(self):
         self.flush(len(self.pending))
         if self.publications and self.publications[-1].epoch == self.epoch:
@@ -309,6 +327,8 @@ class AlfModel:
             if len(self.pending) > 1 or not fresh or energy == 0:
                 raise AmbiguousScript("core reset while a solve may or may not have published")
 
+        if self.unsolved_from is not None:
+            raise AmbiguousScript("core reset between a BEFORE_COUNT and its picture start")
         self.reset_core()
         self.epoch += 1
         self.time = assert_time + cycles + 2
@@ -358,6 +378,10 @@ class AlfModel:
                 self.time += op[1]
             elif code == OP_DRAIN:
                 self.drain()
+            elif code == OP_WAIT_COUNT:
+                self.wait_count(op[1])
+            elif code == OP_BEFORE_COUNT:
+                self.before_count(op[1])
             elif code == OP_END:
                 self.drain()
                 break
@@ -377,7 +401,7 @@ def encode_op(op):
         payload = op[1] | (op[2] << 16)
     elif code == OP_CFG_RST:
         payload = op[1] | (op[2] << 16) | (int(op[3]) << 24) | (int(op[4]) << 25)
-    elif code == OP_WAIT:
+    elif code in (OP_WAIT, OP_WAIT_COUNT, OP_BEFORE_COUNT):
         payload = op[1]
     return "%02X%034X" % (code, payload)
 
@@ -397,6 +421,8 @@ def decode_op(line):
         return (code, payload & 0xFFFF, (payload >> 16) & 0xFF, (payload >> 24) & 1, (payload >> 25) & 1)
     if code == OP_WAIT:
         return (code, payload & 0xFFFFFFFF)
+    if code in (OP_WAIT_COUNT, OP_BEFORE_COUNT):
+        return (code, payload & 0xFFFF)
     return (code,)
 
 

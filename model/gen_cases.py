@@ -6,7 +6,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from alf_model import (
-    BANNER, OP_BEAT, OP_CFG_RST, OP_CORE_RST, OP_DRAIN, OP_END, OP_WAIT, OP_WRITE,
+    BANNER, OP_BEAT, OP_BEFORE_COUNT, OP_CFG_RST, OP_CORE_RST, OP_DRAIN, OP_END, OP_WAIT, OP_WAIT_COUNT, OP_WRITE,
     REG_CLIP, REG_CTRL, REG_LAMBDA, REG_STATUS, AlfModel, blocks_lines, script_lines, sets_lines,
 )
 from classify import NUM_CLASSES, NUM_COEFFS, classify, clip_bounds, sample_differences
@@ -159,6 +159,12 @@ class Script:
     def drain(self):
         self.ops.append((OP_DRAIN,))
 
+    def wait_count(self, count):
+        self.ops.append((OP_WAIT_COUNT, count))
+
+    def before_count(self, count):
+        self.ops.append((OP_BEFORE_COUNT, count))
+
     def end(self):
         self.ops.append((OP_END,))
 
@@ -298,6 +304,60 @@ def case_clip_trial():
     script.picture(blocks[:2])
     script.picture(blocks[2:4])
     return script
+
+
+def case_trial_cancel():
+    gains = [24, 0, 0, 0, 0, 190, 0, 0, 0, 0, -20, 0]
+    true_clip = clip_word([1] + [0] * 11)
+    for seed in range(300, 400):
+        rng = random.Random(seed)
+        blocks = []
+        while len(blocks) < 8:
+            block = sharpened_block(rng, gains, true_clip)
+            if classify(block[0])[0] >= 15:
+                blocks.append(block)
+
+        # Sets 1 to 6 are Q, P, A, X, B and Y. BEFORE_COUNT keeps each start ahead of
+        # the solves that would change its decision, and WAIT_COUNT puts a solve ahead.
+        script = Script()
+        script.write(REG_CTRL, 0x2)
+        script.picture(blocks[0:2])
+        script.before_count(1)
+        script.block(blocks[2], pic_start=True)
+        script.wait_count(1)
+        script.block(blocks[3], pic_end=True)
+
+        # A takes trial T1 from Q's solve
+        script.before_count(2)
+        script.picture(blocks[4:5])
+
+        # X starts with TRIAL_EN clear while P and A wait for their solves. The waits keep
+        # the writes clear of the snapshots of the one-block pictures.
+        script.wait(200)
+        script.write(REG_CTRL, 0x0)
+        script.write(REG_CLIP, 0xA576E5)
+        script.before_count(2)
+        script.picture(blocks[5:6])
+        script.wait(200)
+        script.write(REG_CTRL, 0x2)
+
+        # P's solve starts T2, which B takes while A still waits for its solve
+        script.wait_count(2)
+        script.before_count(3)
+        script.picture(blocks[6:7])
+
+        # Y starts after A's solve while T2 is still active
+        script.wait_count(3)
+        script.before_count(5)
+        script.picture(blocks[7:8])
+        script.end()
+
+        model = script.model()
+        ratios = [p.ratio for p in model.publications]
+        infos = [p.info for p in model.publications]
+        if ratios[2] < ratios[1] and (infos[4] >> 17) & 1:
+            return script
+    raise RuntimeError("no trial content found")
 
 
 def word_has_clamp(words):
@@ -526,6 +586,7 @@ def main():
         ("stalls", lambda: case_stalls(pool)),
         ("hold_off", lambda: case_hold_off(pool)),
         ("clip_trial", case_clip_trial),
+        ("trial_cancel", case_trial_cancel),
         ("core_reset", lambda: case_core_reset(pool)),
         ("cfg_reset", lambda: case_cfg_reset(pool)),
         ("framing", lambda: case_framing(pool)),

@@ -5,9 +5,12 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from alf_model import OP_BEAT, OP_END, OP_WRITE, AlfModel, decode_op, encode_op
+from alf_model import (
+    OP_BEAT, OP_BEFORE_COUNT, OP_CFG_RST, OP_END, OP_WAIT_COUNT, OP_WRITE, AlfModel, AmbiguousScript,
+    decode_op, encode_op,
+)
 from classify import classify, gradient_sums
-from gen_cases import Script, activity_block, pack_block
+from gen_cases import Script, activity_block, case_trial_cancel, pack_block
 from solver import ldl_solve, round_coefficient, solve_system
 
 
@@ -106,10 +109,24 @@ class TrialTest(unittest.TestCase):
         self.assertEqual(found[11], 1 << 22)
         self.assertEqual(found[12], 0x1)
 
+    def test_cancelled_trial_is_not_judged(self):
+        infos = [(p.info >> 16, p.pclip) for p in case_trial_cancel().model().publications]
+        self.assertEqual(infos[2], (1, 0x000001))
+        self.assertEqual(infos[3], (0, 0xA576E5))
+        self.assertEqual(infos[4], (3, 0xA576E4))
+        self.assertEqual(infos[5], (0, 0xA576E5))
+
+    def test_start_over_pending_trial_needs_order(self):
+        script = case_trial_cancel()
+        script.ops = [op for op in script.ops if op[0] != OP_BEFORE_COUNT]
+        with self.assertRaises(AmbiguousScript):
+            script.model()
+
 
 class ScriptTest(unittest.TestCase):
     def test_encoding_round_trip(self):
-        ops = [(OP_BEAT, (1 << 127) | 5, 1, 0, 1), (OP_WRITE, 0x0002, 0x1234), (OP_END,)]
+        ops = [(OP_BEAT, (1 << 127) | 5, 1, 0, 1), (OP_WRITE, 0x0002, 0x1234), (OP_CFG_RST, 40, 3, 0, 1),
+               (OP_WAIT_COUNT, 7), (OP_BEFORE_COUNT, 9), (OP_END,)]
         self.assertEqual([decode_op(encode_op(op)) for op in ops], ops)
 
     def test_framing_error_gives_class_zero(self):

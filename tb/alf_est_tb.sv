@@ -38,6 +38,8 @@ module alf_est_tb;
   localparam logic [7:0] OP_CFG_RST = 8'h03;
   localparam logic [7:0] OP_WAIT = 8'h04;
   localparam logic [7:0] OP_DRAIN = 8'h05;
+  localparam logic [7:0] OP_WAIT_COUNT = 8'h06;
+  localparam logic [7:0] OP_BEFORE_COUNT = 8'h07;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam logic [15:0] A_ID = 16'h0000;
@@ -245,7 +247,7 @@ module alf_est_tb;
         script_length = i + 1;
         break;
       end
-      if (opcode > OP_DRAIN) begin
+      if (opcode > OP_BEFORE_COUNT) begin
         fail($sformatf("%s line %0d has opcode %02h", path, i, opcode));
         ok = 1'b0;
         return;
@@ -434,8 +436,16 @@ module alf_est_tb;
   int          early_number = 0;                // held set that has had its early RELEASE
   int          pc = 0;
   bit          beat_loaded = 1'b0;              // the next beat is already offered
+  int          count_seen = 0;                  // highest COUNT read in the host's epoch
   bit          status_reset_due = 1'b0;         // host starts a configuration reset and reads STATUS over it
 
+  // BEFORE_COUNT: the next picture start takes its clip set before set before_count is published.
+  // Stage 1 waits for the start, 2 for the end of its first block, 3 for in_ready, which rises
+  // only once the clip set is taken, and 4 for the host's COUNT read.
+  int          before_count = 0;
+  int          before_stage = 0;
+  int          before_line = 0;
+  int          before_edge = 0;
 
   // WEST AND EAST MONITOR
   always @(negedge core_clk) begin
@@ -453,6 +463,8 @@ module alf_est_tb;
       take_beat(core_edge);
 
     ready_now = in_ready;
+    if (before_stage == 3 && ready_now && core_edge > before_edge)
+      before_stage = 4;
     if (ready_now && ready_forbidden(core_edge))
       fail($sformatf("in_ready is 1 after core edge %0d while the logic is in reset (pin last fell before edge %0d)",
                      core_edge, core_fall_edge + 1));
@@ -502,6 +514,12 @@ module alf_est_tb;
       hold_early_accept = 1'b1;
 
     // framing and gathering
+    if (before_stage == 1 && beat_count == 0 && in_pic_start)
+      before_stage = 2;
+    if (before_stage == 2 && in_last) begin
+      before_stage = 3;
+      before_edge = k;
+    end
     if (beat_count == 0 && in_pic_start) begin
       armed = 1'b1;
       picture_blocks = 0;
@@ -922,6 +940,7 @@ module alf_est_tb;
   task automatic host_new_epoch();
     host_epoch = core_resets;
     host_count = 0;
+    count_seen = 0;
     early_number = 0;
     while (set_ptr < set_count && set_epoch[set_ptr] < host_epoch) begin
       if (!set_optional[set_ptr] && !(set_epoch[set_ptr] == skip_epoch && set_number[set_ptr] == skip_number))
@@ -983,6 +1002,24 @@ module alf_est_tb;
     while (cfg_reset_pending || !cfg_in_reset())
       @(cfg_tick);
     host_status_after_cfg_reset("script's");
+  endtask
+
+  // The COUNT read that confirms a BEFORE_COUNT starts after the clip set was taken.
+  task automatic host_before_count();
+    logic [31:0] count;
+    bit reset_hit;
+    int start_resets;
+
+    if (before_stage != 4)
+      return;
+    start_resets = core_resets;
+    reg_read(A_COUNT, count, reset_hit);
+    if (core_resets != start_resets || count[31])
+      fail($sformatf("core reset before the COUNT read for BEFORE_COUNT %0d", before_count));
+    else if (int'(count[30:0]) >= before_count)
+      fail($sformatf("COUNT is %0d once the picture start after script line %0d has its clip set, but the case needs set %0d still unpublished",
+                     count[30:0], before_line, before_count));
+    before_stage = 0;
   endtask
 
   task automatic host_take_core_reset(string name);
@@ -1180,8 +1217,10 @@ module alf_est_tb;
     reg_read(A_INFO, words[1], reset_hit);
     reg_read(A_PCLIP, words[2], reset_hit);
     reg_read(A_RATIO, words[3], reset_hit);
-    for (int i = 0; i < FILTER_WORDS; i++)
+    for (int i = 0; i < FILTER_WORDS; i++) begin
+      host_before_count();
       reg_read(A_FILTER + 16'(i), words[4 + i], reset_hit);
+    end
     reg_read(A_COUNT, second, reset_hit);
     if (second !== count)
       return;
@@ -1237,6 +1276,7 @@ module alf_est_tb;
     int start_resets;
     int number;
 
+    host_before_count();
     start = $realtime;
     reg_read(A_STATUS, status, reset_hit);
     if (!reset_hit)
@@ -1278,6 +1318,8 @@ module alf_est_tb;
       return;
 
     number = int'(count[30:0]);
+    if (number > count_seen)
+      count_seen = number;
     if (number > host_count)
       host_read_set(count);
     else if (number < host_count)
@@ -1425,6 +1467,23 @@ module alf_est_tb;
     end
   endtask
 
+  task automatic source_wait_count(int count);
+    while (count_seen < count || host_epoch != core_resets) begin
+      drive_idle();
+      @(core_tick);
+    end
+  endtask
+
+  task automatic source_before_count(int count);
+    while (before_stage != 0) begin
+      drive_idle();
+      @(core_tick);
+    end
+    before_count = count;
+    before_stage = 1;
+    before_line = pc;
+  endtask
+
   task automatic source_end();
     while (set_ptr <= last_required_set) begin
       drive_idle();
@@ -1444,6 +1503,8 @@ module alf_est_tb;
       fail($sformatf("%0d of %0d blocks left the east port", block_ptr, block_count));
     if (hold_state != 0)
       fail($sformatf("set %0d still holds the input at the end", hold_number));
+    if (before_stage != 0)
+      fail($sformatf("BEFORE_COUNT of script line %0d never confirmed", before_line));
   endtask
 
   // MAIN
@@ -1530,6 +1591,10 @@ module alf_est_tb;
           wait_core(int'(payload[31:0]));
         OP_DRAIN:
           source_drain();
+        OP_WAIT_COUNT:
+          source_wait_count(int'(payload[15:0]));
+        OP_BEFORE_COUNT:
+          source_before_count(int'(payload[15:0]));
         default:
           source_end();
       endcase
