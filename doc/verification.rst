@@ -20,7 +20,11 @@ first ``cfg_clk`` edge comes at 1.37 ns, so the two clocks drift against each
 other and never share an edge. Both resets are asserted from time zero.
 ``cfg_rst_n`` is released after 12 ``cfg_clk`` cycles and ``core_rst_n`` after
 100 ``core_clk`` cycles, so the configuration domain is running when it sees
-the first core reset.
+the first core reset. With ``+core_first=1`` the order is reversed:
+``core_rst_n`` is released after 20 core cycles and ``cfg_rst_n`` after 40
+``cfg_clk`` cycles, and the host raises a ``STATUS`` read at the first falling
+edge of ``cfg_clk`` after the release, while the configuration logic is still
+in reset.
 
 The bench drives every input and samples every output at the falling edge
 of the port's clock. A monitor for each clock samples first and then wakes the thread
@@ -56,6 +60,7 @@ Plusarg                Default  Effect
                                 access and between accesses
 ``+early_release=N``   0        1 lets the host write ``RELEASE`` before a held set is
                                 published
+``+core_first=N``      0        1 releases the core reset first at power-up
 ``+period_ns=X``       1.0      ``core_clk`` period, appended by the sign-off run
 ====================== ======== ============================================================
 
@@ -66,22 +71,28 @@ The model's generator writes three ``$readmemh`` files per case, which may
 begin with one comment line. ``script.hex`` holds one 144-bit operation per
 line, the opcode in bits 143:136 and its payload below.
 
-======= ============ =============================================== ==========================================================
-Opcode  Operation    Payload                                         Source
-======= ============ =============================================== ==========================================================
-0x00    ``BEAT``     data 127:0, ``last`` 128, ``pic_start`` 129,     offers the beat and waits until it is accepted
-                     ``pic_end`` 130
-0x01    ``WRITE``    address 47:32, data 31:0                        hands the write to the host and waits until ``reg_ack``
-                                                                     has fallen
-0x02    ``CORE_RST`` cycles 15:0 (at least 10), delay 23:16          idles for the delay, then holds ``core_rst_n`` low for the
-                                                                     given core cycles, and goes on after the release
-0x03    ``CFG_RST``  cycles 15:0 (at least 10), delay 23:16,         starts the configuration reset after the delay in core
-                     wait 24                                         cycles and goes on at once, or after the release with wait
-0x04    ``WAIT``     core cycles 31:0                                idles
-0x05    ``DRAIN``                                                    waits until the host has taken every set that is certain
-                                                                     so far
-0xFF    ``END``                                                      waits for every required set and an idle east port
-======= ============ =============================================== ==========================================================
+======= ================ =============================================== ==========================================================
+Opcode  Operation        Payload                                         Source
+======= ================ =============================================== ==========================================================
+0x00    ``BEAT``         data 127:0, ``last`` 128, ``pic_start`` 129,     offers the beat and waits until it is accepted
+                         ``pic_end`` 130
+0x01    ``WRITE``        address 47:32, data 31:0                        hands the write to the host and waits until ``reg_ack``
+                                                                         has fallen
+0x02    ``CORE_RST``     cycles 15:0 (at least 10), delay 23:16          idles for the delay, then holds ``core_rst_n`` low for the
+                                                                         given core cycles, and goes on after the release
+0x03    ``CFG_RST``      cycles 15:0 (at least 10), delay 23:16,         starts the configuration reset after the delay in core
+                         wait 24, status 25                              cycles and goes on at once, or after the release with wait.
+                                                                         With status the host starts it between two accesses and
+                                                                         holds a ``STATUS`` read over the release
+0x04    ``WAIT``         core cycles 31:0                                idles
+0x05    ``DRAIN``                                                        waits until the host has taken every set that is certain
+                                                                         so far
+0x06    ``WAIT_COUNT``   count 15:0                                      waits until a ``COUNT`` read of the epoch has shown at
+                                                                         least the count
+0x07    ``BEFORE_COUNT`` count 15:0                                      the next picture start must take its clip set before the
+                                                                         set of that count is published
+0xFF    ``END``                                                          waits for every required set and an idle east port
+======= ================ =============================================== ==========================================================
 
 ``blocks.hex`` has one 16-bit line for every ``out_last`` beat: class in bits
 4:0, transpose in 6:5 and, in bit 8, a flag that allows class 0 and transpose
@@ -97,6 +108,13 @@ with ``FFFFFFFF``.
 A ``DRAIN`` counts as certain every set of an earlier epoch and one set for
 every gathered picture end since the last core reset, as the bench follows the
 framing and gathering rules of the specification.
+
+The model refuses a picture start while a pending solve could still change
+its clip set or the trial state, since the specification does not bound the
+solve time. ``WAIT_COUNT`` makes the model solve the pictures up to that
+count first. ``BEFORE_COUNT`` lets it take the next start ahead of the solves
+of every pending picture from that count on. The bench checks that order
+(under Filter sets).
 
 Checks
 ------
@@ -135,6 +153,12 @@ Register port:
   to see a core reset, and ``FRAME_ERROR`` likewise after a framing error.
   Neither may be 1 when no such event has come since the host cleared it.
 * A result read made entirely inside a core reset returns 0 in bits 30:0.
+* A ``STATUS`` read raised during a configuration reset and held over its
+  release must show ``CORE_RESET`` if a core reset was asserted during the
+  configuration reset, also when it is still asserted at the release. The
+  core reset must begin at least 4 ``cfg_clk`` cycles before the release and
+  last at least 4 cycles into the configuration reset. This holds for the
+  power-up read of ``+core_first=1`` and for ``CFG_RST`` with status.
 
 Filter sets:
 
@@ -143,6 +167,10 @@ Filter sets:
 * A set skipped by the host must be flagged as one that it may miss, and a
   count with no entry, or a ``COUNT`` that falls without a core reset, is an
   error. Every set without the flag must be read by the end of the run.
+* After a ``BEFORE_COUNT``, the first ``in_ready`` at 1 after the first block
+  of the next picture start shows that its clip set has been taken. The
+  host's next access is then a ``COUNT`` read, which must show fewer sets than
+  the count.
 
 Statistics memory:
 
@@ -238,9 +266,10 @@ Runs
      - Checks besides the common ones
      - Design-review case
    * - ``+test=workload``
-     - Three pictures of about 100 blocks at full rate, every class in use,
-       defaults, fast host.
-     - The three figures. Sets of fully loaded solves.
+     - A block without picture flags, then three pictures of about 100
+       blocks at full rate, every class in use, defaults, fast host.
+     - The three figures. Sets of fully loaded solves. Class 21 on the first
+       block, whose sumV + sumH of 320 gives activity 1 (2 at a shift of 7).
      - Set published late in the next picture, hold that ends before the host
        has the set, cycles per block at 18 lanes.
    * - ``+test=stalls +seed=2 +gap=30 +host_delay=3 +early_release=1``
@@ -261,6 +290,15 @@ Runs
        cancels the waiting trial, so the next picture gathers with the
        current set and the one after with the next trial in the order.
      - Picture start dropped in the cycle that its snapshot request leaves.
+   * - ``+test=trial_cancel +seed=11``
+     - ``HOLD_EN`` clear. Picture A takes trial T1, and picture X starts with
+       ``TRIAL_EN`` clear and a new ``CLIP`` while A and the picture before
+       it wait for their solves. That picture's solve starts T2, which a later
+       picture takes before A is solved. One more picture starts after A's
+       solve while T2 is active.
+     - A's set with the trial bit and not kept, ``C`` and T2 kept through A's
+       solve, the last picture gathered with ``C``.
+     -
    * - ``+test=core_reset +seed=5 +gap=5``
      - Core resets after beats 0, 5 and 10 of a block with the source resuming,
        during a solve and between blocks, each followed by a write. Non-default
@@ -269,11 +307,15 @@ Runs
        on cut blocks.
      - Core reset misframing the stream, core reset between blocks taken for a
        picture start, settings after a core reset.
-   * - ``+test=cfg_reset +seed=6 +host_delay=2``
+   * - ``+test=cfg_reset +seed=6 +host_delay=2 +core_first=1``
      - A configuration reset while the host polls, one of 8,000 cycles over
        three picture ends at full rate, writes right after.
+       Power-up with the core released first. Two configuration resets with
+       a ``STATUS`` read held over the release, one with a core reset inside
+       it and one with a core reset still asserted at the release.
      - Defaults read back after the reset, writes right after it taking
-       effect, sets of the reset period allowed to be missed.
+       effect, sets of the reset period allowed to be missed. ``CORE_RESET``
+       on each ``STATUS`` read held over a release.
      - Configuration reset during publication, settings after a configuration
        reset.
    * - ``+test=framing +seed=7 +gap=20``
@@ -358,32 +400,51 @@ Limits
 Results
 -------
 
-The ten runs through sign-off, on the current RTL with the test-mode phase
-and the dropped start of ``clip_trial``, built by Verilator 5.046 with
-``--binary --timing``:
+The eleven runs through sign-off (``--only lock,design,bench -j 4``) on the
+RTL of commit 3547bdf, built by Verilator 5.046 with ``--binary --timing``.
+The bench check took 51 s:
 
-=============== ====== =========== ==============
-Run             Result Core cycles Processor time
-=============== ====== =========== ==============
-``workload``    pass   381,710     11.0 s
-``stalls``      pass   120,638     3.5 s
-``hold_off``    pass   49,896      1.5 s
-``clip_trial``  pass   121,714     3.4 s
-``core_reset``  pass   52,186      1.5 s
-``cfg_reset``   pass   82,630      2.2 s
-``framing``     pass   48,670      1.4 s
-``settings``    pass   218,930     6.4 s
-``host_race``   pass   49,532      1.4 s
-``reset_phase`` pass   134,366     3.9 s
-=============== ====== =========== ==============
+================ ====== =========== ==============
+Run              Result Core cycles Processor time
+================ ====== =========== ==============
+``workload``     pass   377,758     9.4 s
+``stalls``       pass   120,322     4.9 s
+``hold_off``     pass   47,244      1.9 s
+``clip_trial``   pass   128,098     3.5 s
+``trial_cancel`` pass   30,012      0.7 s
+``core_reset``   pass   52,186      1.3 s
+``cfg_reset``    pass   90,938      3.7 s
+``framing``      pass   48,594      1.0 s
+``settings``     pass   226,414     5.3 s
+``host_race``    pass   49,780      1.0 s
+``reset_phase``  pass   136,614     2.6 s
+================ ====== =========== ==============
 
 Every block's class and transpose and every filter set that the host read
 matched the model. The workload gave 200.00 Msample/s, a longest picture gap
-of 120,424 cycles and a longest solve of 117,544 cycles. The runs take 36 s of
-processor time in all, within the 40 s aimed at, on a machine shared with
-other jobs. The test-mode phase added 720 core cycles to ``reset_phase`` and
-no measurable time. The dropped start and the two pictures after it added
-18,708 core cycles to ``clip_trial``.
+of 119,132 cycles and a longest solve of 116,252 cycles. The runs take 35 s of
+processor time in all, within the 40 s aimed at, with four runs side by side
+on a machine shared with other jobs. ``trial_cancel`` read all six of its
+sets, and each of its ``BEFORE_COUNT`` operations was confirmed.
+
+The new checks fail on the RTL of commit bdfbdea, which had the activity
+shift of 7, cleared ``CORE_RESET`` during a configuration reset and let any
+solved trial picture judge the active trial. The lines below come from the
+current RTL with one file of that commit (``alf_classify.sv``,
+``alf_regs.sv`` and ``alf_solver_pic.sv`` in turn). The whole RTL of that
+commit fails the same checks.
+
+.. code-block:: text
+
+   workload      ERROR at 607.000 ns: block 0 at edge 608 has class 22 transpose 3, expected 21 3
+   cfg_reset     ERROR at 183.370 ns: STATUS read over the release of the power-up configuration reset is 00000000, without CORE_RESET of the core reset during it
+   cfg_reset     ERROR at 83303.370 ns: STATUS read over the release of the script's configuration reset is 00000000, without CORE_RESET of the core reset during it
+   cfg_reset     ERROR at 83639.370 ns: STATUS read over the release of the script's configuration reset is 00000000, without CORE_RESET of the core reset during it
+   trial_cancel  ERROR at 19695.370 ns: set 3 of epoch 0: INFO is 00030001, expected 00010001
+   trial_cancel  ERROR at 30087.370 ns: set 6 of epoch 0: PCLIP is 00000005, expected 00a576e5
+
+The model's unit test of the activity block failed on the model of that
+commit, which returned class 22.
 
 In the test-mode phase the handshakes fell at edge f + 1, ``in_ready`` was 1
 again after edge r + 1, and the write held over the configuration reset
@@ -569,3 +630,15 @@ Known weaknesses
   RTL as it stands, where the snapshot follows the configuration domain's
   port reset, but it tests an order-free outcome as if it were fixed
   (runs/power_up_reset.rst).
+* ``trial_cancel`` rests on orders of starts and solves that the
+  specification does not bound, since a solve may end at any time from 200
+  cycles after its picture. Its ``BEFORE_COUNT`` operations state those
+  orders and the bench confirms each, so a change of timing fails the run
+  with the order named instead of passing without testing the cancelled
+  trial. Its writes follow one-block pictures after a wait of 200 cycles,
+  which is enough only while their snapshots find a free picture slot (see
+  the first item). Its sets before the last are optional, because the host
+  may miss a set that is published while it reads the one before.
+* A ``STATUS`` read held over a configuration release is only required to
+  show ``CORE_RESET`` after a core reset. No run requires 0 there when no
+  core reset came.
