@@ -607,6 +607,18 @@ give 99.4% and 98.4%, which is what binds at a release. Its list of what no
 run reached is ``coverage/uncovered.txt`` in the run's output folder. The
 check runs in CI.
 
+``signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants
+-j 4`` on commit ae148ba, with the eleven runs on the RTL of 3547bdf, gave
+99.06% of lines (2,316 of 2,338) and 98.50% of branches (1,117 of 1,134)
+with the unit testbench, and 99.0% and 98.3% by the eleven runs alone. The
+uncovered points include the wrap of the trial order pointer in
+``alf_solver_pic``. Its mutation check caught 28 of 30 over all modules and
+all 20 in control logic, leaving survivors 7 and 28 as above, with
+``alf_diff.sv:358`` set aside again. Four mutants were caught as hangs of
+``trial_cancel``, whose ``WAIT_COUNT`` waits for a set that they never
+publish. The bench check counted 42 s of runs there, beside the coverage
+build, against 35 s in the run under Results.
+
 Known weaknesses
 ----------------
 
