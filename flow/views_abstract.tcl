@@ -3,6 +3,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEWS_ODB)
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 # NETLIST
@@ -12,18 +13,51 @@ write_verilog -remove_cells [find_physical_only_masters] $::env(VIEWS_NETLIST)
 set lef $::env(VIEWS_LEF)
 write_abstract_lef -bloat_occupied_layers $lef
 
+# PIN CUT-OUTS
+# A router reaches a pin that lies off its tracks, as on a mirrored copy,
+# only through a via to the layer above, so each signal pin is cut out of
+# the obstruction on its own layer and on that one. The cut-out is the pin
+# widened by four of its layer's pitches: at three, pin access half a pitch
+# off the tracks found no via for the M5 pins.
+set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set cutouts [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set margin [expr {4 * [$layer getPitch]}]
+      set cutout [odb::newSetFromRect [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      set level [$layer getRoutingLevel]
+      foreach cut_level [list $level [expr {$level + 1}]] {
+        if {$cut_level <= $top_level} {
+          dict lappend cutouts [[$tech findRoutingLayer $cut_level] getName] $cutout
+        }
+      }
+    }
+  }
+}
+
+# OBSTRUCTIONS
 # The writer obstructs the bounding box of the shapes on every occupied
 # layer, the implant layers and the M8 and M9 supply straps included, so the
 # obstruction would cover the supply pins. Its obstructions are replaced by
-# the whole outline on each signal layer.
-set top_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+# the outline less the pin cut-outs on each signal layer.
 set die [$block getDieArea]
-set outline [format "%.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
-  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 set obstruction "  OBS\n"
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
-    append obstruction "    LAYER [$layer getName] ;\n      RECT  $outline ;\n"
+for {set level 1} {$level <= $top_level} {incr level} {
+  set layer [$tech findRoutingLayer $level]
+  set shape [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  if {[dict exists $cutouts [$layer getName]]} {
+    set shape [odb::subtractSet $shape [odb::orSets [dict get $cutouts [$layer getName]]]]
+  }
+  append obstruction "    LAYER [$layer getName] ;\n"
+  foreach rect [odb::getRectangles $shape] {
+    append obstruction [format "      RECT  %.3f %.3f %.3f %.3f ;\n" [expr {[$rect xMin] / double($dbu)}] \
+      [expr {[$rect yMin] / double($dbu)}] [expr {[$rect xMax] / double($dbu)}] [expr {[$rect yMax] / double($dbu)}]]
   }
 }
 append obstruction "  END\n"
