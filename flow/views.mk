@@ -28,7 +28,7 @@ VIEWS_TIMING = $(addprefix views-timing-,$(VIEWS_CORNERS))
 VIEWS_SDC = $(addprefix views-sdc-,$(VIEWS_MODES))
 
 .PHONY: FORCE views views-gds views-abstract views-spef views-model-sdc views-timing views-sdc views-check views-check-selftest \
-  $(VIEWS_TIMING) $(VIEWS_SDC)
+  views-access views-access-selftest $(VIEWS_TIMING) $(VIEWS_SDC)
 
 # The sessions run one after the other, also under make -j.
 views:
@@ -103,11 +103,12 @@ VIEWS_CHECK = $(PYTHON) scripts/check_views.py
 
 views-check:
 	$(VIEWS_CHECK) --lef $(VIEWS_DIR)/alf_est.lef --liberty $(VIEWS_LIBS) --netlist $(VIEWS_DIR)/alf_est.v
+	$(VIEWS_ACCESS) --lef $(VIEWS_DIR)/alf_est.lef --work $(VIEWS_DIR)/access
 
 # The check must fail on a copy of the LEF without the reg_ack pin.
 VIEWS_BAD = $(VIEWS_DIR)/selftest
 
-views-check-selftest: views-check
+views-check-selftest: views-check views-access-selftest
 	rm -rf $(VIEWS_BAD)
 	mkdir -p $(VIEWS_BAD)
 	awk '$$1 == "PIN" && $$2 == "reg_ack" {skip = 1} !skip {print} skip && $$1 == "END" && $$2 == "reg_ack" {skip = 0}' \
@@ -118,3 +119,35 @@ views-check-selftest: views-check
 	  > $(VIEWS_BAD)/check.log 2>&1; then cat $(VIEWS_BAD)/check.log; echo "the check passed a LEF without reg_ack"; exit 1; fi
 	cat $(VIEWS_BAD)/check.log
 	grep -q '^FAIL .*reg_ack .*missing from the LEF' $(VIEWS_BAD)/check.log
+
+# PIN ACCESS
+# The detailed router's pin access on every signal pin of the LEF, with the
+# macro alone in a small top that the check writes, on the platform's
+# technology, cells and tracks and the flow's signal layers.
+VIEWS_PLATFORM = $(FLOW_HOME)/platforms/asap7
+VIEWS_ACCESS = $(PYTHON) scripts/check_pin_access.py \
+  --tech-lef $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  --cell-lef $(foreach vt,L R SL,$(VIEWS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  --tracks $(VIEWS_PLATFORM)/openRoad/make_tracks.tcl --layers M2-M7
+VIEWS_ACCESS_LEF ?= $(VIEWS_DIR)/alf_est.lef
+VIEWS_ACCESS_DIR = $(dir $(VIEWS_ACCESS_LEF))access
+VIEWS_OUTLINE = $(VIEWS_ACCESS_DIR)/outline
+
+views-access:
+	$(VIEWS_ACCESS) --lef $(VIEWS_ACCESS_LEF) --work $(VIEWS_ACCESS_DIR)
+
+# The check must fail on a copy of the LEF obstructed over the whole outline
+# on M1 to M7.
+views-access-selftest: views-access
+	rm -rf $(VIEWS_OUTLINE)
+	mkdir -p $(VIEWS_OUTLINE)
+	grep -q '^  OBS$$' $(VIEWS_ACCESS_LEF)
+	awk '$$1 == "SIZE" {width = $$2; height = $$4} \
+	  $$1 == "OBS" {skip = 1; print; for (level = 1; level <= 7; level++) printf "    LAYER M%d ;\n      RECT  0 0 %s %s ;\n", level, width, height} \
+	  skip && $$1 == "END" && NF == 1 {skip = 0} !skip {print}' $(VIEWS_ACCESS_LEF) > $(VIEWS_OUTLINE)/$(notdir $(VIEWS_ACCESS_LEF))
+	if $(VIEWS_ACCESS) --lef $(VIEWS_OUTLINE)/$(notdir $(VIEWS_ACCESS_LEF)) --work $(VIEWS_OUTLINE) \
+	  > $(VIEWS_OUTLINE)/check.log 2>&1; then cat $(VIEWS_OUTLINE)/check.log; \
+	  echo "the check passed a LEF obstructed over the whole outline"; exit 1; fi
+	cat $(VIEWS_OUTLINE)/check.log
+	grep -q '^FAIL .*DRT-0073' $(VIEWS_OUTLINE)/check.log
+
