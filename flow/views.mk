@@ -28,7 +28,7 @@ VIEWS_TIMING = $(addprefix views-timing-,$(VIEWS_CORNERS))
 VIEWS_SDC = $(addprefix views-sdc-,$(VIEWS_MODES))
 
 .PHONY: FORCE views views-gds views-abstract views-spef views-model-sdc views-timing views-sdc views-check views-check-selftest \
-  views-access views-access-selftest $(VIEWS_TIMING) $(VIEWS_SDC)
+  views-access views-access-selftest views-access-probe $(VIEWS_TIMING) $(VIEWS_SDC)
 
 # The sessions run one after the other, also under make -j.
 views:
@@ -151,3 +151,24 @@ views-access-selftest: views-access
 	cat $(VIEWS_OUTLINE)/check.log
 	grep -q '^FAIL .*DRT-0073' $(VIEWS_OUTLINE)/check.log
 
+# ACCESS PROBE
+# The platform's small design (gcd) with the block's pin plan and supply
+# pins (tests/views_access), taken to pin placement in build/views_probe.
+# Its abstract is written by flow/views_abstract.tcl, and the pin access
+# self-test runs on it. About a minute on 4 threads. The folder is cleared
+# first, because the platform flow does not see a change of the hooks.
+VIEWS_PROBE = build/views_probe
+VIEWS_PROBE_ODB = $(abspath $(VIEWS_PROBE))/results/asap7/gcd_views/base/3_2_place_iop.odb
+VIEWS_PROBE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath tests/views_access/config.mk) WORK_HOME=$(abspath $(VIEWS_PROBE)) \
+  PROJECT_ROOT=$(CURDIR) NUM_CORES=4
+
+views-access-probe:
+	rm -rf $(VIEWS_PROBE)
+	mkdir -p $(VIEWS_PROBE)
+	$(VIEWS_PROBE_ORFS) $(VIEWS_PROBE_ODB) > $(VIEWS_PROBE)/flow.log 2>&1 || { tail -20 $(VIEWS_PROBE)/flow.log; exit 1; }
+	$(VIEWS_PROBE_ORFS) run RUN_SCRIPT=$(abspath flow/views_abstract.tcl) RUN_LOG_NAME_STEM=views_abstract \
+	  VIEWS_ODB=$(VIEWS_PROBE_ODB) VIEWS_NETLIST=$(abspath $(VIEWS_PROBE))/gcd.v VIEWS_LEF=$(abspath $(VIEWS_PROBE))/gcd.lef \
+	  > $(VIEWS_PROBE)/abstract.log 2>&1 || { tail -20 $(VIEWS_PROBE)/abstract.log; exit 1; }
+	grep '^pins ' $(VIEWS_PROBE)/abstract.log
+	$(MAKE) --no-print-directory views-access-selftest VIEWS_ACCESS_LEF=$(VIEWS_PROBE)/gcd.lef
