@@ -108,7 +108,7 @@ views-check:
 # The check must fail on a copy of the LEF without the reg_ack pin.
 VIEWS_BAD = $(VIEWS_DIR)/selftest
 
-views-check-selftest: views-check views-access-selftest
+views-check-selftest: views-check
 	rm -rf $(VIEWS_BAD)
 	mkdir -p $(VIEWS_BAD)
 	awk '$$1 == "PIN" && $$2 == "reg_ack" {skip = 1} !skip {print} skip && $$1 == "END" && $$2 == "reg_ack" {skip = 0}' \
@@ -119,6 +119,7 @@ views-check-selftest: views-check views-access-selftest
 	  > $(VIEWS_BAD)/check.log 2>&1; then cat $(VIEWS_BAD)/check.log; echo "the check passed a LEF without reg_ack"; exit 1; fi
 	cat $(VIEWS_BAD)/check.log
 	grep -q '^FAIL .*reg_ack .*missing from the LEF' $(VIEWS_BAD)/check.log
+	$(MAKE) --no-print-directory views-access-selftest
 
 # PIN ACCESS
 # The detailed router's pin access on every signal pin of the LEF, with the
