@@ -41,6 +41,52 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# BLOCK SHAPES IN THE CUT-OUTS
+# The block's own wires reach into the cut-outs, such as a jog of a pin's
+# wire to the layer above, so their exact shapes there are obstructed
+# again, except on each pin's own track. An obstruction that abuts the pin's
+# end kept the top's router from a clean connection, and the wire on that
+# track belongs to the pin's net. The writer gives the exact shapes with a
+# bloat of 0.
+set pin_tracks [dict create]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set margin [expr {4 * [$layer getPitch]}]
+      if {[$box getDX] >= [$box getDY]} {
+        set track [odb::newSetFromRect [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
+      } else {
+        set track [odb::newSetFromRect [$box xMin] [expr {[$box yMin] - $margin}] [$box xMax] [expr {[$box yMax] + $margin}]]
+      }
+      dict lappend pin_tracks [$layer getName] $track
+    }
+  }
+}
+
+write_abstract_lef -bloat_factor 0 $lef.exact
+set file [open $lef.exact]
+set exact_text [read $file]
+close $file
+file delete $lef.exact
+set start [string first "\n  OBS\n" $exact_text]
+if {$start < 0} {
+  error "abstract: no obstruction section in the exact abstract"
+}
+set block_shapes [dict create]
+set layer_name ""
+foreach line [split [string range $exact_text $start end] "\n"] {
+  if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer_name]} {
+    continue
+  }
+  if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2] && [dict exists $cutouts $layer_name]} {
+    dict lappend block_shapes $layer_name [odb::newSetFromRect [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  } elseif {[regexp {^\s*POLYGON} $line] && [dict exists $cutouts $layer_name]} {
+    error "abstract: polygon on $layer_name in the exact abstract"
+  }
+}
+
 # OBSTRUCTIONS
 # The writer obstructs the bounding box of the shapes on every occupied
 # layer, the implant layers and the M8 and M9 supply straps included, so the
@@ -51,10 +97,19 @@ set obstruction "  OBS\n"
 for {set level 1} {$level <= $top_level} {incr level} {
   set layer [$tech findRoutingLayer $level]
   set shape [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-  if {[dict exists $cutouts [$layer getName]]} {
-    set shape [odb::subtractSet $shape [odb::orSets [dict get $cutouts [$layer getName]]]]
+  set name [$layer getName]
+  if {[dict exists $cutouts $name]} {
+    set cutout [odb::orSets [dict get $cutouts $name]]
+    set shape [odb::subtractSet $shape $cutout]
+    if {[dict exists $block_shapes $name]} {
+      set inside [odb::andSet [odb::orSets [dict get $block_shapes $name]] $cutout]
+      if {[dict exists $pin_tracks $name]} {
+        set inside [odb::subtractSet $inside [odb::orSets [dict get $pin_tracks $name]]]
+      }
+      set shape [odb::orSet $shape $inside]
+    }
   }
-  append obstruction "    LAYER [$layer getName] ;\n"
+  append obstruction "    LAYER $name ;\n"
   foreach rect [odb::getRectangles $shape] {
     append obstruction [format "      RECT  %.3f %.3f %.3f %.3f ;\n" [expr {[$rect xMin] / double($dbu)}] \
       [expr {[$rect yMin] / double($dbu)}] [expr {[$rect xMax] / double($dbu)}] [expr {[$rect yMax] / double($dbu)}]]
