@@ -92,7 +92,23 @@ Physical
 
 * Signals use M1 to M7. M8 and M9 carry the supply straps, which are the
   block's power pins: ``VDD`` and ``VSS`` are pins on every M8 and M9
-  strap in the LEF. The LEF obstructs the whole outline on M1 to M7.
+  strap in the LEF.
+* The LEF obstructs M1 to M7 over the whole outline except around the
+  signal pins. Each pin's shape, widened by four pitches of its layer
+  (0.192 um on M4 and M5), is left open on the pin's layer and on the layer
+  above it (M5 over the west and east pins, M6 over the north pins).
+  Inside these openings the block's own wires stay obstructed, except on
+  each pin's own track, where the wire belongs to the pin's net. The
+  encoder core can thus reach a pin along its own layer, or through a via
+  from the layer above where the pin lies off the core's tracks. Apart from
+  these openings the outline is closed to the core's routing below M8.
+* Each copy should be placed with its pins on the encoder core's M4 and M5
+  tracks. With the platform's tracks the origin of an unmirrored copy then
+  lies on a multiple of 0.048 um in x and y, and that of a mirrored copy
+  0.024 um off such a multiple in the mirrored axis. Pins half a pitch off
+  the tracks have access points, but in our routing trial the router left
+  spacing violations at them even with no obstruction at all (run record
+  "Pin access of the abstract", section Routing trial).
 * The block's own static IR drop is 0.96% (6.74 mV) on VDD and 0.82% on VSS at 66.7 mW in the workload, fed at its M9 supply pins
   (release run of the Vt ECO's database, runs/eighth_routing.rst). The
   block's limit is 3% per rail, fed at its own pins, and the encoder core's
@@ -219,8 +235,9 @@ File                        Contents
 =========================== ============================================================
 ``alf_est.gds``             layout, a copy of the database's own GDS
 ``alf_est.lef``             abstract: outline, signal pins on the edges (M4 west and
-                            east, M5 north), obstruction of the whole outline on M1 to
-                            M7, and ``VDD`` and ``VSS`` as pins on every M8 and M9 strap
+                            east, M5 north), obstructions on M1 to M7 that leave the
+                            signal pins open, and ``VDD`` and ``VSS`` as pins on every
+                            M8 and M9 strap
 ``alf_est_ss.lib``          timing model at SS (0.63 V, 100 C), functional mode
 ``alf_est_tt.lib``          timing model at TT
 ``alf_est_ff.lib``          timing model at FF
@@ -248,3 +265,15 @@ File                        Contents
   direction and width, and fails on any difference or on a view that it
   cannot read. ``make views-check-selftest`` shows that it fails on a LEF
   without ``reg_ack``.
+* ``make views-check`` then runs the detailed router's pin access on the LEF
+  (``make views-access``). The check writes a small top that holds the
+  macro alone on the platform's technology and tracks, runs it once with the
+  pins on the tracks and once half a pitch off them, and fails unless every
+  signal pin has an access point in both. ``make views-access-selftest``
+  shows that it fails on a copy of the LEF obstructed over the whole outline
+  on M1 to M7. ``make views-access-probe`` runs both on a small macro with
+  the block's pin plan (the platform's gcd design), so it needs no database
+  of the block.
+* The LEF of release 1.1 was written before the pin cut-outs and obstructs
+  the whole outline on M1 to M7, so it gives no access point to a pin half a
+  pitch off the tracks. It must be written again with ``make views``.

@@ -536,3 +536,14 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 
      - 
      - ``eleventh_routing.rst``
+   * - pin access of the abstract: the probe on the platform's small design with the block's pin plan, and a routing trial of two probe copies (side run)
+     - ccf0e78
+     - pin placement (probe)
+     - 
+     - 
+     - 
+     - 
+     - 0 with both copies on the tracks
+     - 
+     - 
+     - "Pin access of the abstract"

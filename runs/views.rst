@@ -63,11 +63,14 @@ of the same run) it gave::
      RECT  0 2.137 284.256 179.28 ;
 
 That obstruction covers the supply pins, and a top router would not reach
-them. The abstract step now replaces the writer's obstructions by the whole
-outline on each routing layer up to ``MAX_ROUTING_LAYER`` (M1 to M7), and
-fails unless ``VDD`` and ``VSS`` are pins of the right use with shapes on
-both M8 and M9. OpenROAD read the development abstract back as one master
-of 395 pins and 7 obstructions.
+them. The abstract step replaces the writer's obstructions by its own on
+each routing layer up to ``MAX_ROUTING_LAYER`` (M1 to M7), and fails unless
+``VDD`` and ``VSS`` are pins of the right use with shapes on both M8 and
+M9. In this run its own obstruction was the whole outline, which gives no
+access point to a pin half a pitch off the router's tracks. The step now
+leaves each signal pin open (run record "Pin access of the abstract").
+OpenROAD read the development abstract back as one master of 395 pins and
+7 obstructions.
 
 ``write_timing_model`` listed the supplies as signal inputs, which a top
 netlist without supplies would leave open. The port check found them::
@@ -181,3 +184,5 @@ Not run or not checked
   are one extraction.
 - No top has placed, routed or timed the block from the abstract and the
   models yet.
+- The LEF of this run predates the pin access check, which fails on an
+  obstruction of the whole outline.
