@@ -64,27 +64,51 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-write_abstract_lef -bloat_factor 0 $lef.exact
-set file [open $lef.exact]
-set exact_text [read $file]
-close $file
-file delete $lef.exact
-set start [string first "\n  OBS\n" $exact_text]
-if {$start < 0} {
-  error "abstract: no obstruction section in the exact abstract"
-}
-set block_shapes [dict create]
-set layer_name ""
-foreach line [split [string range $exact_text $start end] "\n"] {
-  if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer_name]} {
+# The exact abstract holds every shape of the block, so it is read line by
+# line, and only shapes within reach of the cut-outs, near the die's edges,
+# are kept.
+set die [$block getDieArea]
+set reach 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2] && [dict exists $cutouts $layer_name]} {
-    dict lappend block_shapes $layer_name [odb::newSetFromRect [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
-  } elseif {[regexp {^\s*POLYGON} $line] && [dict exists $cutouts $layer_name]} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set depth [expr {min([$box xMax] - [$die xMin], [$die xMax] - [$box xMin], [$box yMax] - [$die yMin], [$die yMax] - [$box yMin])}]
+      set reach [expr {max($reach, $depth + 4 * [[$box getTechLayer] getPitch])}]
+    }
+  }
+}
+
+write_abstract_lef -bloat_factor 0 $lef.exact
+set file [open $lef.exact]
+set block_shapes [dict create]
+set in_obstruction 0
+set layer_name ""
+while {[gets $file line] >= 0} {
+  if {$line eq "  OBS"} {
+    set in_obstruction 1
+  } elseif {!$in_obstruction} {
+    continue
+  } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer_name]} {
+    continue
+  } elseif {![dict exists $cutouts $layer_name]} {
+    continue
+  } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+    lassign [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]] \
+      x1 y1 x2 y2
+    if {$x1 < [$die xMin] + $reach || $x2 > [$die xMax] - $reach || $y1 < [$die yMin] + $reach || $y2 > [$die yMax] - $reach} {
+      dict lappend block_shapes $layer_name [odb::newSetFromRect $x1 $y1 $x2 $y2]
+    }
+  } elseif {[regexp {^\s*POLYGON} $line]} {
     error "abstract: polygon on $layer_name in the exact abstract"
   }
+}
+close $file
+file delete $lef.exact
+if {!$in_obstruction} {
+  error "abstract: no obstruction section in the exact abstract"
 }
 
 # OBSTRUCTIONS
@@ -92,7 +116,6 @@ foreach line [split [string range $exact_text $start end] "\n"] {
 # layer, the implant layers and the M8 and M9 supply straps included, so the
 # obstruction would cover the supply pins. Its obstructions are replaced by
 # the outline less the pin cut-outs on each signal layer.
-set die [$block getDieArea]
 set obstruction "  OBS\n"
 for {set level 1} {$level <= $top_level} {incr level} {
   set layer [$tech findRoutingLayer $level]
