@@ -28,7 +28,7 @@ VIEWS_TIMING = $(addprefix views-timing-,$(VIEWS_CORNERS))
 VIEWS_SDC = $(addprefix views-sdc-,$(VIEWS_MODES))
 
 .PHONY: FORCE views views-gds views-abstract views-spef views-model-sdc views-timing views-sdc views-check views-check-selftest \
-  $(VIEWS_TIMING) $(VIEWS_SDC)
+  views-access views-access-selftest views-access-probe $(VIEWS_TIMING) $(VIEWS_SDC)
 
 # The sessions run one after the other, also under make -j.
 views:
@@ -103,6 +103,7 @@ VIEWS_CHECK = $(PYTHON) scripts/check_views.py
 
 views-check:
 	$(VIEWS_CHECK) --lef $(VIEWS_DIR)/alf_est.lef --liberty $(VIEWS_LIBS) --netlist $(VIEWS_DIR)/alf_est.v
+	$(VIEWS_ACCESS) --lef $(VIEWS_DIR)/alf_est.lef --work $(VIEWS_DIR)/access
 
 # The check must fail on a copy of the LEF without the reg_ack pin.
 VIEWS_BAD = $(VIEWS_DIR)/selftest
@@ -118,3 +119,57 @@ views-check-selftest: views-check
 	  > $(VIEWS_BAD)/check.log 2>&1; then cat $(VIEWS_BAD)/check.log; echo "the check passed a LEF without reg_ack"; exit 1; fi
 	cat $(VIEWS_BAD)/check.log
 	grep -q '^FAIL .*reg_ack .*missing from the LEF' $(VIEWS_BAD)/check.log
+	$(MAKE) --no-print-directory views-access-selftest
+
+# PIN ACCESS
+# The detailed router's pin access on every signal pin of the LEF, with the
+# macro alone in a small top that the check writes, on the platform's
+# technology, cells and tracks and the flow's signal layers.
+VIEWS_PLATFORM = $(FLOW_HOME)/platforms/asap7
+VIEWS_ACCESS = $(PYTHON) scripts/check_pin_access.py \
+  --tech-lef $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  --cell-lef $(foreach vt,L R SL,$(VIEWS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  --tracks $(VIEWS_PLATFORM)/openRoad/make_tracks.tcl --layers M2-M7
+VIEWS_ACCESS_LEF ?= $(VIEWS_DIR)/alf_est.lef
+VIEWS_ACCESS_DIR = $(dir $(VIEWS_ACCESS_LEF))access
+VIEWS_OUTLINE = $(VIEWS_ACCESS_DIR)/outline
+
+views-access:
+	$(VIEWS_ACCESS) --lef $(VIEWS_ACCESS_LEF) --work $(VIEWS_ACCESS_DIR)
+
+# The check must fail on a copy of the LEF obstructed over the whole outline
+# on M1 to M7.
+views-access-selftest: views-access
+	rm -rf $(VIEWS_OUTLINE)
+	mkdir -p $(VIEWS_OUTLINE)
+	grep -q '^  OBS$$' $(VIEWS_ACCESS_LEF)
+	awk '$$1 == "SIZE" {width = $$2; height = $$4} \
+	  $$1 == "OBS" {skip = 1; print; for (level = 1; level <= 7; level++) printf "    LAYER M%d ;\n      RECT  0 0 %s %s ;\n", level, width, height} \
+	  skip && $$1 == "END" && NF == 1 {skip = 0} !skip {print}' $(VIEWS_ACCESS_LEF) > $(VIEWS_OUTLINE)/$(notdir $(VIEWS_ACCESS_LEF))
+	if $(VIEWS_ACCESS) --lef $(VIEWS_OUTLINE)/$(notdir $(VIEWS_ACCESS_LEF)) --work $(VIEWS_OUTLINE) \
+	  > $(VIEWS_OUTLINE)/check.log 2>&1; then cat $(VIEWS_OUTLINE)/check.log; \
+	  echo "the check passed a LEF obstructed over the whole outline"; exit 1; fi
+	cat $(VIEWS_OUTLINE)/check.log
+	grep -q '^FAIL .*DRT-0073' $(VIEWS_OUTLINE)/check.log
+
+# ACCESS PROBE
+# The platform's small design (gcd) with the block's pin plan and supply
+# pins (tests/views_access), taken to pin placement in build/views_probe.
+# Its abstract is written by flow/views_abstract.tcl, and the pin access
+# self-test runs on it. About a minute on 4 threads. The folder is cleared
+# first, because the platform flow does not see a change of the hooks.
+VIEWS_PROBE = build/views_probe
+VIEWS_PROBE_ODB = $(abspath $(VIEWS_PROBE))/results/asap7/gcd_views/base/3_2_place_iop.odb
+VIEWS_PROBE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath tests/views_access/config.mk) WORK_HOME=$(abspath $(VIEWS_PROBE)) \
+  PROJECT_ROOT=$(CURDIR) NUM_CORES=4
+
+views-access-probe:
+	rm -rf $(VIEWS_PROBE)
+	mkdir -p $(VIEWS_PROBE)
+	$(VIEWS_PROBE_ORFS) $(VIEWS_PROBE_ODB) > $(VIEWS_PROBE)/flow.log 2>&1 || { tail -20 $(VIEWS_PROBE)/flow.log; exit 1; }
+	$(VIEWS_PROBE_ORFS) run RUN_SCRIPT=$(abspath flow/views_abstract.tcl) RUN_LOG_NAME_STEM=views_abstract \
+	  VIEWS_ODB=$(VIEWS_PROBE_ODB) VIEWS_NETLIST=$(abspath $(VIEWS_PROBE))/gcd.v VIEWS_LEF=$(abspath $(VIEWS_PROBE))/gcd.lef \
+	  > $(VIEWS_PROBE)/abstract.log 2>&1 || { tail -20 $(VIEWS_PROBE)/abstract.log; exit 1; }
+	grep '^pins ' $(VIEWS_PROBE)/abstract.log
+	$(MAKE) --no-print-directory views-access-selftest VIEWS_ACCESS_LEF=$(VIEWS_PROBE)/gcd.lef
