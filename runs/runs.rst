@@ -546,4 +546,4 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 0 with both copies on the tracks
      - 
      - 
-     - "Pin access of the abstract"
+     - ``views_access.rst``

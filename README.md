@@ -6,17 +6,16 @@
 
 The routed block of the ninth routing run (`runs/ninth_routing.rst`): the eight statistics SRAMs along the south edge in four facing pairs, the solver's SRAM on the north edge, and the cells over the rest of the core.
 
-**Status: release 1.1 (commit 181bd63, eighth routing run) is the last release. The design is not yet signed off by the project's definition.** That needs one `make signoff` from a clean checkout with every check passing, and on one database the block's sign-off, the Vt ECO's sign-off and every own check passing together.
+**Status: not signed off.** The RTL changed at commit 3547bdf (the activity index, `CORE_RESET` at the end of a configuration reset, and a cancelled clip trial that was kept, each with a test that fails on the RTL before it), and no layout of the present RTL has been finished. Release 1.1 (commit 181bd63, eighth routing run) is the last release, and the ninth routing run the last database that passed both record runs. Both are of the RTL before commit 3547bdf, and the figures below are theirs. Signing off needs one `make signoff` from a clean checkout with every check passing, and on one database the block's sign-off, the Vt ECO's sign-off and every own check passing together.
 
+- Twelfth routing run (`runs/twelfth_routing.rst`): `make signoff SIGNOFF_ARGS='--record -j 4'` from a clean clone of commit 3547bdf on an empty build folder. It is the first layout of the present RTL; see the record for the stage it reached.
 - Release 1.1: `signoff run signoff/alf_est.toml --release` ends `SIGNOFF PASS alf_est: 29 passed`, and the Vt ECO's release run `SIGNOFF PASS alf_est_eco: 30 passed`; the own clock-skew check failed on it (144.9 ps at SS against 52 ps).
 - Ninth routing run (flow of commit 9cfb301): the ECO stage's second round balances the registers' clock groups, and the own skew check passes (38.4 ps at SS, 38.0 ps at FF). Its record run on commit b1f55ff ends `SIGNOFF PASS alf_est: 27 passed` (setup +4.5 ps at SS, hold +6.3 ps at FF). The Vt ECO on it (commit eeadd10, `runs/vt_eco.rst`) swapped 17,064 cells to 81.94% RVT, and its record run ends `SIGNOFF PASS alf_est_eco: 28 passed` (setup +4.5 ps, hold +7.9 ps). Neither configuration's release run was made on this database, and its hand-off views were not built.
-- Clean rebuild (`runs/clean_rebuild.rst`): the machine that held the ninth run's build folder was replaced. `make signoff` from a clean clone of commit e4fe587 on an empty build folder rebuilt synthesis to detailed routing with the first runs' figures and was stopped at the ECO stage, which the session could not hold.
-- Tenth routing run (`runs/tenth_routing.rst`): the ECO stage's route now keeps the untouched nets' wires. The earlier attempts broke down (millions of violations, `checkConnectivity` breaks) because the repair session ran the extractor, which orders the wires of every net in the database that the session then wrote; the extraction now runs in a session of its own, and `make eco-route-probe` shows the failure and the fix on the platform's small design. On the machine of this session, the stages up to detailed routing were rebuilt from the RTL with the first runs' figures (detailed routing 1 h 38 min), and `make signoff SIGNOFF_ARGS='--record -j 4'` from a clean clone of commit 8aa1cb0 kept them by their keys and ran the ECO stage. Its first round repeated the recorded repair (661 cells, 1,331 nets routed again, 102,532 nets keeping their wires), and its route converged like a full one (7,659 and 3,451 violations after the first two iterations, against 29,826 and 3,425) but was no faster (26.5 and 23 minutes an iteration, and the third at 20% after 45 minutes), since each iteration still sweeps the whole core. The run was stopped in that route, as it could not end within the session. A cold `make signoff` therefore still takes about nine hours here (estimated), more than a session.
-- Eleventh routing run (`runs/eleventh_routing.rst`): the ECO stage's two rounds now run one repair, which balances the clock groups, and pass on a route that meets the sign-off's limits and the own skew limit; they route the whole block, since keeping the untouched wires was no faster. `make signoff SIGNOFF_ARGS='--record -j 4'` from a clean clone of commit 7524115 kept the stages up to the detailed route by their keys; the first round repaired the flow's route (982 clock buffers, 1,794 hold buffers, 3,127 cells) and routed the block in 2 h 14 min to 0 violations. On that route's extraction setup is +3.7 ps, hold +3.3 ps and the register skew 38.3 ps at SS and 34.1 ps at FF, but one pin is over the slew limit (406.8 ps at the end of a 157 um net that a BUFx16f drives), which neither sizing nor the Steiner-based `repair_design` fixes. The round's repair now gives wires over 150 um repeaters and balances the clock only while the skew is over the limit (commit 2034a41), and `make signoff` was started again from a clean clone of that commit. Its first round fixed the slew class (0 pins over) but its route read setup 16.2 ps short at SS on the extraction; the second round repaired that and its route was stopped in its second iteration at the end of the session. No database of the eleventh run was signed off.
+- The ECO stage (`runs/tenth_routing.rst`, `runs/eleventh_routing.rst`): each round repairs on the extraction of its input route, balancing the clock groups, giving wires over 150 um repeaters and repairing slew, setup and hold to their margins, then routes the whole block again; a round whose input meets the sign-off's limits and the own skew limit passes it on. Keeping the untouched wires in the round's route was no faster. In the eleventh run the first round's route met slew and hold but read setup 16.2 ps short at SS on its extraction, and the second round's route was stopped at the end of the session. A cold `make signoff` takes about nine hours here (estimated), more than a session, so it rests on the build folder surviving from one session to the next.
 
 ## Targets and results
 
-Figures of the ninth routing run come from its record runs (block: commit b1f55ff, `runs/ninth_routing.rst`; Vt ECO: commit eeadd10, `runs/vt_eco.rst`) and its own checks; figures of release 1.1 from the release runs on commit 181bd63 (`runs/eighth_routing.rst`).
+Figures of the present RTL come from its bench, coverage and mutation runs. The layout figures are of the RTL before commit 3547bdf: figures of the ninth routing run come from its record runs (block: commit b1f55ff, `runs/ninth_routing.rst`; Vt ECO: commit eeadd10, `runs/vt_eco.rst`) and its own checks; figures of release 1.1 from the release runs on commit 181bd63 (`runs/eighth_routing.rst`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -26,17 +25,17 @@ Figures of the ninth routing run come from its record runs (block: commit b1f55f
 | Clock skew over the registers of `core_clk` (own check) | 52 ps (a tenth of the period less the uncertainties and the hold margin) | ninth: 38.4 ps at SS, 38.0 ps at FF. Release 1.1: 144.9 ps and 81.4 ps (fails) | `make clocks-final`, ninth and eighth routing runs |
 | Detailed routing violations | 0 | 0 after the ECO stage's second round (ninth: 1 h 59 min); the `routing` check passes | ninth routing run, record run b1f55ff |
 | Function of the routed netlist | equal to the synthesised netlist and the RTL, bench passes | `equiv`, `rtl` and `gatesim` pass on both databases | record runs b1f55ff and eeadd10; release runs 181bd63 |
-| Throughput within a picture (`bench_throughput_msps`) | at least 199.07 Msample/s | 200.0 | record run b1f55ff, release run 181bd63 |
-| Longest input hold at a picture end (`bench_picture_gap_cycles`) | at most 194,000 cycles | 120,424 | record run b1f55ff, release run 181bd63 |
-| Solver cycles, worst picture of the bench | at most 150,000 | 117,544 | record run b1f55ff, release run 181bd63 |
+| Throughput within a picture (`bench_throughput_msps`) | at least 199.07 Msample/s | 200.0 (present RTL and ninth run) | CI run on commit 060c20b; record run b1f55ff |
+| Longest input hold at a picture end (`bench_picture_gap_cycles`) | at most 194,000 cycles | present RTL: 119,132; ninth run: 120,424 | CI run on commit 060c20b; record run b1f55ff |
+| Solver cycles, worst picture of the bench | at most 150,000 | present RTL: 116,252 (`bench_solve_cycles`); ninth run: 117,544 | CI run on commit 060c20b; record run b1f55ff |
 | Standard cells | about 96,500 (LANES 18 synthesis; first estimate 51,000) | 95,155 at synthesis (sign-off's count; 95,164 in the flow's), 106,339 logic cells routed (ninth, own count) | record run b1f55ff, `make utilization-final` |
 | Utilization | 54% at the floorplan | 56.69% routed (ninth, own check) | `make utilization-final`, ninth routing run |
 | Aspect ratio, long side west to east | about 1.6:1 | 1.60 | `runs/third_placement.rst` |
 | SLVT share of cells | at most 25% | ninth: 7.39% closed, 5.61% after the Vt ECO | `make vt-final`, `make eco`, ninth routing run |
 | RVT share of cells after the Vt ECO | at least 35% | ninth: 81.94% (65.89% before); release 1.1: 82.97% | `make eco`, `runs/vt_eco.rst` |
 | Scan chains | 16 of near equal length | 1,115 to 1,117 flops a chain and the lockup latch (17,867 flops); the shift simulation passes on the routed netlist | `make scan-shift`, ninth routing run |
-| Line and branch coverage of the RTL by the bench | 90% each | 99.44% and 98.59% with the unit bench (record run); 99.36% and 98.41% by the ten runs alone (release run) | record run b1f55ff, release run 181bd63 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivors `alf_solver_pic` '!drop_start' and the `alf_solver` result-address load condition | record run b1f55ff, release run 181bd63 |
+| Line and branch coverage of the RTL by the bench | 90% each | present RTL: 99.06% and 98.50% with the unit bench, 99.0% and 98.3% by the eleven runs alone. Ninth run: 99.44% and 98.59% | `--only lock,design,bench,coverage,mutants` on commit ae148ba; record run b1f55ff |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 on the present RTL and the ninth run's; survivors `alf_solver_pic` '!drop_start' and the `alf_solver` result-address load condition | `--only lock,design,bench,coverage,mutants` on commit ae148ba; record run b1f55ff |
 | Four-state check, no control output unknown after reset | none unknown | passes on the RTL and on the routed netlist | `make xcheck`, `make xcheck-netlist`, ninth routing run |
 | Static IR drop per rail | at most 3% | ninth: 1.02% on VDD, 1.01% after the Vt ECO. Release 1.1: 0.97% on VDD, 0.82% on VSS; fed at the M9 supply pins | record runs b1f55ff and eeadd10; release run 181bd63 |
 | Power at TT in the workload | recorded | ninth: 68.52 mW (leakage 1.354 mW, clock 8.50 mW) closed, 68.35 mW (leakage 1.301 mW) after the Vt ECO. Release 1.1: 66.88 and 66.71 mW. Estimates, from typical-only SRAM views | record runs b1f55ff and eeadd10; release runs 181bd63 |
@@ -50,7 +49,7 @@ Closed on the ninth run's database: every check of the sign-off on the block and
 Open:
 
 - One `make signoff` from a clean checkout has not yet run to its end with every check passing (`runs/clean_rebuild.rst`, `runs/tenth_routing.rst`). On this machine a cold rebuild takes longer than the part of a working session that a run may use: detailed routing runs three times (the flow's route and one route in each round of the ECO stage), and the ECO's routes cost about as much as the first though they keep the untouched wires. The stage keys let a later `make signoff` from a clean checkout keep every stage that the build folder holds with unchanged inputs. A repair before detailed routing was measured and not taken (hold moves up to 24 ps and slew from 0 to 59 pins between global routing and extraction, `runs/eleventh_routing.rst`); the next step is the setup loss of the ECO round's route (`runs/eleventh_routing.rst`, Next).
-- The release runs of the ninth run's database (block and Vt ECO) and its hand-off views. Their LEF will be the first of the block with the pin cut-outs, and the first that the pin access check reads (run record "Pin access of the abstract").
+- A layout of the present RTL, its two record and release runs and its hand-off views. Its LEF will be the first of the block with the pin cut-outs, and the first of the block that the pin access check reads (`runs/views_access.rst`).
 - Margins under the flow's own: hold at FF +6.3 ps on the ninth run (the flow's 10 ps hold margin was met on the flow's extraction, +10.7 ps); setup +4.5 ps at SS; after the Vt ECO the worst data slew at SS is 311.3 ps against 320, since the ECO's own checks time setup and hold, not slew.
 - The ECO stage's route keeps the untouched wires since commit c38b96f, and its first round's route converged in the tenth run as far as it went, but no round with it has run to its end, so no database with it has been signed off; the ninth run's records stand on full routes. If the route that keeps the wires fails or leaves violations, the round opens the nets of pins without access points and routes once more, and then routes the whole block again; the first fallback was tried on the small design only.
 - Two mutant survivors in the solver have no test that the mutation check counts (`doc/verification.rst`).
@@ -66,7 +65,7 @@ The RTL is frozen from commit 6087d0c (the carry-select row add of the statistic
 | Die | 284.256 | 179.280 |
 | Core | 279.936 | 174.960 |
 
-A later RTL change needs a reason from a report, a review or a failing test. Commit 8a48dca lets the core synchronize the configuration reset pin itself and read the configuration domain's handshake levels as idle while it is asserted, because the four-state check failed when the core left reset first at power-up (`runs/power_up_reset.rst`). Commit 06e7742 built each 16-bit chunk of the statistics adder from 4-bit carry-select blocks, because the routed design of the third routing run missed setup by 108 ps on the chunks' ripple chains; it came out worse at placement and was taken back in commit e244527 (`runs/adder_blocks.rst`). Commit 6bcfeda splits the statistics row add into a chunk-sum cycle and a carry cycle, because global routing of the fifth routing run left the row add of statistics slice 2 5.7 ps short at SS with 912 ps of logic in 30 cells (`runs/fifth_routing.rst`); the read, write and step schedule is unchanged. The flow takes the frozen outline as given instead of sizing it again from the netlist. The Vt ECO leaves the RTL and the flow as they are and works on a copy of the closed database (`make eco`).
+A later RTL change needs a reason from a report, a review or a failing test. Commit 8a48dca lets the core synchronize the configuration reset pin itself and read the configuration domain's handshake levels as idle while it is asserted, because the four-state check failed when the core left reset first at power-up (`runs/power_up_reset.rst`). Commit 06e7742 built each 16-bit chunk of the statistics adder from 4-bit carry-select blocks, because the routed design of the third routing run missed setup by 108 ps on the chunks' ripple chains; it came out worse at placement and was taken back in commit e244527 (`runs/adder_blocks.rst`). Commit 6bcfeda splits the statistics row add into a chunk-sum cycle and a carry cycle, because global routing of the fifth routing run left the row add of statistics slice 2 5.7 ps short at SS with 912 ps of logic in 30 cells (`runs/fifth_routing.rst`); the read, write and step schedule is unchanged. Commit 3547bdf forms the activity index as `(sumV + sumH) >> 8`, as H.266 clause 8.8.5.3 gives at 10 bits, loads `CORE_RESET` from a pending core reset during a configuration reset, and lets only the picture that took the active clip trial judge it, because a test of each fails on the RTL before it (`doc/verification.rst`). The flow takes the frozen outline as given instead of sizing it again from the netlist. The Vt ECO leaves the RTL and the flow as they are and works on a copy of the closed database (`make eco`).
 
 ## Layout of the repository
 
@@ -95,7 +94,7 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It checks the model and that the cases are up to date, runs the ECO route probe (`make eco-route-probe`, about 3 minutes on the platform's small design), runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. The flow of CI (`make ci-flow`) runs in `build/flow_ci`, apart from the real flow, and its global placement is neither timing-driven nor routability-driven, because its checks judge the constraints, floorplan, pins, chains and taps and not the timing. Its four checks run side by side. `make place` and `make signoff` keep the settings of `flow/config.mk`. CI passed all four steps in a clean clone with an empty HOME on 15 cores in 18.5 minutes on commit 64668f4, with synthesis taking 7.8 minutes, the floorplan 2.0, placement to the stitched chains 4.8 and the four checks 3.9 (`runs/ci_time.rst`), in 7 min 14 s on commit 84b6a8b on a faster machine of the same kind, in about 8 minutes on commit e899ee8 with a detailed route running beside it, in 14.5 minutes on commit 181bd63 beside two sign-off runs, in 9.4 minutes on commit ebfbe5d beside one, in 8.0 minutes on commit b1f55ff beside one, in 10.4 minutes (622 s) on commit e4fe587 on a new, slower machine of the same kind beside the flow's placement at 8 threads, and in 9.9 minutes (595 s, five steps and the ECO route probe) on commit 10a8cf9, beside the ECO stage's detailed route for its first 6 minutes. Before the split it took 51 minutes on commit 8a61694, 27 of them in the placer's timing-driven resizing.
+It checks the model and that the cases are up to date, runs the ECO route probe (`make eco-route-probe`, about 3 minutes on the platform's small design) and the abstract's pin access probe (`make views-access-probe`, about a minute), runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. The flow of CI (`make ci-flow`) runs in `build/flow_ci`, apart from the real flow, and its global placement is neither timing-driven nor routability-driven, because its checks judge the constraints, floorplan, pins, chains and taps and not the timing. Its four checks run side by side. `make place` and `make signoff` keep the settings of `flow/config.mk`. CI passed all four steps in a clean clone with an empty HOME on 15 cores in 18.5 minutes on commit 64668f4, with synthesis taking 7.8 minutes, the floorplan 2.0, placement to the stitched chains 4.8 and the four checks 3.9 (`runs/ci_time.rst`), in 7 min 14 s on commit 84b6a8b on a faster machine of the same kind, in about 8 minutes on commit e899ee8 with a detailed route running beside it, in 14.5 minutes on commit 181bd63 beside two sign-off runs, in 9.4 minutes on commit ebfbe5d beside one, in 8.0 minutes on commit b1f55ff beside one, in 10.4 minutes (622 s) on commit e4fe587 on a new, slower machine of the same kind beside the flow's placement at 8 threads, and in 9.9 minutes (595 s, five steps and the ECO route probe) on commit 10a8cf9, beside the ECO stage's detailed route for its first 6 minutes, and in 17.2 minutes (seven steps) on commit 060c20b beside the flow's global routing and the start of its detailed routing. Before the split it took 51 minutes on commit 8a61694, 27 of them in the placer's timing-driven resizing.
 
 `make signoff` runs the flow from a clean checkout to the GDS, including the ECO stage's two rounds on the routed database, then the whole `signoff run` and the project's own checks on the final database and netlist. First, `make flow-restore` compares each stage's key (the content of its repository inputs, the flow settings and thread counts, the tool versions and the platform flow's files, `scripts/flow_stages.py`) with the key kept in the build folder: stages with unchanged keys are kept and their files' dates moved past the checkout's, in their old order; the first changed stage and all later ones are removed and built again. The ECO stage keys its rounds by the content of their sources and settings, and starts again when the detailed route changes. Thread counts are pinned (8 up to global routing, 14 from detailed routing on), since a run repeats exactly only at the same count. The checks then run in three groups side by side: the block's `signoff run`; the Vt ECO on a copy of the closed database with its own sign-off run (`make eco`), then the hand-off views of the ECO's database with their port check (`make views`); and the own checks, the four-state check on RTL and netlist (`make xcheck`, `make xcheck-netlist`), the scan shift through all chains (`make scan-shift`), clock skew and insertion at both corners, utilization against the frozen outline and the Vt shares. Each check's log, result and minutes go to `build/signoff_logs`, and the target fails if any of them failed. `SIGNOFF_ARGS` passes options such as `--release` or `-j` to both sign-off runs; a release run compares the figures with `runs/signoff.csv`, which the record runs write. Each ECO round extracts its input in a session of its own and repairs on that extraction (`flow/eco.tcl`): a route that meets the sign-off's limits and the own skew limit there is passed on unchanged, else the round balances the clock groups, repairs to its margins and routes the whole block again (`flow/eco_route.tcl`; `FLOW_ECO_KEEP_WIRES=1` keeps the untouched nets' wires instead, which was no faster on this block). The second round repairs what the first round's route left.
 
