@@ -30,7 +30,8 @@ on). Times are the platform flow's ``Elapsed time`` lines.
      -
    * - global placement, chains stitched
      - 28 min 30 s
-     - 17,871 lines in the chain file
+     - 17,869 scan flops (two more than the ninth run: the trial's entry
+       register) in 16 chains of 1,116 to 1,118 with the lockup latch
    * - resizing, detailed placement
      - 9 min 57 s
      - setup -57.1 ps at SS on placement parasitics
