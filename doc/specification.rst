@@ -378,7 +378,11 @@ one index changed, first used by the next picture to start.
 A core reset invalidates the reference and returns the order pointer to
 position 0, and no trial starts until the reference is valid. A picture
 gathered with a trial that was cancelled before its solve changes neither C
-nor the reference.
+nor the reference, and leaves a trial that became active after the cancel
+active until the picture that took it is solved. A picture takes its trial
+decision with its settings snapshot, so "starts" above means the snapshot,
+which can come after a solve that ends while the picture waits for a free
+slot.
 
 A range whose energy sum is exactly 0 has ``r = 0`` by the same inequality,
 so its coefficients and its distortion are 0. The solver may take that result
