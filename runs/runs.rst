@@ -547,3 +547,14 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 
      - 
      - ``views_access.rst``
+   * - twelfth routing: first layout of the RTL of commit 3547bdf, flow of commit 2034a41, from an empty build folder
+     - 3547bdf
+     - detailed routing; stopped in the ECO stage's first extraction
+     - +19.4 (global routing, after repair)
+     - 0.0
+     - +7.7 (clock tree, after repair)
+     - 0
+     - 0 after the flow's route (3 h 19 min)
+     - 95,093 (synthesis)
+     - 
+     - ``twelfth_routing.rst``

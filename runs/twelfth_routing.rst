@@ -42,3 +42,34 @@ on). Times are the platform flow's ``Elapsed time`` lines.
      - 38 min 25 s
      - no overflow (25.38% of the resources, M2 52.8%), 245 buffers in 129
        slew nets, 461 hold buffers; setup +19.37 ps at SS after repair
+   * - detailed routing
+     - 3 h 19 min, 43.2 GB peak
+     - 30,717 violations after the first iteration, 3,256, 1,808, 66, 14,
+       13, 12, 12, then 0 after the ninth
+   * - fill
+     - 24 s
+     -
+
+The routed block (the flow's route, before the ECO stage):
+
+.. image:: twelfth_routing_routed.png
+   :width: 70%
+
+Detailed routing took more than twice its time in the earlier runs on the
+same stage inputs (1 h 25 min in the sixth run, 1 h 38 min in the tenth).
+The first two iterations alone took 47 and 79 minutes, against 26 and 23 in
+the tenth run, with the router's 14 threads busy (1,257% of one core over
+the stage) and 42 GB of the machine's 47 in use. We did not find whether
+the machine or the memory pressure made the difference.
+
+The stage keys of synthesis to detailed routing are stamped in the build
+folder, so a later ``make signoff`` from a clean checkout of the same RTL
+and flow keeps them while that folder survives.
+
+Not done
+--------
+
+The ECO stage's first round had started (extraction of the flow's route)
+when the session ended, and the run was stopped there. No ECO round, final
+report, GDS, sign-off run, own check, Vt ECO or hand-off view of this RTL
+exists yet.

@@ -8,7 +8,7 @@ The routed block of the ninth routing run (`runs/ninth_routing.rst`): the eight 
 
 **Status: not signed off.** The RTL changed at commit 3547bdf (the activity index, `CORE_RESET` at the end of a configuration reset, and a cancelled clip trial that was kept, each with a test that fails on the RTL before it), and no layout of the present RTL has been finished. Release 1.1 (commit 181bd63, eighth routing run) is the last release, and the ninth routing run the last database that passed both record runs. Both are of the RTL before commit 3547bdf, and the figures below are theirs. Signing off needs one `make signoff` from a clean checkout with every check passing, and on one database the block's sign-off, the Vt ECO's sign-off and every own check passing together.
 
-- Twelfth routing run (`runs/twelfth_routing.rst`): `make signoff SIGNOFF_ARGS='--record -j 4'` from a clean clone of commit 3547bdf on an empty build folder. It is the first layout of the present RTL; see the record for the stage it reached.
+- Twelfth routing run (`runs/twelfth_routing.rst`): `make signoff SIGNOFF_ARGS='--record -j 4'` from a clean clone of commit 3547bdf on an empty build folder. It is the first layout of the present RTL. Global routing ended with no overflow and setup +19.4 ps at SS after repair, and the flow's detailed route with 0 violations after 3 h 19 min, more than twice its time in the earlier runs. The run was stopped in the ECO stage's first round at the end of the session, so no database of the present RTL has been signed off. The stages up to detailed routing are keyed in the build folder and are kept by the next `make signoff` while it survives.
 - Release 1.1: `signoff run signoff/alf_est.toml --release` ends `SIGNOFF PASS alf_est: 29 passed`, and the Vt ECO's release run `SIGNOFF PASS alf_est_eco: 30 passed`; the own clock-skew check failed on it (144.9 ps at SS against 52 ps).
 - Ninth routing run (flow of commit 9cfb301): the ECO stage's second round balances the registers' clock groups, and the own skew check passes (38.4 ps at SS, 38.0 ps at FF). Its record run on commit b1f55ff ends `SIGNOFF PASS alf_est: 27 passed` (setup +4.5 ps at SS, hold +6.3 ps at FF). The Vt ECO on it (commit eeadd10, `runs/vt_eco.rst`) swapped 17,064 cells to 81.94% RVT, and its record run ends `SIGNOFF PASS alf_est_eco: 28 passed` (setup +4.5 ps, hold +7.9 ps). Neither configuration's release run was made on this database, and its hand-off views were not built.
 - The ECO stage (`runs/tenth_routing.rst`, `runs/eleventh_routing.rst`): each round repairs on the extraction of its input route, balancing the clock groups, giving wires over 150 um repeaters and repairing slew, setup and hold to their margins, then routes the whole block again; a round whose input meets the sign-off's limits and the own skew limit passes it on. Keeping the untouched wires in the round's route was no faster. In the eleventh run the first round's route met slew and hold but read setup 16.2 ps short at SS on its extraction, and the second round's route was stopped at the end of the session. A cold `make signoff` takes about nine hours here (estimated), more than a session, so it rests on the build folder surviving from one session to the next.
