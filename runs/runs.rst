@@ -549,7 +549,7 @@ before the clock tree. Area is the standard-cell area without the macros.
      - ``views_access.rst``
    * - twelfth routing: first layout of the RTL of commit 3547bdf, flow of commit 2034a41, from an empty build folder
      - 3547bdf
-     - detailed routing; stopped in the ECO stage's first extraction
+     - detailed routing; stopped in the ECO stage's first repair (its input: setup -0.6, hold -1.2 ps extracted)
      - +19.4 (global routing, after repair)
      - 0.0
      - +7.7 (clock tree, after repair)

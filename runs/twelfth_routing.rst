@@ -66,10 +66,19 @@ The stage keys of synthesis to detailed routing are stamped in the build
 folder, so a later ``make signoff`` from a clean checkout of the same RTL
 and flow keeps them while that folder survives.
 
+ECO stage, first round
+----------------------
+
+On its extraction of the flow's route the first round read, worst over both
+corners, setup -0.6 ps and hold -1.2 ps, 93 pins over the slew limit and a
+register skew of 133.2 ps at SS and 79.8 ps at FF (17,634 registers). The
+tenth run's route of the earlier RTL read +16.5 ps, -1.8 ps, 59 pins and
+145.9 ps and 81.7 ps. The round then sized the long nets' buffers and began
+its repair.
+
 Not done
 --------
 
-The ECO stage's first round had started (extraction of the flow's route)
-when the session ended, and the run was stopped there. No ECO round, final
+The run was stopped in the first round's repair at the end of the session. No ECO round, final
 report, GDS, sign-off run, own check, Vt ECO or hand-off view of this RTL
 exists yet.
