@@ -32,9 +32,13 @@ import time
 
 # Stage, the prefixes of its files in the results, logs and reports folders,
 # and the repository files that it reads beyond those of the stages before.
+# "@rtl" stands for the RTL files that design.json lists, names in their
+# order and contents: the flow reads only that list from design.json
+# (flow/config.mk), so its other entries (the testbench's runs, for one)
+# leave every stage's key alone.
 STAGES = [
     ("synth", ["1_", "clock_period.txt", "mem.json"],
-     ["design.json", "@rtl", "flow/synth_init.tcl", "constraints/alf_est.sdc"]),
+     ["@rtl", "flow/synth_init.tcl", "constraints/alf_est.sdc"]),
     ("floorplan", ["2_"],
      ["flow/floorplan.tcl", "flow/scan_flops.tcl", "flow/macro_place.tcl", "flow/pdn.tcl",
       "flow/check_grid.tcl"]),

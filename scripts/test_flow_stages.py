@@ -3,9 +3,11 @@
 flow inputs and a build folder of empty stand-in results.
 
 It stamps every stage, checks that a restore keeps them all and moves their
-dates past the sources' in their old order, then edits the clock-tree hook
-and checks that the clock tree and every later stage are removed and the
-stages before kept, and last that a changed setting removes everything.
+dates past the sources' in their old order, that a new testbench run in
+design.json keeps them all, then edits the clock-tree hook and checks that
+the clock tree and every later stage are removed and the stages before kept,
+that a changed setting removes everything, and last that a change of the
+order of design.json's RTL files removes everything.
 """
 import json
 import os
@@ -29,6 +31,21 @@ def run(root, build, settings, *args):
     return result.stdout
 
 
+def make_results(results):
+    for index, name in enumerate(RESULTS):
+        path = os.path.join(results, name)
+        open(path, "w").close()
+        os.utime(path, ns=(10**18 + index, 10**18 + index))
+
+
+def edit_design(root, change):
+    path = os.path.join(root, "design.json")
+    design = json.load(open(path))
+    change(design)
+    with open(path, "w") as stream:
+        json.dump(design, stream, indent=2)
+
+
 def main():
     failures = []
     with tempfile.TemporaryDirectory() as scratch:
@@ -40,10 +57,7 @@ def main():
         build = os.path.join(scratch, "build")
         results = os.path.join(build, "results", "asap7", "alf_est", "base")
         os.makedirs(results)
-        for index, name in enumerate(RESULTS):
-            path = os.path.join(results, name)
-            open(path, "w").close()
-            os.utime(path, ns=(10**18 + index, 10**18 + index))
+        make_results(results)
         run(root, build, "a", "stamp", "synth", "floorplan", "place", "cts", "grt", "route")
 
         # Unchanged: all kept, dates moved in order.
@@ -57,6 +71,13 @@ def main():
         source = os.stat(os.path.join(root, "flow", "cts_post.tcl")).st_mtime_ns
         if min(dates) <= source:
             failures.append("restore left a result older than the sources")
+
+        # A new testbench run in design.json: the flow does not read it.
+        edit_design(root, lambda design: design["bench"]["plusargs"].append("+test=extra +seed=99"))
+        run(root, build, "a", "restore")
+        left = sorted(os.listdir(results))
+        if left != sorted(RESULTS):
+            failures.append(f"a new testbench run in design.json removed {sorted(set(RESULTS) - set(left))}")
 
         # A changed clock-tree hook: the tree and later stages go.
         with open(os.path.join(root, "flow", "cts_post.tcl"), "a") as stream:
@@ -73,6 +94,14 @@ def main():
         run(root, build, "b", "restore")
         if os.listdir(results):
             failures.append(f"after a changed setting the results are {sorted(os.listdir(results))}")
+
+        # Another order of the RTL files: everything goes.
+        make_results(results)
+        run(root, build, "b", "stamp", "synth", "floorplan", "place", "cts", "grt", "route")
+        edit_design(root, lambda design: design["files"].insert(0, design["files"].pop()))
+        run(root, build, "b", "restore")
+        if os.listdir(results):
+            failures.append(f"after a new order of the RTL files the results are {sorted(os.listdir(results))}")
 
     for failure in failures:
         print(f"FAIL: {failure}")
