@@ -558,3 +558,14 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 95,093 (synthesis)
      - 
      - ``twelfth_routing.rst``
+   * - twelfth routing, ECO stage: the first round on the flow's route, from a clean clone of commit f650f16 with the kept stages
+     - f650f16
+     - ECO stage's first round routed (3 h 40 min); second round repaired, its route stopped (session's end)
+     - -76.3 (first round's route, extracted; write data of the statistics SRAMs behind the round's wire buffers)
+     - -0.4
+     - -10.5 (same extraction)
+     - 0
+     - 0 after the first round's route
+     - 
+     - 
+     - ``twelfth_routing.rst``

@@ -69,16 +69,142 @@ and flow keeps them while that folder survives.
 ECO stage, first round
 ----------------------
 
-On its extraction of the flow's route the first round read, worst over both
-corners, setup -0.6 ps and hold -1.2 ps, 93 pins over the slew limit and a
-register skew of 133.2 ps at SS and 79.8 ps at FF (17,634 registers). The
-tenth run's route of the earlier RTL read +16.5 ps, -1.8 ps, 59 pins and
-145.9 ps and 81.7 ps. The round then sized the long nets' buffers and began
-its repair.
+The session that stopped the run in the first round's repair left the
+flow's route and the stage keys in the build folder. The next
+``make signoff`` (from a clean clone of commit f650f16) found every stage
+key changed: synthesis keyed the whole of ``design.json``, and commit
+f8401f8 had added a testbench run to it. The flow reads only the RTL file
+list from that file, so commit f650f16 keys that list (names in order and
+contents) instead, and its self-test adds a testbench run (every stage
+kept) and a new file order (every stage redone); the self-test fails on the
+script before the change. With the script before the change, the keys of
+a worktree of commit 3547bdf equal those kept in the build folder for all
+six stages; with the new script, the keys of commit 3547bdf equal those of
+commit f650f16 for all six. The six keys were then stamped once with the
+new script, and ``make signoff SIGNOFF_ARGS='--record -j 4'`` from the clean
+clone of commit f650f16 kept synthesis to detailed routing ("every stage's
+key is kept, no stage is redone") and started the ECO stage at 01:24 UTC.
+
+The first round, on its extraction of the flow's route (``5_2_route_eco.log``),
+worst over both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - before
+     - setup -0.6 ps, hold -1.2 ps, 93 pins over the slew limit; register
+       skew 133.2 ps at SS, 79.8 ps at FF (17,634 registers)
+   * - buffers on long nets sized up
+     - 10 buffers
+   * - clock balance
+     - 874 groups (254 leaf, 620 gate); 70 late groups, 291 cells to SLVT;
+       623 clock buffers in three passes (560, 55, 8); skew 36.3 ps at SS
+       and 35.7 ps at FF on the session's parasitics; then setup -23.6 ps,
+       hold -13.4 ps
+   * - repair
+     - 260 buffers in 240 nets (250 slew violations, 16 long wires), 35
+       cells resized; setup: 23 cells resized (17 of them Vt), worst
+       endpoint an output register of the solver's bank; 267 hold buffers;
+       2 more slew buffers. After it: setup +7.7 ps, hold +10.0 ps, no pin
+       over the slew or capacitance limit; 2,652 cells new or resized,
+       5,011 nets given new global routes
+   * - detailed route of the whole block
+     - 3 h 39 min 54 s, 42.6 GB peak; 31,790 violations after the first
+       iteration, then 3,348, 1,977, 20, 2, 2 and 0
+
+The second round's extraction of that route read, worst over both
+corners, setup -76.3 ps, hold -10.5 ps, 38 pins over the slew limit and
+register skew 59.5 ps at SS and 54.1 ps at FF (``5_2_route_eco2.log``). So
+the route lost 84 ps of setup and 10.5 ps of hold against the repair's
+figures, and left 38 slew pins where the repair left none.
+
+Worst paths and slew nets
+-------------------------
+
+Read in a session outside the flow on the first round's database
+(``5_2_route_eco1.odb``) with the second round's extraction, at SS. Fifteen
+core_clk endpoints miss setup; thirteen of them are write-data inputs of
+the statistics SRAMs ``u_stats_b0_m0``, ``u_stats_b0_m1`` and
+``u_stats_b1_m0``::
+
+    u_stats_b0_m1.u_ram/wd_in[56] (fakeram_256x128) 1311.87 1388.22  -76.35 (VIOLATED)
+    u_stats_b0_m0.u_ram/wd_in[54] (fakeram_256x128) 1318.46 1379.66  -61.20 (VIOLATED)
+    u_stats_b0_m1.u_ram/wd_in[54] (fakeram_256x128) 1311.87 1356.65  -44.78 (VIOLATED)
+    u_stats_b0_m1.u_ram/wd_in[23] (fakeram_256x128) 1311.87 1349.31  -37.44 (VIOLATED)
+    u_stats_b1_m0.u_ram/wd_in[30] (fakeram_256x128) 1291.45 1328.09  -36.64 (VIOLATED)
+    u_stats.g_slice[2].chunk_word[111]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1356.31 1389.38  -33.07 (VIOLATED)
+
+Both worst paths start at ``u_stats.bank_closed[0]`` and pass a bank
+select gate near the east end of the SRAM row (``_104338_`` at x = 254.4 um,
+``_104342_`` at 258.2 um) and a wire buffer that the first round's repair
+inserted. ``wire18965`` (BUFx16f, at x = 253.5 um) drives two write-data
+gates at x = 125.6 and 168.0 um, 85 to 128 um west of it: 167.8 ps on the
+wire and 504 ps of slew at the far gate. ``wire19039`` (BUFx12f, at
+x = 208.1 um) drives a buffer at x = 128.6 um: 89 ps on the wire, 269 ps of
+slew. The capture clock at ``u_stats_b0_m1`` is 351.5 ps at SS against
+469.2 ps at the launching register (40.4 ps of the difference comes back
+as reconvergence pessimism).
+
+Of the 24 nets with a pin over the slew limit, 18 are driven by such wire
+buffers (BUFx12f and BUFx16f), 12 of them at x = 208.062 um, each with one
+or two loads 41 to 128 um away at about the same height (y = 39 to 67 um);
+their worst load slews are 322 to 514 ps. Two are flop outputs and four
+are buffers of the placement, one of which the round had sized up to
+BUFx16f (``place11011``). The statistics SRAMs stand on the south edge,
+16.72 um wide and 84 um tall, in pairs with channels between them, so these
+buffers and their loads sit in different channels and each wire between
+them has to pass the SRAMs between. The repair sized and placed the
+buffers on its own estimates of the new nets, on which every slew was
+under the 256 ps target. The route of ``wire18965``'s net (read in a DEF
+of the first round's database, written by ``make flow-image``) is 314 um
+long, against 128 um from the buffer to its farther load: it goes east of
+the buffer and up on M5 to y = 92 um, north of the SRAM row (whose tops are
+at y = 86 um), runs west at y = 91 to 107 um on M2, M4 and M6, and comes
+down on M7 to each load, to the farther one from x = 118 um, west of it;
+64 um of it is on M2 and M3. So the round's
+long-wire repair (wires over 150 um) leaves a wire from the new buffer
+past the SRAM row, which the repair estimates as a straight Steiner tree
+and the router takes round the north end of the SRAMs. The routed picture of the
+first round (``5_2_route_eco1.odb``):
+
+.. image:: twelfth_routing_eco1_routed.png
+   :width: 70%
+
+ECO stage, second round
+-----------------------
+
+On that extraction: 2 late groups (no cell to SLVT), 825 clock buffers in
+two passes (skew 37.5 ps at SS, 40.8 ps at FF on the session's parasitics,
+mean register arrival at SS 454.9 -> 478.7 ps); repair: 26 buffers in 90
+slew nets, 11 cells to another Vt for setup, 188 hold buffers. After it:
+setup +14.3 ps, hold +10.0 ps, but 17 pins still over the slew limit on the
+session's parasitics (worst 436.2 ps at ``_104759_/B``, a load of
+``wire18948``), so its route would not have met the sign-off's slew limit
+either; 1,495 cells new or resized. The round's detailed route started at
+05:33 UTC. It would have ended after the end of the session (the first
+round's took 3 h 40 min), so it was stopped at 05:37.
 
 Not done
 --------
 
-The run was stopped in the first round's repair at the end of the session. No ECO round, final
-report, GDS, sign-off run, own check, Vt ECO or hand-off view of this RTL
-exists yet.
+No database of this RTL meets the sign-off's limits, and no final report,
+GDS, sign-off run, own check, Vt ECO or hand-off view of it exists. The
+build folder holds the flow's route, the first round's route
+(``5_2_route_eco1.odb``, also ``5_2_route.odb``) and the round's keys, so a
+later ``make flow-eco`` with unchanged ECO sources starts at the second
+round.
+
+Next
+----
+
+- The ECO round's long-wire repair past the SRAM row: place the new
+  buffer in its loads' channel, or route such nets over the SRAMs on the
+  upper layers, and check the round's estimate of each new wire against
+  its extraction after the route. Any change to the ECO's sources runs both rounds again, two
+  full routes of about 3 h 40 min each on this machine.
+- The clock balance moves the registers' arrival later (434.8 ps before
+  the first round, 478.7 ps after the second round's balance, at SS) and
+  leaves the SRAMs' clock pins where they are, which takes time from the
+  register-to-SRAM paths; the worst paths above end at SRAM inputs.

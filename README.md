@@ -8,10 +8,10 @@ The routed block of the ninth routing run (`runs/ninth_routing.rst`): the eight 
 
 **Status: not signed off.** The RTL changed at commit 3547bdf (the activity index, `CORE_RESET` at the end of a configuration reset, and a cancelled clip trial that was kept, each with a test that fails on the RTL before it), and no layout of the present RTL has been finished. Release 1.1 (commit 181bd63, eighth routing run) is the last release, and the ninth routing run the last database that passed both record runs. Both are of the RTL before commit 3547bdf, and the figures below are theirs. Signing off needs one `make signoff` from a clean checkout with every check passing, and on one database the block's sign-off, the Vt ECO's sign-off and every own check passing together.
 
-- Twelfth routing run (`runs/twelfth_routing.rst`): `make signoff SIGNOFF_ARGS='--record -j 4'` from a clean clone of commit 3547bdf on an empty build folder. It is the first layout of the present RTL. Global routing ended with no overflow and setup +19.4 ps at SS after repair, and the flow's detailed route with 0 violations after 3 h 19 min, more than twice its time in the earlier runs. The run was stopped in the ECO stage's first round at the end of the session, so no database of the present RTL has been signed off. The stages up to detailed routing are keyed in the build folder and are kept by the next `make signoff` while it survives.
+- Twelfth routing run (`runs/twelfth_routing.rst`): `make signoff SIGNOFF_ARGS='--record -j 4'` from a clean clone of commit 3547bdf on an empty build folder, then again from a clean clone of commit f650f16 with the stages up to detailed routing kept. It is the first layout of the present RTL. Global routing ended with no overflow and setup +19.4 ps at SS after repair, and the flow's detailed route with 0 violations after 3 h 19 min. The ECO stage's first round repaired to setup +7.7 ps and hold +10.0 ps on its estimates and routed the block again with 0 violations in 3 h 40 min, but its route's extraction read setup -76.3 ps, hold -10.5 ps and 38 pins over the slew limit: the round's wire buffers drive wires past the statistics SRAM row, which the router takes round the north end of the SRAMs (one net 314 um long for 128 um between buffer and load), far slower than the repair's estimate. The second round's repair left 17 pins over the slew limit on its own estimates, and its route, which would have ended after the session, was stopped. No database of the present RTL meets the sign-off's limits; the next step is the long-wire repair past the SRAM row.
 - Release 1.1: `signoff run signoff/alf_est.toml --release` ends `SIGNOFF PASS alf_est: 29 passed`, and the Vt ECO's release run `SIGNOFF PASS alf_est_eco: 30 passed`; the own clock-skew check failed on it (144.9 ps at SS against 52 ps).
 - Ninth routing run (flow of commit 9cfb301): the ECO stage's second round balances the registers' clock groups, and the own skew check passes (38.4 ps at SS, 38.0 ps at FF). Its record run on commit b1f55ff ends `SIGNOFF PASS alf_est: 27 passed` (setup +4.5 ps at SS, hold +6.3 ps at FF). The Vt ECO on it (commit eeadd10, `runs/vt_eco.rst`) swapped 17,064 cells to 81.94% RVT, and its record run ends `SIGNOFF PASS alf_est_eco: 28 passed` (setup +4.5 ps, hold +7.9 ps). Neither configuration's release run was made on this database, and its hand-off views were not built.
-- The ECO stage (`runs/tenth_routing.rst`, `runs/eleventh_routing.rst`): each round repairs on the extraction of its input route, balancing the clock groups, giving wires over 150 um repeaters and repairing slew, setup and hold to their margins, then routes the whole block again; a round whose input meets the sign-off's limits and the own skew limit passes it on. Keeping the untouched wires in the round's route was no faster. In the eleventh run the first round's route met slew and hold but read setup 16.2 ps short at SS on its extraction, and the second round's route was stopped at the end of the session. A cold `make signoff` takes about nine hours here (estimated), more than a session, so it rests on the build folder surviving from one session to the next.
+- The ECO stage (`runs/tenth_routing.rst`, `runs/eleventh_routing.rst`): each round repairs on the extraction of its input route, balancing the clock groups, giving wires over 150 um repeaters and repairing slew, setup and hold to their margins, then routes the whole block again; a round whose input meets the sign-off's limits and the own skew limit passes it on. Keeping the untouched wires in the round's route was no faster. In the eleventh run the first round's route met slew and hold but read setup 16.2 ps short at SS on its extraction, and the second round's route was stopped at the end of the session. A cold `make signoff` takes about 14 hours here (estimated from the twelfth run: 5 h 5 min to the end of the flow's detailed route, 3 h 56 min for the first ECO round, as much for a second, and about 1 h 15 min for the checks in earlier runs), more than a session, so it rests on the build folder surviving from one session to the next.
 
 ## Targets and results
 
@@ -48,10 +48,10 @@ Closed on the ninth run's database: every check of the sign-off on the block and
 
 Open:
 
-- One `make signoff` from a clean checkout has not yet run to its end with every check passing (`runs/clean_rebuild.rst`, `runs/tenth_routing.rst`). On this machine a cold rebuild takes longer than the part of a working session that a run may use: detailed routing runs three times (the flow's route and one route in each round of the ECO stage), and the ECO's routes cost about as much as the first though they keep the untouched wires. The stage keys let a later `make signoff` from a clean checkout keep every stage that the build folder holds with unchanged inputs. A repair before detailed routing was measured and not taken (hold moves up to 24 ps and slew from 0 to 59 pins between global routing and extraction, `runs/eleventh_routing.rst`); the next step is the setup loss of the ECO round's route (`runs/eleventh_routing.rst`, Next).
-- A layout of the present RTL, its two record and release runs and its hand-off views. Its LEF will be the first of the block with the pin cut-outs, and the first of the block that the pin access check reads (`runs/views_access.rst`).
+- One `make signoff` from a clean checkout has not yet run to its end with every check passing (`runs/clean_rebuild.rst`, `runs/tenth_routing.rst`, `runs/twelfth_routing.rst`). On this machine a cold rebuild takes longer than a working session: detailed routing runs three times (the flow's route and one route of the whole block in each round of the ECO stage), each 3 h 20 min to 3 h 40 min in the twelfth run. The stage keys let a later `make signoff` from a clean checkout keep every stage that the build folder holds with unchanged inputs, and the ECO stage keeps a round whose input and sources are unchanged. A repair before detailed routing was measured and not taken (hold moves up to 24 ps and slew from 0 to 59 pins between global routing and extraction, `runs/eleventh_routing.rst`); the next step is the setup loss of the ECO round's route (`runs/eleventh_routing.rst`, Next).
 - Margins under the flow's own: hold at FF +6.3 ps on the ninth run (the flow's 10 ps hold margin was met on the flow's extraction, +10.7 ps); setup +4.5 ps at SS; after the Vt ECO the worst data slew at SS is 311.3 ps against 320, since the ECO's own checks time setup and hold, not slew.
-- The ECO stage's route keeps the untouched wires since commit c38b96f, and its first round's route converged in the tenth run as far as it went, but no round with it has run to its end, so no database with it has been signed off; the ninth run's records stand on full routes. If the route that keeps the wires fails or leaves violations, the round opens the nets of pins without access points and routes once more, and then routes the whole block again; the first fallback was tried on the small design only.
+- The ECO round's long-wire repair past the statistics SRAM row (twelfth run): its buffers sit one or more SRAMs away from their loads, and the router takes those wires round the north end of the SRAMs, far slower than the repair's estimate. The round's route of the whole block is the default; keeping the untouched wires (`FLOW_ECO_KEEP_WIRES=1`) was no faster and is tested only on the small design (`make eco-route-probe`).
+- A layout of the present RTL, its two record and release runs and its hand-off views. Its LEF will be the first of the block with the pin cut-outs, and the first of the block that the pin access check reads (`runs/views_access.rst`).
 - Two mutant survivors in the solver have no test that the mutation check counts (`doc/verification.rst`).
 
 Release 1.0 (commit 2b0aaa7, seventh routing run) was not signed off.
