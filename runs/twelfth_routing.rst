@@ -172,6 +172,19 @@ first round (``5_2_route_eco1.odb``):
 .. image:: twelfth_routing_eco1_routed.png
    :width: 70%
 
+A second session outside the flow repeated the first round on the same
+input and sources (the same 2,652 cells new or resized, the same 5,011 nets
+given new global routes), then estimated every net from the global routes
+(``estimate_parasitics -global_routing``) and read the round's extraction
+again for the nets that it holds. On those estimates the loads of
+``wire18965`` read 17.4 ps of slew, those of ``wire18946``, ``wire18948``
+and ``wire18945`` 18.8 to 19.9 ps, against 322 to 514 ps on the extraction
+of the round's route; the session read 12 pins over the slew limit and
+setup -4.9 ps in all. So a repair pass on this session's global-route
+estimates would not have caught these wires either, and the gap lies
+between the estimate of such a wire and its extraction, not only in the
+route's detour. This pass was not put into the flow.
+
 ECO stage, second round
 -----------------------
 
@@ -201,8 +214,9 @@ Next
 
 - The ECO round's long-wire repair past the SRAM row: place the new
   buffer in its loads' channel, or route such nets over the SRAMs on the
-  upper layers, and check the round's estimate of each new wire against
-  its extraction after the route. Any change to the ECO's sources runs both rounds again, two
+  upper layers, and find why the estimates of such a wire (Steiner tree or
+  global route) read a few percent of its extracted slew, before the next
+  round is routed. Any change to the ECO's sources runs both rounds again, two
   full routes of about 3 h 40 min each on this machine.
 - The clock balance moves the registers' arrival later (434.8 ps before
   the first round, 478.7 ps after the second round's balance, at SS) and
