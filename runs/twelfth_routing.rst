@@ -178,12 +178,19 @@ given new global routes), then estimated every net from the global routes
 (``estimate_parasitics -global_routing``) and read the round's extraction
 again for the nets that it holds. On those estimates the loads of
 ``wire18965`` read 17.4 ps of slew, those of ``wire18946``, ``wire18948``
-and ``wire18945`` 18.8 to 19.9 ps, against 322 to 514 ps on the extraction
+and ``wire18945`` 18.8 to 19.9 ps, against 434 to 514 ps on the extraction
 of the round's route; the session read 12 pins over the slew limit and
-setup -4.9 ps in all. So a repair pass on this session's global-route
-estimates would not have caught these wires either, and the gap lies
-between the estimate of such a wire and its extraction, not only in the
-route's detour. This pass was not put into the flow.
+setup -4.9 ps in all. 17.4 ps is about the slew at the BUFx16f's own
+output (18.6 ps on the extraction), as if the net had no wire, so that estimate did not see these
+nets' global routes in that session (cause not found), and a repair pass
+on it would not have caught them. This pass was not put into the flow.
+
+In the second round's extraction the net of ``wire18965`` has 6,796 ohm of
+resistance and 59.3 fF over its 314 um, 21.6 ohm/um, within the platform's
+layer values (11.9 to 46.2 ohm/um, 32.3 ohm/um for the signal wire
+estimate). So the gap between the repair's estimate and the extraction
+points to the route's length, about 2.5 times the straight way, rather
+than to the resistance per length.
 
 ECO stage, second round
 -----------------------
@@ -214,9 +221,9 @@ Next
 
 - The ECO round's long-wire repair past the SRAM row: place the new
   buffer in its loads' channel, or route such nets over the SRAMs on the
-  upper layers, and find why the estimates of such a wire (Steiner tree or
-  global route) read a few percent of its extracted slew, before the next
-  round is routed. Any change to the ECO's sources runs both rounds again, two
+  upper layers, and have the round see the routed length of its new wires
+  (the global-route estimate tried here saw none) before the next round is
+  routed. Any change to the ECO's sources runs both rounds again, two
   full routes of about 3 h 40 min each on this machine.
 - The clock balance moves the registers' arrival later (434.8 ps before
   the first round, 478.7 ps after the second round's balance, at SS) and
