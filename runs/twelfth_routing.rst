@@ -219,6 +219,10 @@ round.
 Next
 ----
 
+- The SRAMs' abstract obstructs M1 to M4, and the grid puts M5 straps at a
+  2.16 um pitch over them, so a straight crossing of the row takes M6 or
+  M7. Whether those layers were full over the row in the round's global
+  route was not read (its congestion map was not written).
 - The ECO round's long-wire repair past the SRAM row: place the new
   buffer in its loads' channel, or route such nets over the SRAMs on the
   upper layers, and have the round see the routed length of its new wires
