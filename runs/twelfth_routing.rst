@@ -172,6 +172,12 @@ first round (``5_2_route_eco1.odb``):
 .. image:: twelfth_routing_eco1_routed.png
    :width: 70%
 
+The detour is the round's global route's own: the guides of that net in
+the round's database before its detailed route (``5_2_route_eco_grt.odb``,
+read in a third session) climb on M5 from y = 57 um to y = 92 um east of
+the buffer and run west at y = 91 to 102 um on M2, M4 and M6, as the
+detailed route does.
+
 A second session outside the flow repeated the first round on the same
 input and sources (the same 2,652 cells new or resized, the same 5,011 nets
 given new global routes), then estimated every net from the global routes
@@ -225,9 +231,11 @@ Next
   route was not read (its congestion map was not written).
 - The ECO round's long-wire repair past the SRAM row: place the new
   buffer in its loads' channel, or route such nets over the SRAMs on the
-  upper layers, and have the round see the routed length of its new wires
-  (the global-route estimate tried here saw none) before the next round is
-  routed. Any change to the ECO's sources runs both rounds again, two
+  upper layers, and have the round read the guides of its new nets after
+  its incremental global route (the guides hold the detour; the
+  global-route estimate tried here saw none of it) and repair the nets
+  whose guides run far longer than their Steiner trees before the round's
+  detailed route. Any change to the ECO's sources runs both rounds again, two
   full routes of about 3 h 40 min each on this machine.
 - The clock balance moves the registers' arrival later (434.8 ps before
   the first round, 478.7 ps after the second round's balance, at SS) and
