@@ -60,8 +60,7 @@ same stage inputs (1 h 25 min in the sixth run, 1 h 38 min in the tenth).
 The first two iterations alone took 47 and 79 minutes, against 26 and 23 in
 the tenth run, with the router's 14 threads busy (1,257% of one core over
 the stage) and 42 GB of the machine's 47 in use. The ECO stage's first
-round's route below, with no other job on the machine but single-thread
-timing sessions near its end, took longer still (3 h 40 min, 12.9 cores of
+round's route below, with no other job on the machine, took longer still (3 h 40 min, 12.9 cores of
 CPU time over elapsed time), so other jobs did not make the difference; the
 machine or the memory pressure remain.
 
