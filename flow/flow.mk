@@ -96,7 +96,8 @@ flow-stages-test:
 # in a second session: a route that meets the sign-off's limits passes
 # unchanged, else the round balances the clock groups, repairs to its
 # margins and routes in a third session (flow/eco_route.tcl). The second
-# round repairs what the first round's route left. Each round writes
+# round repairs what the first round's route left, and before its route it
+# splits nets whose global routes take long detours (flow/eco2_run.tcl). Each round writes
 # 5_2_route.odb, which the finishing stages read, and is skipped while its
 # input and its own sources are those of its last run.
 FLOW_ROUTE_ODB = $(FLOW_RESULTS)/5_2_route.odb
@@ -126,13 +127,32 @@ FLOW_ECO_SETTINGS = window=$(FLOW_CLOCK_BALANCE_WINDOW) passes=$(FLOW_CLOCK_BALA
   skew=$(FLOW_ECO_SKEW_LIMIT) max_wire=$(FLOW_ECO_MAX_WIRE) keep_wires=$(FLOW_ECO_KEEP_WIRES)
 sum = $$(sha256sum < $(1) | cut -d' ' -f1)
 
-# $(call eco_repair,round label,input database,log and file stem)
+# The second round splits the nets whose global routes, after its repair,
+# run at least FLOW_ECO_DETOUR_LENGTH um and FLOW_ECO_DETOUR_RATIO times the
+# Manhattan distance from driver to load (flow/eco_detour.tcl), in up to
+# FLOW_ECO_DETOUR_PASSES passes. The length lies under the paths of the
+# twelfth run's first-round wire-buffer nets that broke the slew limit (213
+# to 330 um of guide path) and over most of the flow's own detours (308 of
+# the 326 nets of its global route with 100 um and a ratio of 1.4 are under
+# 200 um). Only the second round runs it, so that the first round's route
+# of the present RTL is kept; its sources key the second round alone.
+FLOW_ECO_DETOUR_LENGTH = 150
+FLOW_ECO_DETOUR_RATIO = 1.4
+FLOW_ECO_DETOUR_PASSES = 2
+FLOW_ECO_DETOUR_BUFFER = BUFx12f_ASAP7_75t_R
+FLOW_ECO2_SOURCES = flow/eco2_run.tcl flow/eco_detour.tcl
+FLOW_ECO2_SETTINGS = detour_length=$(FLOW_ECO_DETOUR_LENGTH) detour_ratio=$(FLOW_ECO_DETOUR_RATIO) \
+  detour_passes=$(FLOW_ECO_DETOUR_PASSES) detour_buffer=$(FLOW_ECO_DETOUR_BUFFER)
+
+# $(call eco_repair,round label,input database,log and file stem,repair script)
 eco_repair = $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=$(3)_rcx \
     ECO_EXTRACT_ODB=$(2) ECO_SPEF=$(abspath $(FLOW_RESULTS))/$(3).spef && \
-  $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_run.tcl) RUN_LOG_NAME_STEM=$(3) \
+  $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath $(4)) RUN_LOG_NAME_STEM=$(3) \
     ECO_LABEL='$(1)' ECO_INPUT=$(2) ECO_STEM=$(3) ECO_SPEF=$(abspath $(FLOW_RESULTS))/$(3).spef \
     ECO_SKEW_LIMIT=$(FLOW_ECO_SKEW_LIMIT) ECO_MAX_WIRE=$(FLOW_ECO_MAX_WIRE) CLOCK_BALANCE_WINDOW=$(FLOW_CLOCK_BALANCE_WINDOW) \
-    CLOCK_BALANCE_PASSES=$(FLOW_CLOCK_BALANCE_PASSES)
+    CLOCK_BALANCE_PASSES=$(FLOW_CLOCK_BALANCE_PASSES) ECO_DETOUR_LENGTH=$(FLOW_ECO_DETOUR_LENGTH) \
+    ECO_DETOUR_RATIO=$(FLOW_ECO_DETOUR_RATIO) ECO_DETOUR_PASSES=$(FLOW_ECO_DETOUR_PASSES) \
+    ECO_DETOUR_BUFFER=$(FLOW_ECO_DETOUR_BUFFER)
 
 # $(call eco_route,round log stem,input database,changes file)
 # With the untouched wires kept: on DRT-1231 once more with the named pins'
@@ -163,18 +183,18 @@ flow-eco:
 	  echo "ECO stage, first round up to date"; \
 	else \
 	  rm -f $(FLOW_ECO_DONE) $(FLOW_ECO_DONE).odb $(FLOW_ECO2_DONE) $(FLOW_ECO2_DONE).odb && \
-	  $(call eco_repair,ECO round 1,5_2_route_drt.odb,5_2_route_eco) && \
+	  $(call eco_repair,ECO round 1,5_2_route_drt.odb,5_2_route_eco,flow/eco_run.tcl) && \
 	  { $(call eco_route,5_2_route_eco_drt,5_2_route_eco_grt.odb,5_2_route_eco.changes); } && \
 	  cp $(FLOW_ROUTE_ODB) $(FLOW_ECO1_ODB) && \
 	  echo $(call sum,$(FLOW_ROUTE_ODB)) > $(FLOW_ECO_DONE).odb && \
 	  echo "$$key" > $(FLOW_ECO_DONE) || exit 1; \
 	fi; \
-	key2=$$( (echo "$$key"; echo "round 2") | sha256sum | cut -d' ' -f1); \
+	key2=$$( (echo "$$key"; echo "round 2"; cat $(FLOW_ECO2_SOURCES); echo '$(FLOW_ECO2_SETTINGS)') | sha256sum | cut -d' ' -f1); \
 	if [ "$$(cat $(FLOW_ECO2_DONE) 2>/dev/null)" = "$$key2" ]; then \
 	  echo "ECO stage, second round up to date"; \
 	else \
 	  rm -f $(FLOW_ECO2_DONE) $(FLOW_ECO2_DONE).odb && \
-	  $(call eco_repair,ECO round 2,5_2_route_eco1.odb,5_2_route_eco2) && \
+	  $(call eco_repair,ECO round 2,5_2_route_eco1.odb,5_2_route_eco2,flow/eco2_run.tcl) && \
 	  { $(call eco_route,5_2_route_eco2_drt,5_2_route_eco2_grt.odb,5_2_route_eco2.changes); } && \
 	  echo $(call sum,$(FLOW_ROUTE_ODB)) > $(FLOW_ECO2_DONE).odb && \
 	  echo "$$key2" > $(FLOW_ECO2_DONE); \
