@@ -158,10 +158,10 @@ Read of the set during a publication                        the whole read retur
 ``RELEASE`` written before the publication                  ignored, and the hold waits for a later write
 Result read while the core is in reset                      completes with data 0
 Core reset during a result read                             the read completes with data 0 or with the value before the reset
-Configuration reset during an access                        the access is abandoned and the core is not held up. ``reg_ack`` can still rise at the three ``cfg_clk`` edges after ``cfg_rst_n`` asserts, and falls with the reset. A host that drops ``reg_req`` raises its next request only after the third of those edges
+Configuration reset during an access                        the access is abandoned and the core is not held up. ``reg_ack`` can still rise at the three ``cfg_clk`` edges after ``cfg_rst_n`` asserts, and falls with the reset. A host that drops ``reg_req`` raises its next request no earlier than the fourth ``cfg_clk`` edge after ``cfg_rst_n`` asserts
 Request raised while the configuration domain is in reset   served once the reset ends
 Configuration reset over a picture start                    the picture takes the reset defaults
-Configuration reset during a hold                           a reset at or after the publication ends the hold as if ``RELEASE`` were written. A reset that ends before the publication leaves the hold waiting for ``RELEASE``, except that one ending less than 2 ``core_clk`` cycles before it can do either
+Configuration reset during a hold                           a reset at or after the publication ends the hold as if ``RELEASE`` were written. A reset whose ``cfg_rst_n`` rises before the publication leaves the hold waiting for ``RELEASE``, except that one rising less than 4 ``cfg_clk`` cycles before it can do either
 Core reset during a picture                                 the picture is dropped, no set is published for it, and ``COUNT`` returns to 0
 Core reset alone with non-default settings                  the next picture takes a fresh snapshot of the settings
 =========================================================== ===========================================================

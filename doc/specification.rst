@@ -511,8 +511,18 @@ later, before the host's next request can be registered.
 The configuration reset synchronizer samples a falling ``cfg_rst_n`` at edge
 1, or at edge 2 when edge 1 goes metastable, and raises the port reset one
 edge later. ``reg_ack`` can therefore still rise at edges 1 to 3 and is 0
-from edge 4 at the latest. A request first registered at edge 4 or later is
-served only after the reset.
+from edge 4 at the latest, so a host that drops ``reg_req`` raises its next
+request no earlier than edge 4. A request first registered at edge 4 or
+later is served only after the reset.
+
+The same synchronizer samples a rising ``cfg_rst_n`` within one ``cfg_clk``
+period and lowers the port reset two edges later, at most 12 ns after the
+pin. A two-flop synchronizer in the core samples that within one core cycle
+and passes it on one edge later, so the core sees the configuration domain
+in reset up to 14 ns after the pin. The hold ends at a reset that the core
+still sees in the cycle after the publication. A pin that rises up to 13 ns
+before the publication can therefore end the hold, and one that rises 4
+``cfg_clk`` cycles (16 ns) or more before it cannot.
 
 ``CORE_RESET`` follows the core's port reset through one register. The core's
 reset synchronizer and that register raise it within 3 core cycles of the
