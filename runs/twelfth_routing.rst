@@ -214,6 +214,68 @@ either; 1,495 cells new or resized. The round's detailed route started at
 05:33 UTC. It would have ended after the end of the session (the first
 round's took 3 h 40 min), so it was stopped at 05:37.
 
+Detours of the global route
+---------------------------
+
+Read in sessions outside the flow (their scripts are not in the
+repository). The first round's routed database carries 86,374 um of M6
+over the SRAM row (x = 100.3 to 282.1 um, y = 2.2 to 86.2 um), 36.2% of
+the track length of M6 there; in bands of 4.2 um the share runs from 3% to
+44% of the band's track length, so M6 over the row was not full. M5 and M7
+there carry 11.6% and 6.1%.
+
+A net's path to each load was measured on its guides: the global-route
+cells that its guides cover on any layer, searched breadth-first from the
+driver's cell, give the shortest way through those cells. A load is
+detoured when that path is at least 100 um and at least 1.4 times the
+Manhattan distance from the driver. The flow's own global route
+(``5_1_grt.odb``) has 326 such nets, 18 of them with a path of 200 um or
+more (the longest 236.0 um for 159.5 um). The second round's global routes
+(``5_2_route_eco2_grt.odb``, the first round's route with the second
+round's changes) hold the first round's wire-buffer nets at 213 to 330 um
+of path for 77 to 129 um of Manhattan distance, among them every
+wire-buffer net over the slew limit above.
+
+ECO stage, second round with the detour split
+----------------------------------------------
+
+Commit 28f855d adds a step to the second round only (``flow/eco2_run.tcl``,
+``flow/eco_detour.tcl``): once the round has routed its changed nets
+globally, every net with a load whose guide path is at least 150 um and at
+least 1.4 times its Manhattan distance gets a BUFx12f halfway along the
+path to its farthest load, in the path's nearest global-route cell outside
+the macros (1 um margin), driving the loads whose paths pass that cell;
+then repair of slew and capacitance (the round's arguments), setup and hold
+to the round's margins, legalization of new and resized cells only, and a
+new incremental global route of the touched nets, in up to two passes. The
+first round's sources and settings are unchanged, so its key holds and its
+route is kept; the second round's key adds the new sources and settings.
+
+Before the flow took it, a session outside the flow ran the same passes on
+the second round's global routes of the stopped run (placement estimates
+for every net): 143 nets split in the first pass, 1 in the second, none
+left, in 6.6 minutes.
+
+``make signoff SIGNOFF_ARGS='--record -j 4'`` from a clean clone of commit
+28f855d at 08:36 UTC kept synthesis to detailed routing and the first
+round ("ECO stage, first round up to date") and ran the second round
+(``5_2_route_eco2.log``). Its repair is that of the stopped run above (the
+same 825 clock buffers, setup +14.3 ps, hold +10.0 ps, 17 pins over the
+slew limit). The detour passes then read, worst over both corners, on the
+session's parasitics (the extraction for unchanged nets, Steiner estimates
+for changed ones):
+
+============================== ========== ========= ================
+Step                           Setup (ps) Hold (ps) Slew pins over
+============================== ========== ========= ================
+after the round's repair       +14.3      +10.0     17
+pass 1: 143 nets split         +14.3      +10.0     0
+pass 2: 1 net split            +14.3      +10.0     0
+============================== ========== ========= ================
+
+The second pass's search found no detoured net. The round's detailed
+route of the whole block started at 08:55 UTC.
+
 Not done
 --------
 
