@@ -274,34 +274,58 @@ pass 2: 1 net split            +14.3      +10.0     0
 ============================== ========== ========= ================
 
 The second pass's search found no detoured net. The round's detailed
-route of the whole block started at 08:55 UTC.
+route of the whole block (``5_2_route_eco2_drt_full.log``) ran from 08:55 to
+13:36 UTC and ended with 0 violations (32,697 after the first iteration,
+then 3,921, 1,995, 73, 5, 5 and 0) in 4 h 34 min of router time, peak
+42.6 GB, with nothing else running on the machine.
+
+Its extraction, read in sessions outside the flow with the round's own
+extraction rules (``flow/eco_extract.tcl``, then the timer at both
+corners on that SPEF), worst over both corners:
+
+========================= ===============================================
+Item                      Second round's route, extracted
+========================= ===============================================
+setup                     +11.5 ps (``u_stats.g_slice[2].chunk_word[111]``)
+hold                      +6.3 ps (``u_blocksum.energy[22]``)
+total negative slack      0.0
+slew, capacitance pins    0 and 0 over the limits
+register skew             37.6 ps at SS, 46.4 ps at FF (limit 52 ps)
+========================= ===============================================
+
+So the route kept the repair's setup within 3 ps and lost 3.7 ps of hold,
+where the first round's route, without the split, lost 84 ps of setup and
+left 38 slew pins. These are the flow's figures, not the sign-off's. The
+routed picture of the second round (``5_2_route.odb``):
+
+.. image:: twelfth_routing_eco2_routed.png
+   :width: 70%
+
+The same ``make signoff`` then started the finishing stages at 13:36 UTC;
+they and the sign-off checks were stopped at the end of the session, before
+any result.
 
 Not done
 --------
 
-No database of this RTL meets the sign-off's limits, and no final report,
-GDS, sign-off run, own check, Vt ECO or hand-off view of it exists. The
-build folder holds the flow's route, the first round's route
-(``5_2_route_eco1.odb``, also ``5_2_route.odb``) and the round's keys, so a
-later ``make flow-eco`` with unchanged ECO sources starts at the second
-round.
+The block and Vt ECO sign-off runs, the own checks and the hand-off views
+of this database have not run, and no record or release run of the present
+RTL exists. The build folder holds the second round's route
+(``5_2_route.odb``) and both rounds' keys, so a later ``make signoff``
+from a clean checkout of the same sources keeps every stage up to the ECO
+stage and starts at the finishing stages (about 1 h 30 min with the
+checks in earlier runs).
 
 Next
 ----
 
-- The SRAMs' abstract obstructs M1 to M4, and the grid puts M5 straps at a
-  2.16 um pitch over them, so a straight crossing of the row takes M6 or
-  M7. Whether those layers were full over the row in the round's global
-  route was not read (its congestion map was not written).
-- The ECO round's long-wire repair past the SRAM row: place the new
-  buffer in its loads' channel, or route such nets over the SRAMs on the
-  upper layers, and have the round read the guides of its new nets after
-  its incremental global route (the guides hold the detour; the
-  global-route estimate tried here saw none of it) and repair the nets
-  whose guides run far longer than their Steiner trees before the round's
-  detailed route. Any change to the ECO's sources runs both rounds again, two
-  full routes of about 3 h 40 min each on this machine.
+- ``make signoff SIGNOFF_ARGS='--record -j 4'`` on the kept stages, then
+  the release runs and the views.
+- The detour split runs in the second round only, so that the first
+  round's route was kept. A cold run still routes the first round's
+  detours and repairs them in the second; moving the split into the first
+  round would save that, at the cost of a new first round.
 - The clock balance moves the registers' arrival later (434.8 ps before
-  the first round, 478.7 ps after the second round's balance, at SS) and
-  leaves the SRAMs' clock pins where they are, which takes time from the
-  register-to-SRAM paths; the worst paths above end at SRAM inputs.
+  the first round, 478.3 ps after the second, at SS) and leaves the SRAMs'
+  clock pins where they are, which takes time from the register-to-SRAM
+  paths.

@@ -8,7 +8,7 @@ The routed block of the ninth routing run (`runs/ninth_routing.rst`): the eight 
 
 **Status: not signed off.** The RTL changed at commit 3547bdf (the activity index, `CORE_RESET` at the end of a configuration reset, and a cancelled clip trial that was kept, each with a test that fails on the RTL before it), and no layout of the present RTL has been finished. Release 1.1 (commit 181bd63, eighth routing run) is the last release, and the ninth routing run the last database that passed both record runs. Both are of the RTL before commit 3547bdf, and the figures below are theirs. Signing off needs one `make signoff` from a clean checkout with every check passing, and on one database the block's sign-off, the Vt ECO's sign-off and every own check passing together.
 
-- Twelfth routing run (`runs/twelfth_routing.rst`): `make signoff SIGNOFF_ARGS='--record -j 4'` from a clean clone of commit 3547bdf on an empty build folder, then again from a clean clone of commit f650f16 with the stages up to detailed routing kept. It is the first layout of the present RTL. Global routing ended with no overflow and setup +19.4 ps at SS after repair, and the flow's detailed route with 0 violations after 3 h 19 min. The ECO stage's first round repaired to setup +7.7 ps and hold +10.0 ps on its estimates and routed the block again with 0 violations in 3 h 40 min, but its route's extraction read setup -76.3 ps, hold -10.5 ps and 38 pins over the slew limit: the round's wire buffers drive wires past the statistics SRAM row, which the router takes round the north end of the SRAMs (one net 314 um long for 128 um between buffer and load), far slower than the repair's estimate. The second round's repair left 17 pins over the slew limit on its own estimates, and its route, which would have ended after the session, was stopped. No database of the present RTL meets the sign-off's limits; the next step is the long-wire repair past the SRAM row.
+- Twelfth routing run (`runs/twelfth_routing.rst`): the first layout of the present RTL, by `make signoff SIGNOFF_ARGS='--record -j 4'` from clean clones with the stages of earlier sessions kept. The flow's detailed route had 0 violations. The ECO stage's first round routed the block again with 0 violations, but its extraction read setup -76.3 ps, hold -10.5 ps and 38 pins over the slew limit: its wire buffers drive wires that the global router takes round the north end of the statistics SRAM row (one net 314 um long for 128 um between buffer and load), which the repair's Steiner estimates do not see. The second round (flow of commit 28f855d) therefore splits, after its repair and incremental global route, every net whose guide path to a load is at least 150 um and 1.4 times the Manhattan distance (143 nets, then 1, then none), and its route of the whole block ended with 0 violations in 4 h 34 min. On the flow's own extraction that route reads setup +11.5 ps, hold +6.3 ps, no pin over the slew or capacitance limit and register skew 37.6 ps at SS and 46.4 ps at FF. These are the flow's figures: the finishing stages, the sign-off runs, the Vt ECO, the own checks and the views of this database have not run, and the build folder keeps the route for the next `make signoff`.
 - Release 1.1: `signoff run signoff/alf_est.toml --release` ends `SIGNOFF PASS alf_est: 29 passed`, and the Vt ECO's release run `SIGNOFF PASS alf_est_eco: 30 passed`; the own clock-skew check failed on it (144.9 ps at SS against 52 ps).
 - Ninth routing run (flow of commit 9cfb301): the ECO stage's second round balances the registers' clock groups, and the own skew check passes (38.4 ps at SS, 38.0 ps at FF). Its record run on commit b1f55ff ends `SIGNOFF PASS alf_est: 27 passed` (setup +4.5 ps at SS, hold +6.3 ps at FF). The Vt ECO on it (commit eeadd10, `runs/vt_eco.rst`) swapped 17,064 cells to 81.94% RVT, and its record run ends `SIGNOFF PASS alf_est_eco: 28 passed` (setup +4.5 ps, hold +7.9 ps). Neither configuration's release run was made on this database, and its hand-off views were not built.
 - The ECO stage (`runs/tenth_routing.rst`, `runs/eleventh_routing.rst`): each round repairs on the extraction of its input route, balancing the clock groups, giving wires over 150 um repeaters and repairing slew, setup and hold to their margins, then routes the whole block again; a round whose input meets the sign-off's limits and the own skew limit passes it on. Keeping the untouched wires in the round's route was no faster. In the eleventh run the first round's route met slew and hold but read setup 16.2 ps short at SS on its extraction, and the second round's route was stopped at the end of the session. A cold `make signoff` takes about 14 hours here (estimated from the twelfth run: 5 h 5 min to the end of the flow's detailed route, 3 h 56 min for the first ECO round, as much for a second, and about 1 h 15 min for the checks in earlier runs), more than a session, so it rests on the build folder surviving from one session to the next.
@@ -50,8 +50,8 @@ Open:
 
 - One `make signoff` from a clean checkout has not yet run to its end with every check passing (`runs/clean_rebuild.rst`, `runs/tenth_routing.rst`, `runs/twelfth_routing.rst`). On this machine a cold rebuild takes longer than a working session: detailed routing runs three times (the flow's route and one route of the whole block in each round of the ECO stage), each 3 h 20 min to 3 h 40 min in the twelfth run. The stage keys let a later `make signoff` from a clean checkout keep every stage that the build folder holds with unchanged inputs, and the ECO stage keeps a round whose input and sources are unchanged. A repair before detailed routing was measured and not taken (hold moves up to 24 ps and slew from 0 to 59 pins between global routing and extraction, `runs/eleventh_routing.rst`); the next step is the setup loss of the ECO round's route (`runs/eleventh_routing.rst`, Next).
 - Margins under the flow's own: hold at FF +6.3 ps on the ninth run (the flow's 10 ps hold margin was met on the flow's extraction, +10.7 ps); setup +4.5 ps at SS; after the Vt ECO the worst data slew at SS is 311.3 ps against 320, since the ECO's own checks time setup and hold, not slew.
-- The ECO round's long-wire repair past the statistics SRAM row (twelfth run): its buffers sit one or more SRAMs away from their loads, and the router takes those wires round the north end of the SRAMs, far slower than the repair's estimate. The round's route of the whole block is the default; keeping the untouched wires (`FLOW_ECO_KEEP_WIRES=1`) was no faster and is tested only on the small design (`make eco-route-probe`).
-- A layout of the present RTL, its two record and release runs and its hand-off views. Its LEF will be the first of the block with the pin cut-outs, and the first of the block that the pin access check reads (`runs/views_access.rst`).
+- The detour split runs only in the ECO stage's second round, so that the first round's route of the present RTL was kept (`runs/twelfth_routing.rst`, Next). The round's route of the whole block is the default; keeping the untouched wires (`FLOW_ECO_KEEP_WIRES=1`) was no faster and is tested only on the small design (`make eco-route-probe`).
+- The sign-off of the present RTL: the finishing stages, the block's and the Vt ECO's sign-off runs, their record and release runs, the own checks and the hand-off views of the twelfth run's second-round route. Its LEF will be the first of the block with the pin cut-outs, and the first of the block that the pin access check reads (`runs/views_access.rst`).
 - Two mutant survivors in the solver have no test that the mutation check counts (`doc/verification.rst`).
 
 Release 1.0 (commit 2b0aaa7, seventh routing run) was not signed off.
@@ -94,8 +94,8 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It checks the model and that the cases are up to date, runs the ECO route probe (`make eco-route-probe`, about 3 minutes on the platform's small design) and the abstract's pin access probe (`make views-access-probe`, about a minute), runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. The flow of CI (`make ci-flow`) runs in `build/flow_ci`, apart from the real flow, and its global placement is neither timing-driven nor routability-driven, because its checks judge the constraints, floorplan, pins, chains and taps and not the timing. Its four checks run side by side. `make place` and `make signoff` keep the settings of `flow/config.mk`. CI passed all four steps in a clean clone with an empty HOME on 15 cores in 18.5 minutes on commit 64668f4, with synthesis taking 7.8 minutes, the floorplan 2.0, placement to the stitched chains 4.8 and the four checks 3.9 (`runs/ci_time.rst`), in 7 min 14 s on commit 84b6a8b on a faster machine of the same kind, in about 8 minutes on commit e899ee8 with a detailed route running beside it, in 14.5 minutes on commit 181bd63 beside two sign-off runs, in 9.4 minutes on commit ebfbe5d beside one, in 8.0 minutes on commit b1f55ff beside one, in 10.4 minutes (622 s) on commit e4fe587 on a new, slower machine of the same kind beside the flow's placement at 8 threads, and in 9.9 minutes (595 s, five steps and the ECO route probe) on commit 10a8cf9, beside the ECO stage's detailed route for its first 6 minutes, in 17.2 minutes (seven steps) on commit 060c20b beside the flow's global routing and the start of its detailed routing, and in 16.0 minutes (seven steps) on commit f650f16 beside single-thread timing sessions. Before the split it took 51 minutes on commit 8a61694, 27 of them in the placer's timing-driven resizing.
+It checks the model and that the cases are up to date, runs the ECO route probe (`make eco-route-probe`, about 3 minutes on the platform's small design) and the abstract's pin access probe (`make views-access-probe`, about a minute), runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. The flow of CI (`make ci-flow`) runs in `build/flow_ci`, apart from the real flow, and its global placement is neither timing-driven nor routability-driven, because its checks judge the constraints, floorplan, pins, chains and taps and not the timing. Its four checks run side by side. `make place` and `make signoff` keep the settings of `flow/config.mk`. CI passed all four steps in a clean clone with an empty HOME on 15 cores in 18.5 minutes on commit 64668f4, with synthesis taking 7.8 minutes, the floorplan 2.0, placement to the stitched chains 4.8 and the four checks 3.9 (`runs/ci_time.rst`), in 7 min 14 s on commit 84b6a8b on a faster machine of the same kind, in about 8 minutes on commit e899ee8 with a detailed route running beside it, in 14.5 minutes on commit 181bd63 beside two sign-off runs, in 9.4 minutes on commit ebfbe5d beside one, in 8.0 minutes on commit b1f55ff beside one, in 10.4 minutes (622 s) on commit e4fe587 on a new, slower machine of the same kind beside the flow's placement at 8 threads, and in 9.9 minutes (595 s, five steps and the ECO route probe) on commit 10a8cf9, beside the ECO stage's detailed route for its first 6 minutes, in 17.2 minutes (seven steps) on commit 060c20b beside the flow's global routing and the start of its detailed routing, in 16.0 minutes (seven steps) on commit f650f16 beside single-thread timing sessions, and in 15.1 minutes (908 s, seven steps) on commit 28f855d beside the ECO stage's second-round repair. Before the split it took 51 minutes on commit 8a61694, 27 of them in the placer's timing-driven resizing.
 
-`make signoff` runs the flow from a clean checkout to the GDS, including the ECO stage's two rounds on the routed database, then the whole `signoff run` and the project's own checks on the final database and netlist. First, `make flow-restore` compares each stage's key (the content of its repository inputs, the flow settings and thread counts, the tool versions and the platform flow's files, `scripts/flow_stages.py`) with the key kept in the build folder: stages with unchanged keys are kept and their files' dates moved past the checkout's, in their old order; the first changed stage and all later ones are removed and built again. The ECO stage keys its rounds by the content of their sources and settings, and starts again when the detailed route changes. Thread counts are pinned (8 up to global routing, 14 from detailed routing on), since a run repeats exactly only at the same count. The checks then run in three groups side by side: the block's `signoff run`; the Vt ECO on a copy of the closed database with its own sign-off run (`make eco`), then the hand-off views of the ECO's database with their port check (`make views`); and the own checks, the four-state check on RTL and netlist (`make xcheck`, `make xcheck-netlist`), the scan shift through all chains (`make scan-shift`), clock skew and insertion at both corners, utilization against the frozen outline and the Vt shares. Each check's log, result and minutes go to `build/signoff_logs`, and the target fails if any of them failed. `SIGNOFF_ARGS` passes options such as `--release` or `-j` to both sign-off runs; a release run compares the figures with `runs/signoff.csv`, which the record runs write. Each ECO round extracts its input in a session of its own and repairs on that extraction (`flow/eco.tcl`): a route that meets the sign-off's limits and the own skew limit there is passed on unchanged, else the round balances the clock groups, repairs to its margins and routes the whole block again (`flow/eco_route.tcl`; `FLOW_ECO_KEEP_WIRES=1` keeps the untouched nets' wires instead, which was no faster on this block). The second round repairs what the first round's route left.
+`make signoff` runs the flow from a clean checkout to the GDS, including the ECO stage's two rounds on the routed database, then the whole `signoff run` and the project's own checks on the final database and netlist. First, `make flow-restore` compares each stage's key (the content of its repository inputs, the flow settings and thread counts, the tool versions and the platform flow's files, `scripts/flow_stages.py`) with the key kept in the build folder: stages with unchanged keys are kept and their files' dates moved past the checkout's, in their old order; the first changed stage and all later ones are removed and built again. The ECO stage keys its rounds by the content of their sources and settings, and starts again when the detailed route changes. Thread counts are pinned (8 up to global routing, 14 from detailed routing on), since a run repeats exactly only at the same count. The checks then run in three groups side by side: the block's `signoff run`; the Vt ECO on a copy of the closed database with its own sign-off run (`make eco`), then the hand-off views of the ECO's database with their port check (`make views`); and the own checks, the four-state check on RTL and netlist (`make xcheck`, `make xcheck-netlist`), the scan shift through all chains (`make scan-shift`), clock skew and insertion at both corners, utilization against the frozen outline and the Vt shares. Each check's log, result and minutes go to `build/signoff_logs`, and the target fails if any of them failed. `SIGNOFF_ARGS` passes options such as `--release` or `-j` to both sign-off runs; a release run compares the figures with `runs/signoff.csv`, which the record runs write. Each ECO round extracts its input in a session of its own and repairs on that extraction (`flow/eco.tcl`): a route that meets the sign-off's limits and the own skew limit there is passed on unchanged, else the round balances the clock groups, repairs to its margins and routes the whole block again (`flow/eco_route.tcl`; `FLOW_ECO_KEEP_WIRES=1` keeps the untouched nets' wires instead, which was no faster on this block). The second round repairs what the first round's route left and, before its route, splits nets whose global routes detour far beyond the way from driver to load (`flow/eco_detour.tcl`).
 
 Other targets: `make bench`, `make mutants`, `make model-test`, `make cases`, `make lint`, `make synth`, `make place`, `make place-timing`, `make flow-cts`, `make flow-grt`, `make flow-route`, `make flow-eco` (the ECO stage's rounds on the routed database, each skipped while its sources and input are those of its last run), `make eco-route-probe`, `make flow-final`, `make ci-flow`, `make check-clocks`, `make flow-image`, `make views` (the hand-off views of the Vt ECO's database, or of the one given as `VIEWS_ODB`, in `build/views`, with the port check and the pin access check `make views-check`), `make views-check-selftest`, `make views-access` (the pin access check alone, on `VIEWS_ACCESS_LEF`), `make views-access-selftest`, `make views-access-probe` (both on the platform's small design with the block's pin plan, about a minute), `make eco` (the Vt ECO on a copy of the closed database, its Vt checks and its own sign-off run, `signoff/alf_est_eco.toml`) and `make eco-dev` (the same swap and checks on the clock-tree database with placement parasitics).
