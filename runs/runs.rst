@@ -571,7 +571,7 @@ before the clock tree. Area is the standard-cell area without the macros.
      - ``twelfth_routing.rst``
    * - twelfth routing, ECO stage: the second round with the detour split, from a clean clone of commit 28f855d with the first round kept
      - 28f855d
-     - ECO stage's second round routed (4 h 34 min); finishing stages and checks stopped (session's end)
+     - ECO stage's second round routed (4 h 34 min), finishing stages to the GDS; checks stopped (session's end)
      - +11.5 (second round's route, extracted with the flow's rules)
      - 0.0
      - +6.3 (same extraction)

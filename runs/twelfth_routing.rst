@@ -301,9 +301,11 @@ routed picture of the second round (``5_2_route.odb``):
 .. image:: twelfth_routing_eco2_routed.png
    :width: 70%
 
-The same ``make signoff`` then started the finishing stages at 13:36 UTC;
-they and the sign-off checks were stopped at the end of the session, before
-any result.
+The same ``make signoff`` then ran the finishing stages, which wrote
+``6_final.odb`` and the GDS at 13:51 UTC; the flow's final report
+(``6_finish.rpt``) reads setup +11.55 ps, total negative slack 0 and no
+slew or capacitance violation. The sign-off checks started at 13:51 and
+were stopped at the end of the session, before any result.
 
 Not done
 --------
@@ -311,10 +313,10 @@ Not done
 The block and Vt ECO sign-off runs, the own checks and the hand-off views
 of this database have not run, and no record or release run of the present
 RTL exists. The build folder holds the second round's route
-(``5_2_route.odb``) and both rounds' keys, so a later ``make signoff``
-from a clean checkout of the same sources keeps every stage up to the ECO
-stage and starts at the finishing stages (about 1 h 30 min with the
-checks in earlier runs).
+(``5_2_route.odb``), both rounds' keys and the finishing stages' results,
+so a later ``make signoff`` from a clean checkout of the same sources keeps
+every stage up to the ECO stage (about 1 h 15 min for the checks in earlier
+runs).
 
 Next
 ----

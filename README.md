@@ -8,7 +8,7 @@ The routed block of the ninth routing run (`runs/ninth_routing.rst`): the eight 
 
 **Status: not signed off.** The RTL changed at commit 3547bdf (the activity index, `CORE_RESET` at the end of a configuration reset, and a cancelled clip trial that was kept, each with a test that fails on the RTL before it), and no layout of the present RTL has been finished. Release 1.1 (commit 181bd63, eighth routing run) is the last release, and the ninth routing run the last database that passed both record runs. Both are of the RTL before commit 3547bdf, and the figures below are theirs. Signing off needs one `make signoff` from a clean checkout with every check passing, and on one database the block's sign-off, the Vt ECO's sign-off and every own check passing together.
 
-- Twelfth routing run (`runs/twelfth_routing.rst`): the first layout of the present RTL, by `make signoff SIGNOFF_ARGS='--record -j 4'` from clean clones with the stages of earlier sessions kept. The flow's detailed route had 0 violations. The ECO stage's first round routed the block again with 0 violations, but its extraction read setup -76.3 ps, hold -10.5 ps and 38 pins over the slew limit: its wire buffers drive wires that the global router takes round the north end of the statistics SRAM row (one net 314 um long for 128 um between buffer and load), which the repair's Steiner estimates do not see. The second round (flow of commit 28f855d) therefore splits, after its repair and incremental global route, every net whose guide path to a load is at least 150 um and 1.4 times the Manhattan distance (143 nets, then 1, then none), and its route of the whole block ended with 0 violations in 4 h 34 min. On the flow's own extraction that route reads setup +11.5 ps, hold +6.3 ps, no pin over the slew or capacitance limit and register skew 37.6 ps at SS and 46.4 ps at FF. These are the flow's figures: the finishing stages, the sign-off runs, the Vt ECO, the own checks and the views of this database have not run, and the build folder keeps the route for the next `make signoff`.
+- Twelfth routing run (`runs/twelfth_routing.rst`): the first layout of the present RTL, by `make signoff SIGNOFF_ARGS='--record -j 4'` from clean clones with the stages of earlier sessions kept. The flow's detailed route had 0 violations. The ECO stage's first round routed the block again with 0 violations, but its extraction read setup -76.3 ps, hold -10.5 ps and 38 pins over the slew limit: its wire buffers drive wires that the global router takes round the north end of the statistics SRAM row (one net 314 um long for 128 um between buffer and load), which the repair's Steiner estimates do not see. The second round (flow of commit 28f855d) therefore splits, after its repair and incremental global route, every net whose guide path to a load is at least 150 um and 1.4 times the Manhattan distance (143 nets, then 1, then none), and its route of the whole block ended with 0 violations in 4 h 34 min. On the flow's own extraction that route reads setup +11.5 ps, hold +6.3 ps, no pin over the slew or capacitance limit and register skew 37.6 ps at SS and 46.4 ps at FF. The finishing stages wrote the GDS, and the flow's final report reads setup +11.55 ps with no slew or capacitance violation. These are the flow's figures: the sign-off runs, the Vt ECO, the own checks and the views of this database have not run, and the build folder keeps the route for the next `make signoff`.
 - Release 1.1: `signoff run signoff/alf_est.toml --release` ends `SIGNOFF PASS alf_est: 29 passed`, and the Vt ECO's release run `SIGNOFF PASS alf_est_eco: 30 passed`; the own clock-skew check failed on it (144.9 ps at SS against 52 ps).
 - Ninth routing run (flow of commit 9cfb301): the ECO stage's second round balances the registers' clock groups, and the own skew check passes (38.4 ps at SS, 38.0 ps at FF). Its record run on commit b1f55ff ends `SIGNOFF PASS alf_est: 27 passed` (setup +4.5 ps at SS, hold +6.3 ps at FF). The Vt ECO on it (commit eeadd10, `runs/vt_eco.rst`) swapped 17,064 cells to 81.94% RVT, and its record run ends `SIGNOFF PASS alf_est_eco: 28 passed` (setup +4.5 ps, hold +7.9 ps). Neither configuration's release run was made on this database, and its hand-off views were not built.
 - The ECO stage (`runs/tenth_routing.rst`, `runs/eleventh_routing.rst`): each round repairs on the extraction of its input route, balancing the clock groups, giving wires over 150 um repeaters and repairing slew, setup and hold to their margins, then routes the whole block again; a round whose input meets the sign-off's limits and the own skew limit passes it on. Keeping the untouched wires in the round's route was no faster. In the eleventh run the first round's route met slew and hold but read setup 16.2 ps short at SS on its extraction, and the second round's route was stopped at the end of the session. A cold `make signoff` takes about 14 hours here (estimated from the twelfth run: 5 h 5 min to the end of the flow's detailed route, 3 h 56 min for the first ECO round, as much for a second, and about 1 h 15 min for the checks in earlier runs), more than a session, so it rests on the build folder surviving from one session to the next.
@@ -51,7 +51,7 @@ Open:
 - One `make signoff` from a clean checkout has not yet run to its end with every check passing (`runs/clean_rebuild.rst`, `runs/tenth_routing.rst`, `runs/twelfth_routing.rst`). On this machine a cold rebuild takes longer than a working session: detailed routing runs three times (the flow's route and one route of the whole block in each round of the ECO stage), each 3 h 20 min to 3 h 40 min in the twelfth run. The stage keys let a later `make signoff` from a clean checkout keep every stage that the build folder holds with unchanged inputs, and the ECO stage keeps a round whose input and sources are unchanged. A repair before detailed routing was measured and not taken (hold moves up to 24 ps and slew from 0 to 59 pins between global routing and extraction, `runs/eleventh_routing.rst`); the next step is the setup loss of the ECO round's route (`runs/eleventh_routing.rst`, Next).
 - Margins under the flow's own: hold at FF +6.3 ps on the ninth run (the flow's 10 ps hold margin was met on the flow's extraction, +10.7 ps); setup +4.5 ps at SS; after the Vt ECO the worst data slew at SS is 311.3 ps against 320, since the ECO's own checks time setup and hold, not slew.
 - The detour split runs only in the ECO stage's second round, so that the first round's route of the present RTL was kept (`runs/twelfth_routing.rst`, Next). The round's route of the whole block is the default; keeping the untouched wires (`FLOW_ECO_KEEP_WIRES=1`) was no faster and is tested only on the small design (`make eco-route-probe`).
-- The sign-off of the present RTL: the finishing stages, the block's and the Vt ECO's sign-off runs, their record and release runs, the own checks and the hand-off views of the twelfth run's second-round route. Its LEF will be the first of the block with the pin cut-outs, and the first of the block that the pin access check reads (`runs/views_access.rst`).
+- The sign-off of the present RTL: the block's and the Vt ECO's sign-off runs, their record and release runs, the own checks and the hand-off views of the twelfth run's second-round route. Its LEF will be the first of the block with the pin cut-outs, and the first of the block that the pin access check reads (`runs/views_access.rst`).
 - Two mutant survivors in the solver have no test that the mutation check counts (`doc/verification.rst`).
 
 Release 1.0 (commit 2b0aaa7, seventh routing run) was not signed off.
