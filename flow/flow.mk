@@ -144,6 +144,22 @@ FLOW_ECO2_SOURCES = flow/eco2_run.tcl flow/eco_detour.tcl
 FLOW_ECO2_SETTINGS = detour_length=$(FLOW_ECO_DETOUR_LENGTH) detour_ratio=$(FLOW_ECO_DETOUR_RATIO) \
   detour_passes=$(FLOW_ECO_DETOUR_PASSES) detour_buffer=$(FLOW_ECO_DETOUR_BUFFER)
 
+# The third round mends register clock pins whose slew at the typical
+# corner is over the sign-off's bar (60 ps on asap7, clock_slew_ps), which
+# the flow's slow and fast corners do not time (flow/eco3_run.tcl): a clock
+# buffer midway between the leaf driver and those pins, in a session that
+# loads the typical libraries alone. Its route keeps every other wire. The
+# margin lies under the bar by the 5 ps that the twelfth run's pin was over.
+FLOW_ECO2_ODB = $(FLOW_RESULTS)/5_2_route_eco2.odb
+FLOW_ECO3_DONE = $(FLOW_RESULTS)/5_2_route_eco3.done
+FLOW_CLOCK_SLEW_LIMIT = 60
+FLOW_CLOCK_SLEW_MARGIN = 5
+FLOW_CLOCK_SLEW_BUFFER = BUFx4_ASAP7_75t_L
+FLOW_ECO3_SOURCES = flow/eco3_run.tcl
+FLOW_ECO3_SETTINGS = clock_slew_limit=$(FLOW_CLOCK_SLEW_LIMIT) clock_slew_margin=$(FLOW_CLOCK_SLEW_MARGIN) \
+  clock_slew_buffer=$(FLOW_CLOCK_SLEW_BUFFER)
+FLOW_TT_LIB_FILES = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
+
 # $(call eco_repair,round label,input database,log and file stem,repair script)
 eco_repair = $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=$(3)_rcx \
     ECO_EXTRACT_ODB=$(2) ECO_SPEF=$(abspath $(FLOW_RESULTS))/$(3).spef && \
@@ -157,6 +173,15 @@ eco_repair = $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LO
 # $(call eco_route,round log stem,input database,changes file)
 # With the untouched wires kept: on DRT-1231 once more with the named pins'
 # nets opened too; then the whole block. Else the whole block at once.
+# The third round's few buffers are routed with the other wires kept,
+# whatever FLOW_ECO_KEEP_WIRES says.
+eco_route_kept = $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=$(1) \
+    ECO_ROUTE_INPUT=$(2) ECO_ROUTE_CHANGES=$(3) ECO_ROUTE_FULL=0 || \
+  { grep -q 'DRT-1231' $(abspath $(FLOW_LOGS))/$(1).log && \
+    echo "ECO stage: pins without access points ($(1)); their nets are opened and routed again" && \
+    $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=$(1)_open \
+    ECO_ROUTE_INPUT=$(2) ECO_ROUTE_CHANGES=$(3) ECO_ROUTE_FULL=0 ECO_ROUTE_OPEN_FROM=$(abspath $(FLOW_LOGS))/$(1).log; }
+
 ifeq ($(FLOW_ECO_KEEP_WIRES),1)
 eco_route = $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=$(1) \
     ECO_ROUTE_INPUT=$(2) ECO_ROUTE_CHANGES=$(3) ECO_ROUTE_FULL=0 || \
@@ -175,14 +200,15 @@ endif
 flow-eco:
 	test -f $(FLOW_ROUTE_ODB)
 	route=$(call sum,$(FLOW_ROUTE_ODB)); \
-	if [ "$$route" != "$$(cat $(FLOW_ECO_DONE).odb 2>/dev/null)" ] && [ "$$route" != "$$(cat $(FLOW_ECO2_DONE).odb 2>/dev/null)" ]; then \
+	if [ "$$route" != "$$(cat $(FLOW_ECO_DONE).odb 2>/dev/null)" ] && [ "$$route" != "$$(cat $(FLOW_ECO2_DONE).odb 2>/dev/null)" ] \
+	  && [ "$$route" != "$$(cat $(FLOW_ECO3_DONE).odb 2>/dev/null)" ]; then \
 	  echo "ECO stage: new detailed route"; cp $(FLOW_ROUTE_ODB) $(FLOW_DRT_ODB); \
-	  rm -f $(FLOW_ECO_DONE) $(FLOW_ECO_DONE).odb $(FLOW_ECO2_DONE) $(FLOW_ECO2_DONE).odb; fi; \
+	  rm -f $(FLOW_ECO_DONE) $(FLOW_ECO_DONE).odb $(FLOW_ECO2_DONE) $(FLOW_ECO2_DONE).odb $(FLOW_ECO3_DONE) $(FLOW_ECO3_DONE).odb; fi; \
 	key=$$( (cat $(FLOW_ECO_SOURCES); echo '$(FLOW_ECO_SETTINGS)') | sha256sum | cut -d' ' -f1); \
 	if [ -f $(FLOW_ECO1_ODB) ] && [ "$$(cat $(FLOW_ECO_DONE) 2>/dev/null)" = "$$key" ]; then \
 	  echo "ECO stage, first round up to date"; \
 	else \
-	  rm -f $(FLOW_ECO_DONE) $(FLOW_ECO_DONE).odb $(FLOW_ECO2_DONE) $(FLOW_ECO2_DONE).odb && \
+	  rm -f $(FLOW_ECO_DONE) $(FLOW_ECO_DONE).odb $(FLOW_ECO2_DONE) $(FLOW_ECO2_DONE).odb $(FLOW_ECO3_DONE) $(FLOW_ECO3_DONE).odb && \
 	  $(call eco_repair,ECO round 1,5_2_route_drt.odb,5_2_route_eco,flow/eco_run.tcl) && \
 	  { $(call eco_route,5_2_route_eco_drt,5_2_route_eco_grt.odb,5_2_route_eco.changes); } && \
 	  cp $(FLOW_ROUTE_ODB) $(FLOW_ECO1_ODB) && \
@@ -193,11 +219,31 @@ flow-eco:
 	if [ "$$(cat $(FLOW_ECO2_DONE) 2>/dev/null)" = "$$key2" ]; then \
 	  echo "ECO stage, second round up to date"; \
 	else \
-	  rm -f $(FLOW_ECO2_DONE) $(FLOW_ECO2_DONE).odb && \
+	  rm -f $(FLOW_ECO2_DONE) $(FLOW_ECO2_DONE).odb $(FLOW_ECO3_DONE) $(FLOW_ECO3_DONE).odb && \
 	  $(call eco_repair,ECO round 2,5_2_route_eco1.odb,5_2_route_eco2,flow/eco2_run.tcl) && \
 	  { $(call eco_route,5_2_route_eco2_drt,5_2_route_eco2_grt.odb,5_2_route_eco2.changes); } && \
+	  cp $(FLOW_ROUTE_ODB) $(FLOW_ECO2_ODB) && \
 	  echo $(call sum,$(FLOW_ROUTE_ODB)) > $(FLOW_ECO2_DONE).odb && \
-	  echo "$$key2" > $(FLOW_ECO2_DONE); \
+	  echo "$$key2" > $(FLOW_ECO2_DONE) || exit 1; \
+	fi; \
+	if [ ! -f $(FLOW_ECO2_ODB) ] || [ "$(call sum,$(FLOW_ECO2_ODB))" != "$$(cat $(FLOW_ECO2_DONE).odb)" ]; then \
+	  if [ "$(call sum,$(FLOW_ROUTE_ODB))" = "$$(cat $(FLOW_ECO2_DONE).odb)" ]; then cp $(FLOW_ROUTE_ODB) $(FLOW_ECO2_ODB); \
+	  else echo "ECO stage: the second round's route is neither kept nor the present route"; exit 1; fi; \
+	fi; \
+	key3=$$( (echo "$$key2"; echo "round 3"; cat $(FLOW_ECO3_SOURCES); echo '$(FLOW_ECO3_SETTINGS)') | sha256sum | cut -d' ' -f1); \
+	if [ "$$(cat $(FLOW_ECO3_DONE) 2>/dev/null)" = "$$key3" ]; then \
+	  echo "ECO stage, third round up to date"; \
+	else \
+	  rm -f $(FLOW_ECO3_DONE) $(FLOW_ECO3_DONE).odb && \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_2_route_eco3_rcx \
+	    ECO_EXTRACT_ODB=5_2_route_eco2.odb ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_2_route_eco3.spef && \
+	  $(ORFS_ROUTE) CORNERS=tt TT_LIB_FILES='$(FLOW_TT_LIB_FILES)' run RUN_SCRIPT=$(abspath flow/eco3_run.tcl) \
+	    RUN_LOG_NAME_STEM=5_2_route_eco3 ECO_LABEL='ECO round 3' ECO_INPUT=5_2_route_eco2.odb ECO_STEM=5_2_route_eco3 \
+	    ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_2_route_eco3.spef ECO_CLOCK_SLEW_LIMIT=$(FLOW_CLOCK_SLEW_LIMIT) \
+	    ECO_CLOCK_SLEW_MARGIN=$(FLOW_CLOCK_SLEW_MARGIN) ECO_CLOCK_SLEW_BUFFER=$(FLOW_CLOCK_SLEW_BUFFER) && \
+	  { $(call eco_route_kept,5_2_route_eco3_drt,5_2_route_eco3_grt.odb,5_2_route_eco3.changes); } && \
+	  echo $(call sum,$(FLOW_ROUTE_ODB)) > $(FLOW_ECO3_DONE).odb && \
+	  echo "$$key3" > $(FLOW_ECO3_DONE); \
 	fi
 
 # The ECO route's probe on the platform's small design (tests/eco_route):
