@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/alf_est.toml
 
-.PHONY: all cases model-test lint bench mutants xcheck xcheck-netlist scan-shift early ci signoff signoff-run \
+.PHONY: all cases model-test lint bench mutants xcheck xcheck-netlist scan-shift early ci signoff signoff-run rtl-stand-in rtl-stand-in-selftest \
   clocks-final utilization-final vt-final clean
 
 all: bench
@@ -70,8 +70,8 @@ ci:
 # four did not. Every check runs, each log goes to build/signoff_logs, and
 # the target fails at the end if any of them failed. Items in
 # signoff/pending leave the sign-off runs OPEN.
-SIGNOFF_GROUPS = 'signoff-run' 'eco views' 'xcheck xcheck-netlist scan-shift clocks-final utilization-final vt-final'
-SIGNOFF_CHECKS = signoff-run xcheck xcheck-netlist scan-shift clocks-final utilization-final vt-final eco views
+SIGNOFF_GROUPS = 'signoff-run' 'eco views' 'xcheck xcheck-netlist scan-shift clocks-final utilization-final vt-final rtl-stand-in'
+SIGNOFF_CHECKS = signoff-run xcheck xcheck-netlist scan-shift clocks-final utilization-final vt-final rtl-stand-in eco views
 
 signoff:
 	$(MAKE) --no-print-directory flow-restore
@@ -110,6 +110,33 @@ utilization-final:
 
 vt-final:
 	$(MAKE) --no-print-directory check-vt AREA_ODB=$(FLOW_FINAL_ODB)
+
+# STAND-IN FOR THE SIGN-OFF'S RTL COMPARISON (signoff/pending, a 'tool:' row)
+# In the twelfth routing run the sign-off's rtl check failed on 6_final.odb
+# and passed on the ECO stage's route before the finishing stages, whose
+# logic netlist is the same: the finishing stages add physical-only cells and
+# connect supply pins. This target runs the sign-off's rtl check on the ECO
+# stage's route (RTL_ROUTE_ODB), and compares the logic netlists of that
+# database and the final one (scripts/netlist_dump.tcl, scripts/netlist_same.py):
+# instances, masters and the nets of every signal pin and port must be equal.
+# make rtl-stand-in-selftest shows the comparison failing on changed netlists.
+RTL_ROUTE_ODB = $(FLOW_RESULTS)/5_2_route.odb
+RTL_STAND_IN = build/rtl_stand_in
+
+rtl-stand-in:
+	rm -rf $(RTL_STAND_IN) && mkdir -p $(RTL_STAND_IN)
+	test -f $(RTL_ROUTE_ODB) && test -f $(FLOW_FINAL_ODB)
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/netlist_dump.tcl) RUN_LOG_NAME_STEM=netlist_dump_route \
+	  CHECK_ODB=$(abspath $(RTL_ROUTE_ODB)) NETLIST_OUT=$(abspath $(RTL_STAND_IN))/route.txt
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/netlist_dump.tcl) RUN_LOG_NAME_STEM=netlist_dump_final \
+	  CHECK_ODB=$(abspath $(FLOW_FINAL_ODB)) NETLIST_OUT=$(abspath $(RTL_STAND_IN))/final.txt
+	$(PYTHON) scripts/netlist_same.py $(RTL_STAND_IN)/route.txt $(RTL_STAND_IN)/final.txt
+	$(SIGNOFF) run $(CONFIG) --only rtl -D stage=$(basename $(notdir $(RTL_ROUTE_ODB))) --out build/signoff_rtl_route \
+	  | tee $(RTL_STAND_IN)/rtl_route.log
+	grep -q '^PASS  rtl ' $(RTL_STAND_IN)/rtl_route.log
+
+rtl-stand-in-selftest:
+	$(PYTHON) scripts/netlist_same.py --selftest
 
 clean:
 	rm -rf build/*

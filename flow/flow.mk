@@ -89,8 +89,9 @@ flow-stages-test:
 	$(PYTHON_EXE) scripts/test_flow_stages.py
 
 # ECO STAGE
-# Between detailed routing and the finishing stages, in up to two rounds of
-# the same repair (flow/eco.tcl). A detailed route that neither round wrote
+# Between detailed routing and the finishing stages, in two rounds of the
+# same repair (flow/eco.tcl) and a third for the clock pins' slew at the
+# typical corner (flow/eco3_run.tcl). A detailed route that no round wrote
 # is first saved as 5_2_route_drt.odb. Each round extracts its input in a
 # session of its own (flow/eco_extract.tcl) and repairs on that extraction
 # in a second session: a route that meets the sign-off's limits passes
