@@ -580,3 +580,14 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 
      - 
      - ``twelfth_routing.rst``
+   * - twelfth routing, sign-off of the second round's database, from a clean clone of commit a41936d with every stage kept; ECO stage's third round started
+     - a41936d, ed42eeb
+     - sign-off runs of the block (SIGNOFF FAIL: clocks, one clock pin at 65.4 ps at TT; rtl) and of the Vt ECO (same two), own checks passed; third round's route not ended (session's end)
+     - +11.5 (sign-off, SS)
+     - 0.0
+     - +6.5 (sign-off, FF)
+     - 0
+     - 0, sign-off ``drc`` and ``routing`` pass
+     - 95,084 (synthesis), 106,611 routed logic cells
+     - 15,950
+     - ``twelfth_routing.rst``

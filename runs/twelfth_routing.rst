@@ -307,27 +307,202 @@ The same ``make signoff`` then ran the finishing stages, which wrote
 slew or capacitance violation. The sign-off checks started at 13:51 and
 were stopped at the end of the session, before any result.
 
+Sign-off of the second round's database
+---------------------------------------
+
+``make signoff SIGNOFF_ARGS='--record -j 4'`` from a clean clone of commit
+a41936d at 14:09 UTC, with the build folder of the run above. It kept
+synthesis to detailed routing by their keys ("every stage's key is kept, no
+stage is redone") and both ECO rounds ("up to date"); of the finishing
+stages it merged the GDS again (by the files' dates), and the checks started
+at 14:26. The own checks all passed:
+
+========================= =====================================================
+Own check                 Result
+========================= =====================================================
+``xcheck``                RTL, three reset orders, no control output unknown
+``xcheck-netlist``        routed netlist, the same three orders (184 s)
+``scan-shift``            17,869 flops and the lockup latch in chains of 1,116
+                          to 1,117, 1,181 cycles shifted, 1,027 ``scan_out``
+                          bits compared, ``SCAN SHIFT PASS``
+``clocks-final``          ``core_clk`` register skew 37.6 ps at SS, 47.0 ps at
+                          FF (limit 52), insertion 478.3 ps mean at SS
+``utilization-final``     56.94% of the core less the macros, 106,611 logic
+                          cells
+``vt-final``              SLVT 7.53% of cells (limit 25%), RVT 65.6%, LVT 26.8%
+========================= =====================================================
+
+The block's sign-off run (``build/signoff_full``, 1 h 44 min) ended::
+
+    FAIL  clocks       14 of 16 items passed, 2414 s
+            fail slew/func/TT: 65.449 ps (at most 60), u_stats.g_slice[2].addend_word[7]$_DFF_P_/CLK; 1 of 17870 pins over
+            fail slew/shift/TT: 65.449 ps (at most 60), u_stats.g_slice[2].addend_word[7]$_DFF_P_/CLK; 1 of 17870 pins over
+    FAIL  rtl          4 of 6 items passed, 4808 s
+            fail registers: 2689 of 17981 registers' next states differ from the RTL: g_lane[0].u_lane.g_acc[3].g_used.u_acc_gate.enable, g_lane[10].u_lane.g_acc[3].g_used.u_acc_gate.enable, ...
+            error macros: 3 of 1187 macro inputs are undecided, with differences elsewhere: u_solve_mem.u_ram/addr_in[2], u_solve_mem.u_ram/addr_in[3], u_solve_mem.u_ram/addr_in[4]
+    SIGNOFF FAIL alf_est (not signed off): 25 passed; failed: rtl, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed, among them ``slack`` (36 of 36), ``electrical``,
+``routing``, ``drc`` (105 of 522 windows), ``lvs``, ``equiv``, ``gatesim``
+(22 of 22), ``ir`` and ``mutants`` (28 of 30 and 20 of 20, the two solver
+survivors). Its figures, which ``--record`` wrote to ``runs/signoff.csv``:
+
+========================================= ===========================================
+Figure                                    Sign-off run of the second round's database
+========================================= ===========================================
+setup at SS                               +11.5 ps (``u_stats.g_slice[2].addend_word[97]``
+                                          to ``chunk_word[111]``)
+hold at FF                                +6.5 ps (``u_blocksum.u_square.product[9]`` to
+                                          ``u_blocksum.energy[9]``); +8.0 ps at SS
+port registers from their clock's mean    12.5 ps (``core_clk``, SS), 13.5 ps (``cfg_clk``)
+data slew, worst                          290.5 ps at SS, 265.7 ps at TT (limit 320), no pin over
+clock-pin slew at TT                      65.4 ps, one pin over 60 (above)
+static IR drop                            1.24% on VDD, 1.24% on VSS
+power at TT in the workload               69.14 mW
+synthesis cells, wire length              95,084; 900,008 um
+========================================= ===========================================
+
+The Vt ECO on this database (``make eco``, same ``make signoff``) swapped
+17,391 cells to RVT (81.95% of cells, SLVT 5.77%) with setup +5.1 ps and hold
++11.2 ps on its own timing at SS. Its sign-off run failed the same two
+checks in the same way (clock-pin slew 65.455 ps at the same pin; ``rtl``
+with the same items) and passed the 22 that had ended (setup +5.1 ps at SS,
+hold +6.3 ps at FF in its timing reports). Its DRC and the hand-off views
+had not run when the run was stopped at 16:16 UTC to free the machine's
+memory for the third round's route below (see there); so the pin access
+check has still not read the block's own LEF.
+
+The clock pin
+-------------
+
+The pin's leaf net (``clknet_1_1__leaf_u_stats.g_slice[2].capture_clk_clone16``,
+behind a clone of the statistics slice's capture gate) has a BUFx8 at
+(128.25, 62.64) um beside its other flop, ``addend_word[4]`` at
+(124.04, 53.46), and ``addend_word[7]`` at (166.21, 56.97), 38 um east. On
+the sign-off's parasitics the BUFx8 drives 22.2 fF with 45.7 ps at its
+output and 74.3 ps at the far pin at SS, 18.6 ps of wire delay. The flow
+times only the slow and fast corners, and the clock tree's leaf clusters are
+bounded by the slow corner's slew, so nothing in the flow saw the typical
+corner's bar.
+
+Timed with the typical libraries alone on the second round's extraction, the
+worst of the 17,879 register and macro clock pins is that pin at 65.4 ps,
+the same as the sign-off's, and no other is over 50 ps. A swap of the leaf
+buffer and its parent to SLVT (same footprint, no new route) gives 63.5 ps;
+a BUFx12 or BUFx16f in SLVT, 60.0 and 57.9 ps (new footprints): the wire,
+not the drive, makes the slew, so a swap alone does not mend it.
+
+Hold around the pin, on the sign-off's parasitics at FF: into
+``addend_word[7]`` +37.0 ps, from it +53.8 ps; into ``addend_word[4]``
++14.6 ps, from it +52.5 ps.
+
+ECO stage, third round
+----------------------
+
+Commit ed42eeb adds a third round to the ECO stage (``flow/eco3_run.tcl``,
+``flow/flow.mk``). It extracts the second round's route in a session of its
+own, times it with the typical libraries alone, and gives each net with
+register or macro clock pins over 55 ps (the bar less a 5 ps margin) a
+BUFx4 clock buffer midway between the net's driver and those pins, driving
+them. Only the new buffers move in legalization; their nets and any net
+whose global route changes lose their wires, and the round's route keeps
+every other wire, with the DRT-1231 retry of the other rounds and no
+fallback to a route of the whole block. The first and second rounds keep
+their keys; the third keys on the second's key, its own source and its
+settings, and its input is the second round's route, now kept as
+``5_2_route_eco2.odb``.
+
+``make flow-eco`` in a clean clone of ed42eeb at 15:30 UTC kept
+both rounds and ran the third: one pin over, one buffer, placed at
+(147.49, 59.95) um and legalized at (162.65, 59.94) um, 3.7 um from the
+flop; 2 nets with new global routes, no other net's global route changed;
+on Steiner estimates for the two nets the worst clock-pin slew at TT was
+46.4 ps. Its route kept the wires of 106,680 nets and routed 2 again, but
+the router's first iteration still walks the whole block: 10% of it in
+19 min 51 s with 0 violations, at 21.9 GB. It was killed by the kernel's
+out-of-memory handler at 34 GB, with sign-off checks of the ``rtl`` stage
+search (below) and the Vt ECO's sign-off run beside it. It was started
+again at 16:16 UTC with nothing else large running.
+
+Register comparison with the RTL
+--------------------------------
+
+``rtl`` compares the final netlist with the RTL register by register. On
+this database it paired 2,689 registers with partners whose next states
+differ, among them the lanes' accumulator clock-gate enables of phase 3 in
+15 of the 18 lanes, and left 130 registers of the RTL and 76 of the netlist
+without partners (the lanes' ``load_3``, which the RTL reads through the
+clock gates' ``enable`` ports; the lanes' ``valid_1`` and ``valid_2``, which
+synthesis merged to lanes 5, 11 and 17; constant bits of
+``u_solver.u_seq.target_q``). ``equiv`` on the same run proved the final
+netlist equal to the synthesised one, register by register, and ``gatesim``
+passed the bench on both netlists.
+
+The same check on the same RTL and earlier databases of this run, each with
+``signoff run signoff/alf_est.toml --only rtl -D stage=STAGE``:
+
+=========================== ====== ==========================================
+Stage (database)            Result Compare points left to random cycles
+=========================== ====== ==========================================
+``1_synth``                 PASS   45 of 55,116 (classifier products)
+``3_place`` (scan stitched) PASS   44 of 55,116
+``4_cts`` (clock tree)      PASS   43 of 55,116
+``5_2_route_drt`` (flow)    PASS   45 of 55,116
+``5_2_route_eco1``          PASS   45 of 55,116
+``5_2_route_eco2``          PASS   45 of 55,116
+(second round's route)
+``6_final``                 FAIL   (above)
+=========================== ====== ==========================================
+
+The second round's route (``5_2_route_eco2.odb``, the same file as the
+``5_2_route.odb`` that the finishing stages read) passes, and the final
+database fails. Their logic netlists were compared with an own dump of
+each database (``scripts/netlist_dump.tcl``: every instance but fill, decap
+and tap cells, its master and the net on each signal pin, and every port's
+net): 106,620 instances and 395 ports, all equal
+(``scripts/netlist_same.py``). What differs is that the finishing stages
+add 160,833 physical-only cells and connect the supply pins of 8,590 cells
+that the ECO rounds added. The same comparison of the first round's route
+with the final database fails with 6,952 differences (the second round's
+buffers, ``_091401_`` B pin on ``net19059`` against ``detour125_net22169``
+first).
+
+So the check's verdict on the final database contradicts its own verdict on
+a database with the same logic, and ``equiv`` proves the final netlist equal
+to the synthesised one, on which ``rtl`` passes. The items ``registers`` and
+``macros`` of ``rtl`` are listed in ``signoff/pending`` as 'tool:' rows for
+both configurations. ``make rtl-stand-in`` stands in: it runs the
+sign-off's ``rtl`` on the ECO stage's route before the finishing stages and
+the own comparison of that route's logic netlist with the final one; it
+fails if either fails, and ``make rtl-stand-in-selftest`` shows the
+comparison failing on a changed net, a changed master, a missing instance,
+an empty and a missing file. ``make signoff`` runs it with the own checks.
+The stand-in has not yet run through ``make signoff``: its parts ran by hand
+as above.
+
 Not done
 --------
 
-The block and Vt ECO sign-off runs, the own checks and the hand-off views
-of this database have not run, and no record or release run of the present
-RTL exists. The build folder holds the second round's route
-(``5_2_route.odb``), both rounds' keys and the finishing stages' results,
-so a later ``make signoff`` from a clean checkout of the same sources keeps
-every stage up to the ECO stage (about 1 h 15 min for the checks in earlier
-runs).
+- The third round's route, then the finishing stages, the block's and the
+  Vt ECO's sign-off runs, the record and release runs, the own checks, the
+  stand-in and the hand-off views of the third round's database. The build
+  folder keeps both rounds' keys and the second round's route as
+  ``5_2_route_eco2.odb``, so a later ``make signoff`` from a clean checkout
+  starts at the third round.
+- The pin access check has not read the block's own LEF.
 
 Next
 ----
 
-- ``make signoff SIGNOFF_ARGS='--record -j 4'`` on the kept stages, then
-  the release runs and the views.
-- The detour split runs in the second round only, so that the first
-  round's route was kept. A cold run still routes the first round's
-  detours and repairs them in the second; moving the split into the first
-  round would save that, at the cost of a new first round.
-- The clock balance moves the registers' arrival later (434.8 ps before
-  the first round, 478.3 ps after the second, at SS) and leaves the SRAMs'
-  clock pins where they are, which takes time from the register-to-SRAM
-  paths.
+- ``make signoff SIGNOFF_ARGS='--record -j 4'`` on the kept stages (the
+  third round's route, about 2 h 10 min for its first iteration with
+  nothing else running, then about 2 h 15 min of finishing stages and
+  checks), then the release runs. Keep other jobs small while the router
+  runs: it was killed at 34 GB beside sign-off checks.
+- A route of two nets walks the whole block. A route of only the changed
+  nets, with every other wire held as fixed shapes, would take minutes.
+- The detour split runs in the second round only; a cold run still routes
+  the first round's detours (see above).
+- The clock balance moves the registers' arrival later (478.3 ps at SS
+  after the second round) and leaves the SRAMs' clock pins where they are.
+
