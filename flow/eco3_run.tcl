@@ -14,8 +14,9 @@
 # the centre of those pins and drives them, which halves the wire that each
 # drive sees. Only the new buffers move in legalization; the changed nets,
 # and any net whose global route changes with them, lose their wires and get
-# new global routes, and every other net keeps its detailed wire for the
-# round's route (flow/eco_route.tcl).
+# new global routes. The round's route (flow/eco_route.tcl) then takes the
+# whole block from its global routes, as in the other rounds, unless the
+# make target is asked to keep the other wires (see flow/flow.mk).
 #
 # The buffer adds its delay to the clock of the pins that it drives: at the
 # pin of the twelfth run, hold into it read +37.0 ps at FF and from it

@@ -149,8 +149,11 @@ FLOW_ECO2_SETTINGS = detour_length=$(FLOW_ECO_DETOUR_LENGTH) detour_ratio=$(FLOW
 # corner is over the sign-off's bar (60 ps on asap7, clock_slew_ps), which
 # the flow's slow and fast corners do not time (flow/eco3_run.tcl): a clock
 # buffer midway between the leaf driver and those pins, in a session that
-# loads the typical libraries alone. Its route keeps every other wire. The
-# margin lies under the bar by the 5 ps that the twelfth run's pin was over.
+# loads the typical libraries alone. Its route is that of the other rounds,
+# of the whole block unless FLOW_ECO_KEEP_WIRES = 1: in the twelfth run the
+# route that keeps every other wire left 7,702 spacing violations on M1 and
+# M2 after its first iteration (1 h 21 min) and did not end. The margin lies
+# under the bar by the 5 ps that the twelfth run's pin was over.
 FLOW_ECO2_ODB = $(FLOW_RESULTS)/5_2_route_eco2.odb
 FLOW_ECO3_DONE = $(FLOW_RESULTS)/5_2_route_eco3.done
 FLOW_CLOCK_SLEW_LIMIT = 60
@@ -174,15 +177,6 @@ eco_repair = $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LO
 # $(call eco_route,round log stem,input database,changes file)
 # With the untouched wires kept: on DRT-1231 once more with the named pins'
 # nets opened too; then the whole block. Else the whole block at once.
-# The third round's few buffers are routed with the other wires kept,
-# whatever FLOW_ECO_KEEP_WIRES says.
-eco_route_kept = $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=$(1) \
-    ECO_ROUTE_INPUT=$(2) ECO_ROUTE_CHANGES=$(3) ECO_ROUTE_FULL=0 || \
-  { grep -q 'DRT-1231' $(abspath $(FLOW_LOGS))/$(1).log && \
-    echo "ECO stage: pins without access points ($(1)); their nets are opened and routed again" && \
-    $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=$(1)_open \
-    ECO_ROUTE_INPUT=$(2) ECO_ROUTE_CHANGES=$(3) ECO_ROUTE_FULL=0 ECO_ROUTE_OPEN_FROM=$(abspath $(FLOW_LOGS))/$(1).log; }
-
 ifeq ($(FLOW_ECO_KEEP_WIRES),1)
 eco_route = $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=$(1) \
     ECO_ROUTE_INPUT=$(2) ECO_ROUTE_CHANGES=$(3) ECO_ROUTE_FULL=0 || \
@@ -242,7 +236,7 @@ flow-eco:
 	    RUN_LOG_NAME_STEM=5_2_route_eco3 ECO_LABEL='ECO round 3' ECO_INPUT=5_2_route_eco2.odb ECO_STEM=5_2_route_eco3 \
 	    ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_2_route_eco3.spef ECO_CLOCK_SLEW_LIMIT=$(FLOW_CLOCK_SLEW_LIMIT) \
 	    ECO_CLOCK_SLEW_MARGIN=$(FLOW_CLOCK_SLEW_MARGIN) ECO_CLOCK_SLEW_BUFFER=$(FLOW_CLOCK_SLEW_BUFFER) && \
-	  { $(call eco_route_kept,5_2_route_eco3_drt,5_2_route_eco3_grt.odb,5_2_route_eco3.changes); } && \
+	  { $(call eco_route,5_2_route_eco3_drt,5_2_route_eco3_grt.odb,5_2_route_eco3.changes); } && \
 	  echo $(call sum,$(FLOW_ROUTE_ODB)) > $(FLOW_ECO3_DONE).odb && \
 	  echo "$$key3" > $(FLOW_ECO3_DONE); \
 	fi

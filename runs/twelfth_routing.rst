@@ -405,9 +405,9 @@ own, times it with the typical libraries alone, and gives each net with
 register or macro clock pins over 55 ps (the bar less a 5 ps margin) a
 BUFx4 clock buffer midway between the net's driver and those pins, driving
 them. Only the new buffers move in legalization; their nets and any net
-whose global route changes lose their wires, and the round's route keeps
-every other wire, with the DRT-1231 retry of the other rounds and no
-fallback to a route of the whole block. The first and second rounds keep
+whose global route changes lose their wires, and (in commit ed42eeb) the
+round's route keeps every other wire, with the DRT-1231 retry of the other
+rounds and no fallback to a route of the whole block. The first and second rounds keep
 their keys; the third keys on the second's key, its own source and its
 settings, and its input is the second round's route, now kept as
 ``5_2_route_eco2.odb``.
@@ -422,7 +422,17 @@ the router's first iteration still walks the whole block: 10% of it in
 19 min 51 s with 0 violations, at 21.9 GB. It was killed by the kernel's
 out-of-memory handler at 34 GB, with sign-off checks of the ``rtl`` stage
 search (below) and the Vt ECO's sign-off run beside it. It was started
-again at 16:16 UTC with nothing else large running.
+again at 16:16 UTC with nothing else large running
+(``5_2_route_eco3_drt.log``). Its first iteration took 1 h 21 min (17 h
+25 min of CPU time, peak 42.9 GB) and ended with 7,702 violations, nearly
+all metal spacing on M1 (4,813) and M2 (2,877), which appeared in several
+of the iteration's bands (3,223 by 30%, 5,000 by 60%, 6,629 by 80%), not
+only where the two nets run. The second iteration reached 10% in 11 min
+with the same count and was stopped at 18:04 UTC to free the machine for
+the CI run before the end of the session. So the route that keeps the
+other wires did not converge here either, as in the eighth run's first
+try, and the third round has no route yet. Its repair (``5_2_route_eco3_grt.odb``)
+and the second round's route (``5_2_route_eco2.odb``) are in the build folder.
 
 Register comparison with the RTL
 --------------------------------
@@ -488,19 +498,27 @@ Not done
   stand-in and the hand-off views of the third round's database. The build
   folder keeps both rounds' keys and the second round's route as
   ``5_2_route_eco2.odb``, so a later ``make signoff`` from a clean checkout
-  starts at the third round.
+  starts at the third round. After the route above, the third round routes
+  the whole block from its global routes, as the other rounds do (commit
+  after ed42eeb; about 4 h 30 min here), which changes every other net's
+  wire as well.
 - The pin access check has not read the block's own LEF.
 
 Next
 ----
 
-- ``make signoff SIGNOFF_ARGS='--record -j 4'`` on the kept stages (the
-  third round's route, about 2 h 10 min for its first iteration with
-  nothing else running, then about 2 h 15 min of finishing stages and
-  checks), then the release runs. Keep other jobs small while the router
-  runs: it was killed at 34 GB beside sign-off checks.
-- A route of two nets walks the whole block. A route of only the changed
-  nets, with every other wire held as fixed shapes, would take minutes.
+- The third round needs a route of its two nets alone. The route that
+  keeps the other wires walks the whole block and left 7,702 spacing
+  violations on M1 and M2 after its first iteration; a route of the whole
+  block took 4 h 34 min in the second round. A route of only the changed
+  nets with every other wire held as fixed shapes (a scratch session from
+  the DEF with the held nets special, then the new nets' wires spliced
+  back) would take minutes, and leaves every other net as the sign-off
+  read it.
+- Then ``make signoff SIGNOFF_ARGS='--record -j 4'`` on the kept stages
+  (about 2 h 15 min of finishing stages and checks), then the release runs.
+  Keep other jobs small while a router runs: it was killed at 34 GB beside
+  sign-off checks and peaked at 42.9 GB alone.
 - The detour split runs in the second round only; a cold run still routes
   the first round's detours (see above).
 - The clock balance moves the registers' arrival later (478.3 ps at SS
