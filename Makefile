@@ -70,8 +70,8 @@ ci:
 # four did not. Every check runs, each log goes to build/signoff_logs, and
 # the target fails at the end if any of them failed. Items in
 # signoff/pending leave the sign-off runs OPEN.
-SIGNOFF_GROUPS = 'signoff-run' 'eco views' 'xcheck xcheck-netlist scan-shift clocks-final utilization-final vt-final rtl-stand-in'
-SIGNOFF_CHECKS = signoff-run xcheck xcheck-netlist scan-shift clocks-final utilization-final vt-final rtl-stand-in eco views
+SIGNOFF_GROUPS = 'signoff-run' 'eco views' 'xcheck xcheck-netlist scan-shift clocks-final utilization-final vt-final'
+SIGNOFF_CHECKS = signoff-run xcheck xcheck-netlist scan-shift clocks-final utilization-final vt-final eco views
 
 signoff:
 	$(MAKE) --no-print-directory flow-restore
@@ -111,15 +111,18 @@ utilization-final:
 vt-final:
 	$(MAKE) --no-print-directory check-vt AREA_ODB=$(FLOW_FINAL_ODB)
 
-# STAND-IN FOR THE SIGN-OFF'S RTL COMPARISON (signoff/pending, a 'tool:' row)
+# RTL COMPARISON BEFORE THE FINISHING STAGES (diagnosis)
 # In the twelfth routing run the sign-off's rtl check failed on 6_final.odb
-# and passed on the ECO stage's route before the finishing stages, whose
-# logic netlist is the same: the finishing stages add physical-only cells and
-# connect supply pins. This target runs the sign-off's rtl check on the ECO
-# stage's route (RTL_ROUTE_ODB), and compares the logic netlists of that
-# database and the final one (scripts/netlist_dump.tcl, scripts/netlist_same.py):
-# instances, masters and the nets of every signal pin and port must be equal.
-# make rtl-stand-in-selftest shows the comparison failing on changed netlists.
+# inside make signoff, passed on the ECO stage's route before the finishing
+# stages, whose logic netlist is the same (the finishing stages add
+# physical-only cells and connect supply pins), and passed on 6_final.odb
+# again when run alone. Should it fail once more, this target runs the
+# sign-off's rtl check on the ECO stage's route (RTL_ROUTE_ODB) and compares
+# the logic netlists of that database and the final one
+# (scripts/netlist_dump.tcl, scripts/netlist_same.py): instances, masters
+# and the nets of every signal pin and port must be equal. It is not part of
+# make signoff. make rtl-stand-in-selftest shows the comparison failing on
+# changed netlists.
 RTL_ROUTE_ODB = $(FLOW_RESULTS)/5_2_route.odb
 RTL_STAND_IN = build/rtl_stand_in
 

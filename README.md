@@ -6,7 +6,7 @@
 
 The routed block of the ninth routing run (`runs/ninth_routing.rst`): the eight statistics SRAMs along the south edge in four facing pairs, the solver's SRAM on the north edge, and the cells over the rest of the core.
 
-**Status: not signed off.** The RTL changed at commit 3547bdf (the activity index, `CORE_RESET` at the end of a configuration reset, and a cancelled clip trial that was kept, each with a test that fails on the RTL before it). The first layout of the present RTL (twelfth routing run, ECO stage's second round) passed every own check and every check of the sign-off but two: one register clock pin at 65.4 ps of slew at TT against the sign-off's 60 ps, and `rtl`, which reads the final netlist as different from the RTL while it passes on the synthesised, placed, clock-tree and first-ECO-round netlists, and `equiv` proves the final netlist equal to the synthesised one. The ECO stage's third round (commit ed42eeb) buffers that clock pin; its route had not ended at the end of the session. Release 1.1 (commit 181bd63, eighth routing run) is the last release, and the ninth routing run the last database that passed both record runs; both are of the RTL before commit 3547bdf. Signing off needs one `make signoff` from a clean checkout with every check passing, and on one database the block's sign-off, the Vt ECO's sign-off and every own check passing together.
+**Status: not signed off.** The RTL changed at commit 3547bdf (the activity index, `CORE_RESET` at the end of a configuration reset, and a cancelled clip trial that was kept, each with a test that fails on the RTL before it). The first layout of the present RTL (twelfth routing run, ECO stage's second round) passed every own check and every check of the sign-off but two: one register clock pin at 65.4 ps of slew at TT against the sign-off's 60 ps, and `rtl`, which read the final netlist as different from the RTL there, but passed on the same database run alone afterwards and on every earlier database of the run, while `equiv` proves the final netlist equal to the synthesised one. The ECO stage's third round (commit ed42eeb) buffers that clock pin; its route had not ended at the end of the session. Release 1.1 (commit 181bd63, eighth routing run) is the last release, and the ninth routing run the last database that passed both record runs; both are of the RTL before commit 3547bdf. Signing off needs one `make signoff` from a clean checkout with every check passing, and on one database the block's sign-off, the Vt ECO's sign-off and every own check passing together.
 
 - Twelfth routing run (`runs/twelfth_routing.rst`): the first layout of the present RTL, by `make signoff SIGNOFF_ARGS='--record -j 4'` from clean clones with the stages of earlier sessions kept. The ECO stage's first round routed the block with 0 violations but lost setup (-76.3 ps) and slew on wire buffers whose nets the global router took round the statistics SRAM row; the second round (commit 28f855d) splits such detoured nets before its route (143 nets, then 1) and routed with 0 violations in 4 h 34 min. The sign-off run of that database (commit a41936d, `build/signoff_full`) ends `SIGNOFF FAIL alf_est: 25 passed; failed: rtl, clocks`: setup +11.5 ps at SS, hold +6.5 ps at FF, no data slew or capacitance pin over, port registers within 12.5 ps, IR drop 1.24%, 69.14 mW, DRC, LVS, equivalence and the gate-level bench passing; `clocks` fails on `u_stats.g_slice[2].addend_word[7]` (65.4 ps at TT, a BUFx8 leaf 38 um away), and `rtl` as above. The own checks passed on it: register skew 37.6 ps at SS and 47.0 ps at FF, scan shift through all 16 chains, four-state on RTL and netlist, utilization 56.94%, SLVT 7.53%. The Vt ECO on it swapped 17,391 cells to 81.95% RVT, and its sign-off run failed the same two checks; its DRC and the hand-off views were stopped unfinished, so the pin access check has not yet read the block's own LEF.
 - Release 1.1: `signoff run signoff/alf_est.toml --release` ends `SIGNOFF PASS alf_est: 29 passed`, and the Vt ECO's release run `SIGNOFF PASS alf_est_eco: 30 passed`; the own clock-skew check failed on it (144.9 ps at SS against 52 ps).
@@ -24,7 +24,7 @@ Figures of the present RTL come from its bench, coverage and mutation runs and f
 | Data slew and capacitance, all corners | at most 320 ps | twelfth: worst 290.5 ps at SS, 265.7 ps at TT, no pin over. Ninth: worst 273.5 ps at SS, 311.3 ps after the Vt ECO; no pin over. Release 1.1: 271.8 ps at SS, 257.5 at TT, 255.8 at FF | record runs b1f55ff and eeadd10; release run 181bd63 |
 | Clock skew over the registers of `core_clk` (own check) | 52 ps (a tenth of the period less the uncertainties and the hold margin) | twelfth: 37.6 ps at SS, 47.0 ps at FF. Ninth: 38.4 ps at SS, 38.0 ps at FF. Release 1.1: 144.9 ps and 81.4 ps (fails) | `make clocks-final`, ninth and eighth routing runs |
 | Detailed routing violations | 0 | 0 after the ECO stage's second round (twelfth: 4 h 34 min; ninth: 1 h 59 min); the `routing` check passes | ninth routing run, record run b1f55ff |
-| Function of the routed netlist | equal to the synthesised netlist and the RTL, bench passes | twelfth: `equiv` and `gatesim` pass; `rtl` fails on the final netlist and passes on the same logic netlist before the finishing stages (a 'tool:' row, `make rtl-stand-in`). Ninth: `equiv`, `rtl` and `gatesim` pass on both databases | record runs b1f55ff and eeadd10; release runs 181bd63 |
+| Function of the routed netlist | equal to the synthesised netlist and the RTL, bench passes | twelfth: `equiv` and `gatesim` pass; `rtl` failed on the final netlist inside `make signoff` and passed on the same database run alone, and on the same logic netlist before the finishing stages. Ninth: `equiv`, `rtl` and `gatesim` pass on both databases | record runs b1f55ff and eeadd10; release runs 181bd63 |
 | Throughput within a picture (`bench_throughput_msps`) | at least 199.07 Msample/s | 200.0 (present RTL and ninth run) | CI run on commit 060c20b; record run b1f55ff |
 | Longest input hold at a picture end (`bench_picture_gap_cycles`) | at most 194,000 cycles | present RTL: 119,132; ninth run: 120,424 | CI run on commit 060c20b; record run b1f55ff |
 | Solver cycles, worst picture of the bench | at most 150,000 | present RTL: 116,252 (`bench_solve_cycles`); ninth run: 117,544 | CI run on commit 060c20b; record run b1f55ff |
@@ -44,7 +44,7 @@ Figures of the present RTL come from its bench, coverage and mutation runs and f
 
 ## What is closed and what is open
 
-Closed on the ninth run's database: every check of the sign-off on the block and on its Vt ECO (`SIGNOFF PASS` in both record runs), among them setup and hold in both modes at every corner, data slew, every clock item, routing, DRC, LVS, equivalence, the gate-level bench and IR drop; and the own checks of clock skew, scan shift, four-state, utilization and the Vt shares. `signoff/pending` was empty then; it now holds the two `rtl` rows below.
+Closed on the ninth run's database: every check of the sign-off on the block and on its Vt ECO (`SIGNOFF PASS` in both record runs), among them setup and hold in both modes at every corner, data slew, every clock item, routing, DRC, LVS, equivalence, the gate-level bench and IR drop; and the own checks of clock skew, scan shift, four-state, utilization and the Vt shares. `signoff/pending` is empty.
 
 Open:
 
@@ -52,7 +52,7 @@ Open:
 - Margins under the flow's own: hold at FF +6.3 ps on the ninth run (the flow's 10 ps hold margin was met on the flow's extraction, +10.7 ps); setup +4.5 ps at SS; after the Vt ECO the worst data slew at SS is 311.3 ps against 320, since the ECO's own checks time setup and hold, not slew.
 - The detour split runs only in the ECO stage's second round, so that the first round's route of the present RTL was kept (`runs/twelfth_routing.rst`, Next). The round's route of the whole block is the default; keeping the untouched wires (`FLOW_ECO_KEEP_WIRES=1`) was no faster and is tested only on the small design (`make eco-route-probe`).
 - The sign-off of the present RTL. The twelfth run's second-round database fails `clocks` on one register clock pin (65.4 ps at TT, bar 60 ps): the flow times only SS and FF. The ECO stage's third round (commit ed42eeb, `flow/eco3_run.tcl`) times the typical corner and buffers such pins; on its estimates the worst pin reads 46.4 ps after one buffer. Its first route kept every other wire and did not converge (7,702 spacing violations on M1 and M2 after a first iteration of 1 h 21 min; stopped), so the round now routes the whole block as the other rounds do (4 h 34 min in the second round), and a route of the two changed nets alone is the next step (`runs/twelfth_routing.rst`, Next). Then the finishing stages, both sign-off runs, their record and release runs, the own checks and the hand-off views of that database are to run (about 2 h 15 min for the checks), and the pin access check has yet to read the block's own LEF (`runs/views_access.rst`).
-- `rtl` is listed in `signoff/pending` with a 'tool:' reason: on the twelfth run's final database the sign-off's comparison with the RTL pairs registers with wrong partners and fails, while it passes on the ECO stage's route before the finishing stages, whose logic netlist is the same, and on every earlier database of the run; `equiv` proves the final netlist equal to the synthesised one. `make rtl-stand-in` stands in for it (the sign-off's check on the route before the finishing stages and an own comparison of that route's logic netlist with the final one, which fails on the first round's route against the final one and in `make rtl-stand-in-selftest`), and `make signoff` runs it with the own checks. With the row, a sign-off run whose only failure is `rtl` ends `SIGNOFF OPEN`, not `SIGNOFF PASS`, and no release run can pass (`runs/twelfth_routing.rst`, Register comparison with the RTL).
+- `rtl` failed once on the twelfth run's final database, in the block's and the Vt ECO's sign-off runs of `make signoff` (2,689 registers paired with partners whose next states differ), and passed on the same database when run alone with `--only rtl` afterwards, as on every earlier database of the run; `equiv` proves the final netlist equal to the synthesised one. The verdict did not repeat, so `signoff/pending` holds no row for it; a failure of `rtl` in a later run is to be read with `make rtl-stand-in` (the check on the ECO stage's route before the finishing stages and an own comparison of that route's logic netlist with the final one) before anything else (`runs/twelfth_routing.rst`, Register comparison with the RTL).
 - Two mutant survivors in the solver have no test that the mutation check counts (`doc/verification.rst`).
 
 Release 1.0 (commit 2b0aaa7, seventh routing run) was not signed off.
@@ -87,7 +87,7 @@ A later RTL change needs a reason from a report, a review or a failing test. Com
 
 ## Tools
 
-The project needs the installed `signoff` command (version 1.6), which is the sign-off of this block, and OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13 and Python 3. Only `SIGNOFF PASS` from `signoff` means signed off. Where `signoff` itself was seen to be wrong, the item stays open in `signoff/pending` with a reason that starts with 'tool:', and a stand-in runs with the own checks: at present the `rtl` comparison on the final netlist, for which `make rtl-stand-in` stands in (What is closed and what is open). The block is one flat level, so no script for timing across a hierarchy is needed.
+The project needs the installed `signoff` command (version 1.6), which is the sign-off of this block, and OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13 and Python 3. Only `SIGNOFF PASS` from `signoff` means signed off. Where `signoff` itself is wrong, the item stays open in `signoff/pending` with a reason that starts with 'tool:' and a smallest own check stands in; no such row is open. The block is one flat level, so no script for timing across a hierarchy is needed.
 
 ## Testing
 
@@ -95,8 +95,8 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It checks the model and that the cases are up to date, runs the flow stage keys' self-test and the self-test of the netlist comparison of `make rtl-stand-in`, runs the ECO route probe (`make eco-route-probe`, about 3 minutes on the platform's small design) and the abstract's pin access probe (`make views-access-probe`, about a minute), runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. The flow of CI (`make ci-flow`) runs in `build/flow_ci`, apart from the real flow, and its global placement is neither timing-driven nor routability-driven, because its checks judge the constraints, floorplan, pins, chains and taps and not the timing. Its four checks run side by side. `make place` and `make signoff` keep the settings of `flow/config.mk`. CI passed all four steps in a clean clone with an empty HOME on 15 cores in 18.5 minutes on commit 64668f4, with synthesis taking 7.8 minutes, the floorplan 2.0, placement to the stitched chains 4.8 and the four checks 3.9 (`runs/ci_time.rst`), in 7 min 14 s on commit 84b6a8b on a faster machine of the same kind, in about 8 minutes on commit e899ee8 with a detailed route running beside it, in 14.5 minutes on commit 181bd63 beside two sign-off runs, in 9.4 minutes on commit ebfbe5d beside one, in 8.0 minutes on commit b1f55ff beside one, in 10.4 minutes (622 s) on commit e4fe587 on a new, slower machine of the same kind beside the flow's placement at 8 threads, and in 9.9 minutes (595 s, five steps and the ECO route probe) on commit 10a8cf9, beside the ECO stage's detailed route for its first 6 minutes, in 17.2 minutes (seven steps) on commit 060c20b beside the flow's global routing and the start of its detailed routing, in 16.0 minutes (seven steps) on commit f650f16 beside single-thread timing sessions, and in 15.1 minutes (908 s, seven steps) on commit 28f855d beside the ECO stage's second-round repair. Before the split it took 51 minutes on commit 8a61694, 27 of them in the placer's timing-driven resizing.
+It checks the model and that the cases are up to date, runs the flow stage keys' self-test and the self-test of the netlist comparison behind `make rtl-stand-in`, runs the ECO route probe (`make eco-route-probe`, about 3 minutes on the platform's small design) and the abstract's pin access probe (`make views-access-probe`, about a minute), runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. The flow of CI (`make ci-flow`) runs in `build/flow_ci`, apart from the real flow, and its global placement is neither timing-driven nor routability-driven, because its checks judge the constraints, floorplan, pins, chains and taps and not the timing. Its four checks run side by side. `make place` and `make signoff` keep the settings of `flow/config.mk`. CI passed all four steps in a clean clone with an empty HOME on 15 cores in 18.5 minutes on commit 64668f4, with synthesis taking 7.8 minutes, the floorplan 2.0, placement to the stitched chains 4.8 and the four checks 3.9 (`runs/ci_time.rst`), in 7 min 14 s on commit 84b6a8b on a faster machine of the same kind, in about 8 minutes on commit e899ee8 with a detailed route running beside it, in 14.5 minutes on commit 181bd63 beside two sign-off runs, in 9.4 minutes on commit ebfbe5d beside one, in 8.0 minutes on commit b1f55ff beside one, in 10.4 minutes (622 s) on commit e4fe587 on a new, slower machine of the same kind beside the flow's placement at 8 threads, and in 9.9 minutes (595 s, five steps and the ECO route probe) on commit 10a8cf9, beside the ECO stage's detailed route for its first 6 minutes, in 17.2 minutes (seven steps) on commit 060c20b beside the flow's global routing and the start of its detailed routing, in 16.0 minutes (seven steps) on commit f650f16 beside single-thread timing sessions, and in 15.1 minutes (908 s, seven steps) on commit 28f855d beside the ECO stage's second-round repair. Before the split it took 51 minutes on commit 8a61694, 27 of them in the placer's timing-driven resizing.
 
-`make signoff` runs the flow from a clean checkout to the GDS, including the ECO stage's three rounds on the routed database, then the whole `signoff run` and the project's own checks on the final database and netlist. First, `make flow-restore` compares each stage's key (the content of its repository inputs, the flow settings and thread counts, the tool versions and the platform flow's files, `scripts/flow_stages.py`) with the key kept in the build folder: stages with unchanged keys are kept and their files' dates moved past the checkout's, in their old order; the first changed stage and all later ones are removed and built again. The ECO stage keys its rounds by the content of their sources and settings, and starts again when the detailed route changes. Thread counts are pinned (8 up to global routing, 14 from detailed routing on), since a run repeats exactly only at the same count. The checks then run in three groups side by side: the block's `signoff run`; the Vt ECO on a copy of the closed database with its own sign-off run (`make eco`), then the hand-off views of the ECO's database with their port check (`make views`); and the own checks, the four-state check on RTL and netlist (`make xcheck`, `make xcheck-netlist`), the scan shift through all chains (`make scan-shift`), clock skew and insertion at both corners, utilization against the frozen outline, the Vt shares and the stand-in for the `rtl` comparison (`make rtl-stand-in`). Each check's log, result and minutes go to `build/signoff_logs`, and the target fails if any of them failed. `SIGNOFF_ARGS` passes options such as `--release` or `-j` to both sign-off runs; a release run compares the figures with `runs/signoff.csv`, which the record runs write. Each ECO round extracts its input in a session of its own and repairs on that extraction (`flow/eco.tcl`): a route that meets the sign-off's limits and the own skew limit there is passed on unchanged, else the round balances the clock groups, repairs to its margins and routes the whole block again (`flow/eco_route.tcl`; `FLOW_ECO_KEEP_WIRES=1` keeps the untouched nets' wires instead, which was no faster on this block). The second round repairs what the first round's route left and, before its route, splits nets whose global routes detour far beyond the way from driver to load (`flow/eco_detour.tcl`). The third round times the second round's route at the typical corner, which the flow's corners leave out, and gives register clock pins over the sign-off's 60 ps of slew less a 5 ps margin a clock buffer midway from their leaf driver, then routes like the other rounds (`flow/eco3_run.tcl`).
+`make signoff` runs the flow from a clean checkout to the GDS, including the ECO stage's three rounds on the routed database, then the whole `signoff run` and the project's own checks on the final database and netlist. First, `make flow-restore` compares each stage's key (the content of its repository inputs, the flow settings and thread counts, the tool versions and the platform flow's files, `scripts/flow_stages.py`) with the key kept in the build folder: stages with unchanged keys are kept and their files' dates moved past the checkout's, in their old order; the first changed stage and all later ones are removed and built again. The ECO stage keys its rounds by the content of their sources and settings, and starts again when the detailed route changes. Thread counts are pinned (8 up to global routing, 14 from detailed routing on), since a run repeats exactly only at the same count. The checks then run in three groups side by side: the block's `signoff run`; the Vt ECO on a copy of the closed database with its own sign-off run (`make eco`), then the hand-off views of the ECO's database with their port check (`make views`); and the own checks, the four-state check on RTL and netlist (`make xcheck`, `make xcheck-netlist`), the scan shift through all chains (`make scan-shift`), clock skew and insertion at both corners, utilization against the frozen outline and the Vt shares. Each check's log, result and minutes go to `build/signoff_logs`, and the target fails if any of them failed. `SIGNOFF_ARGS` passes options such as `--release` or `-j` to both sign-off runs; a release run compares the figures with `runs/signoff.csv`, which the record runs write. Each ECO round extracts its input in a session of its own and repairs on that extraction (`flow/eco.tcl`): a route that meets the sign-off's limits and the own skew limit there is passed on unchanged, else the round balances the clock groups, repairs to its margins and routes the whole block again (`flow/eco_route.tcl`; `FLOW_ECO_KEEP_WIRES=1` keeps the untouched nets' wires instead, which was no faster on this block). The second round repairs what the first round's route left and, before its route, splits nets whose global routes detour far beyond the way from driver to load (`flow/eco_detour.tcl`). The third round times the second round's route at the typical corner, which the flow's corners leave out, and gives register clock pins over the sign-off's 60 ps of slew less a 5 ps margin a clock buffer midway from their leaf driver, then routes like the other rounds (`flow/eco3_run.tcl`).
 
 Other targets: `make bench`, `make mutants`, `make model-test`, `make cases`, `make lint`, `make synth`, `make place`, `make place-timing`, `make flow-cts`, `make flow-grt`, `make flow-route`, `make flow-eco` (the ECO stage's rounds on the routed database, each skipped while its sources and input are those of its last run), `make eco-route-probe`, `make flow-final`, `make rtl-stand-in`, `make rtl-stand-in-selftest`, `make ci-flow`, `make check-clocks`, `make flow-image`, `make views` (the hand-off views of the Vt ECO's database, or of the one given as `VIEWS_ODB`, in `build/views`, with the port check and the pin access check `make views-check`), `make views-check-selftest`, `make views-access` (the pin access check alone, on `VIEWS_ACCESS_LEF`), `make views-access-selftest`, `make views-access-probe` (both on the platform's small design with the block's pin plan, about a minute), `make eco` (the Vt ECO on a copy of the closed database, its Vt checks and its own sign-off run, `signoff/alf_est_eco.toml`) and `make eco-dev` (the same swap and checks on the clock-tree database with placement parasitics).
