@@ -496,8 +496,11 @@ is empty. ``make rtl-stand-in`` stays as a diagnosis for a later failure of
 finishing stages and the own comparison of that route's logic netlist with
 the final one, and fails if either fails; ``make rtl-stand-in-selftest``
 (in CI) shows the comparison failing on a changed net, a changed master, a
-missing instance, an empty and a missing file. The target as a whole has
-not run; its parts ran by hand as above.
+missing instance, an empty and a missing file. ``make rtl-stand-in`` from a
+clean clone of commit 0e4614b (18:48 to 19:07 UTC) passed on the second
+round's route and its final database: ``netlist_same: PASS: 107015
+instances and ports equal``, then ``PASS  rtl  7 of 7 items passed`` on
+``5_2_route``.
 
 Not done
 --------
