@@ -6,7 +6,7 @@
 
 The routed block of the ninth routing run (`runs/ninth_routing.rst`): the eight statistics SRAMs along the south edge in four facing pairs, the solver's SRAM on the north edge, and the cells over the rest of the core.
 
-**Status: not signed off.** The RTL changed at commit 3547bdf (the activity index, `CORE_RESET` at the end of a configuration reset, and a cancelled clip trial that was kept, each with a test that fails on the RTL before it). The first layout of the present RTL (twelfth routing run, ECO stage's second round) passed every own check and every check of the sign-off but two: one register clock pin at 65.4 ps of slew at TT against the sign-off's 60 ps, and `rtl`, which read the final netlist as different from the RTL there, but passed on the same database run alone afterwards and on every earlier database of the run, while `equiv` proves the final netlist equal to the synthesised one. The ECO stage's third round (commit ed42eeb) buffers that clock pin; its route had not ended at the end of the session. Release 1.1 (commit 181bd63, eighth routing run) is the last release, and the ninth routing run the last database that passed both record runs; both are of the RTL before commit 3547bdf. Signing off needs one `make signoff` from a clean checkout with every check passing, and on one database the block's sign-off, the Vt ECO's sign-off and every own check passing together.
+**Status: not signed off.** The RTL changed at commit 3547bdf (the activity index, `CORE_RESET` at the end of a configuration reset, and a cancelled clip trial that was kept, each with a test that fails on the RTL before it). The first layout of the present RTL (twelfth routing run, ECO stage's second round) passed every own check and every check of the sign-off but two: one register clock pin at 65.4 ps of slew at TT against the sign-off's 60 ps, and `rtl`, which read the final netlist as different from the RTL there, but passed on the same database run alone afterwards and on every earlier database of the run, while `equiv` proves the final netlist equal to the synthesised one. The ECO stage's third round (commit ed42eeb) buffers that clock pin; its first route, which kept the other wires, did not converge and was stopped, so the round now routes the whole block (commit ae561ed) and has no route yet. Release 1.1 (commit 181bd63, eighth routing run) is the last release, and the ninth routing run the last database that passed both record runs; both are of the RTL before commit 3547bdf. Signing off needs one `make signoff` from a clean checkout with every check passing, and on one database the block's sign-off, the Vt ECO's sign-off and every own check passing together.
 
 - Twelfth routing run (`runs/twelfth_routing.rst`): the first layout of the present RTL, by `make signoff SIGNOFF_ARGS='--record -j 4'` from clean clones with the stages of earlier sessions kept. The ECO stage's first round routed the block with 0 violations but lost setup (-76.3 ps) and slew on wire buffers whose nets the global router took round the statistics SRAM row; the second round (commit 28f855d) splits such detoured nets before its route (143 nets, then 1) and routed with 0 violations in 4 h 34 min. The sign-off run of that database (commit a41936d, `build/signoff_full`) ends `SIGNOFF FAIL alf_est: 25 passed; failed: rtl, clocks`: setup +11.5 ps at SS, hold +6.5 ps at FF, no data slew or capacitance pin over, port registers within 12.5 ps, IR drop 1.24%, 69.14 mW, DRC, LVS, equivalence and the gate-level bench passing; `clocks` fails on `u_stats.g_slice[2].addend_word[7]` (65.4 ps at TT, a BUFx8 leaf 38 um away), and `rtl` as above. The own checks passed on it: register skew 37.6 ps at SS and 47.0 ps at FF, scan shift through all 16 chains, four-state on RTL and netlist, utilization 56.94%, SLVT 7.53%. The Vt ECO on it swapped 17,391 cells to 81.95% RVT, and its sign-off run failed the same two checks; its DRC and the hand-off views were stopped unfinished, so the pin access check has not yet read the block's own LEF.
 - Release 1.1: `signoff run signoff/alf_est.toml --release` ends `SIGNOFF PASS alf_est: 29 passed`, and the Vt ECO's release run `SIGNOFF PASS alf_est_eco: 30 passed`; the own clock-skew check failed on it (144.9 ps at SS against 52 ps).
