@@ -149,11 +149,16 @@ FLOW_ECO2_SETTINGS = detour_length=$(FLOW_ECO_DETOUR_LENGTH) detour_ratio=$(FLOW
 # corner is over the sign-off's bar (60 ps on asap7, clock_slew_ps), which
 # the flow's slow and fast corners do not time (flow/eco3_run.tcl): a clock
 # buffer midway between the leaf driver and those pins, in a session that
-# loads the typical libraries alone. Its route is that of the other rounds,
-# of the whole block unless FLOW_ECO_KEEP_WIRES = 1: in the twelfth run the
-# route that keeps every other wire left 7,702 spacing violations on M1 and
-# M2 after its first iteration (1 h 21 min) and did not end. The margin lies
-# under the bar by the 5 ps that the twelfth run's pin was over.
+# loads the typical libraries alone. Its route holds every other wire
+# (flow/eco_held_route.tcl): the router sees the kept wires as fixed special
+# wiring and routes only the changed nets, and each held net then takes its
+# own wire and guides back, compared shape by shape. On the twelfth run's
+# round it routed the buffer's two nets with 0 violations in 7 min in all,
+# where the route that keeps the wires as regular wiring
+# (FLOW_ECO_KEEP_WIRES = 1) left 7,702 spacing violations on M1 and M2 after
+# its first iteration (1 h 21 min) and a route of the whole block takes
+# about 4 h 30 min; that whole-block route stays as the fallback. The margin
+# lies under the bar by the 5 ps that the twelfth run's pin was over.
 FLOW_ECO2_ODB = $(FLOW_RESULTS)/5_2_route_eco2.odb
 FLOW_ECO3_DONE = $(FLOW_RESULTS)/5_2_route_eco3.done
 FLOW_CLOCK_SLEW_LIMIT = 60
@@ -191,6 +196,15 @@ else
 eco_route = $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=$(1)_full \
     ECO_ROUTE_INPUT=$(2) ECO_ROUTE_CHANGES=$(3) ECO_ROUTE_FULL=1
 endif
+
+# $(call eco_held_route,round log stem,input database,changes file)
+# The changed nets alone, with every other wire held; the whole block when
+# that session fails.
+eco_held_route = $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_held_route.tcl) RUN_LOG_NAME_STEM=$(1)_held \
+    ECO_ROUTE_INPUT=$(2) ECO_ROUTE_CHANGES=$(3) || \
+  { echo "ECO stage: the route of the changed nets alone failed ($(1)); the whole block is routed again"; \
+    $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=$(1)_full \
+    ECO_ROUTE_INPUT=$(2) ECO_ROUTE_CHANGES=$(3) ECO_ROUTE_FULL=1; }
 
 flow-eco:
 	test -f $(FLOW_ROUTE_ODB)
@@ -236,7 +250,7 @@ flow-eco:
 	    RUN_LOG_NAME_STEM=5_2_route_eco3 ECO_LABEL='ECO round 3' ECO_INPUT=5_2_route_eco2.odb ECO_STEM=5_2_route_eco3 \
 	    ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_2_route_eco3.spef ECO_CLOCK_SLEW_LIMIT=$(FLOW_CLOCK_SLEW_LIMIT) \
 	    ECO_CLOCK_SLEW_MARGIN=$(FLOW_CLOCK_SLEW_MARGIN) ECO_CLOCK_SLEW_BUFFER=$(FLOW_CLOCK_SLEW_BUFFER) && \
-	  { $(call eco_route,5_2_route_eco3_drt,5_2_route_eco3_grt.odb,5_2_route_eco3.changes); } && \
+	  { $(call eco_held_route,5_2_route_eco3_drt,5_2_route_eco3_grt.odb,5_2_route_eco3.changes); } && \
 	  echo $(call sum,$(FLOW_ROUTE_ODB)) > $(FLOW_ECO3_DONE).odb && \
 	  echo "$$key3" > $(FLOW_ECO3_DONE); \
 	fi
