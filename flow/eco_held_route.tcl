@@ -188,6 +188,18 @@ if {$violations > 0} {
 }
 
 # RELEASE
+# The ECO route probe (tests/eco_route) sets ECO_HELD_ROUTE_BREAK to 1 to give
+# the first two held nets each other's wires, which the comparison must catch.
+if {[info exists ::env(ECO_HELD_ROUTE_BREAK)] && $::env(ECO_HELD_ROUTE_BREAK) == 1} {
+  if {[llength $held] < 2} {
+    error "$label: the break needs two held nets"
+  }
+  set first [lindex $held 0]
+  set second [lindex $held 1]
+  lset held 0 1 [lindex $second 1]
+  lset held 1 1 [lindex $first 1]
+  puts "$label: probe break, [[lindex $first 0] getName] and [[lindex $second 0] getName] swap wires"
+}
 set start [clock seconds]
 set restored 0
 foreach entry $held {

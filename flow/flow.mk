@@ -257,7 +257,9 @@ flow-eco:
 
 # The ECO route's probe on the platform's small design (tests/eco_route):
 # a route after extraction in the repair session must fail, and one after
-# reading the extraction session's SPEF must be clean. About 3 minutes.
+# reading the extraction session's SPEF must be clean; then the held route
+# (flow/eco_held_route.tcl) must route and give back every held wire, and
+# must fail when two held wires are swapped. About 4 minutes.
 .PHONY: eco-route-probe
 eco-route-probe:
 	FLOW_HOME=$(FLOW_HOME) tests/eco_route/run.sh

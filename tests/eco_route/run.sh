@@ -5,7 +5,11 @@
 # the untouched wires kept) on two ECO databases of the same repair: one
 # written by a session that ran the extractor, which must fail, and one
 # whose session read the SPEF of flow/eco_extract.tcl, which must route with
-# no violation. Passes only if both do as expected.
+# no violation. Then the route of the changed nets alone with every other
+# wire held (flow/eco_held_route.tcl) on the second database must route with
+# no violation and give every held net its wire back, and the same route with
+# two held nets' wires swapped before they are given back must fail on the
+# comparison. Passes only if all four do as expected.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 root=$PWD
@@ -41,6 +45,29 @@ for mode in extract spef; do
       echo "probe: route after reading the SPEF is clean, as expected"
     else
       echo "probe: route after reading the SPEF failed (rc $rc)"; status=1
+    fi
+  fi
+done
+for mode in held broken; do
+  break_flag=0
+  [ $mode = broken ] && break_flag=1
+  "${orfs[@]}" run RUN_SCRIPT="$root/flow/eco_held_route.tcl" RUN_LOG_NAME_STEM=probe_route_$mode \
+    ECO_ROUTE_INPUT=probe_spef.odb ECO_ROUTE_CHANGES=probe_spef.changes ECO_HELD_ROUTE_BREAK=$break_flag \
+    > "$work/route_$mode.log" 2>&1
+  rc=$?
+  grep -E '^ECO held route: [0-9]+ (nets held|violations|held nets)|did not get its wire' "$work/route_$mode.log" | head -4
+  if [ $mode = held ]; then
+    if [ $rc -eq 0 ] && grep -q '^ECO held route: 0 violations' "$work/route_$mode.log" \
+      && grep -q '^ECO held route: [0-9]* held nets took their wires back' "$work/route_$mode.log"; then
+      echo "probe: route of the changed nets with the other wires held is clean and gives them back, as expected"
+    else
+      echo "probe: route of the changed nets with the other wires held failed (rc $rc)"; status=1
+    fi
+  else
+    if [ $rc -ne 0 ] && grep -q 'did not get its wire back whole' "$work/route_$mode.log"; then
+      echo "probe: swapped held wires fail the comparison, as expected"
+    else
+      echo "probe: swapped held wires did not fail the comparison (rc $rc)"; status=1
     fi
   fi
 done
