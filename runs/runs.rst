@@ -591,3 +591,14 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 95,084 (synthesis), 106,611 routed logic cells
      - 15,950
      - ``twelfth_routing.rst``
+   * - twelfth routing, ECO stage's third round with the route of the changed nets alone, and sign-off of its database, from a clean clone of commit 4712bf8 with every earlier stage kept
+     - 4712bf8
+     - held route (2 nets, 0 violations, 6.5 min), finishing stages, sign-off run of the block (SIGNOFF PASS alf_est, 27 passed; clock-pin slew 46.4 ps at TT), own checks passed
+     - +11.6 (sign-off, SS)
+     - 0.0
+     - +6.5 (sign-off, FF)
+     - 0
+     - 0, sign-off ``drc`` and ``routing`` pass
+     - 95,084 (synthesis), 106,612 routed logic cells
+     - 15,950
+     - ``twelfth_routing.rst``

@@ -502,37 +502,119 @@ round's route and its final database: ``netlist_same: PASS: 107015
 instances and ports equal``, then ``PASS  rtl  7 of 7 items passed`` on
 ``5_2_route``.
 
+ECO stage, third round: route of the changed nets alone
+-------------------------------------------------------
+
+Commit 4712bf8 gives the third round a route of its own
+(``flow/eco_held_route.tcl``). The router, given a routed block, routes
+every regular net again from its guides even where the wire is kept (the
+route above). So every net that keeps its wire is held instead: its wire is
+detached from the net, its shapes are copied to special wiring of the same
+net, its guides are saved and cleared, and the net is marked special. The
+router then sees those shapes as fixed and routes only the nets without a
+wire, from the guides that the round stored. Afterwards the special copies
+are removed, each held net is regular again and takes its own wire and
+guides back, and both are compared with what was saved, shape by shape;
+the session fails on any difference, on any multi-pin net left without a
+wire, and on any violation. The whole-block route stays as the make rule's
+fallback when the session fails.
+
+A first try in a session outside the flow on the round's repair
+(``5_2_route_eco3_grt.odb`` of ed42eeb) stopped with DRT-0218 (guides of
+the held nets), and, with those guides cleared, crashed after a clean
+route in ``dbITerm::setAccessPoint`` while the router wrote the access
+points back: the new buffer had none and every other instance kept the
+earlier route's. The session now clears every access point before the
+route (6 pin access sets on 215 masters, 2,349 block access points), and
+the router computes them again; no shape changes.
+
+``make signoff SIGNOFF_ARGS='--record -j 4'`` from a clean clone of
+commit 4712bf8 (started 20:22 UTC) kept synthesis to detailed routing and
+the first two rounds by their keys and ran the third: extraction (to
+20:26), the typical-corner session (one pin over 55 ps, the same buffer at
+the same place as before, 2 nets with new global routes, to 20:29) and the
+held route (``5_2_route_eco3_drt_held.log``, to 20:36): 106,680 nets held
+with 2,021,826 shapes, 2 nets routed (55 um of wire, 30 vias), 2 M2 shorts
+after the first iteration and 0 after the second, 55 s in the router at
+11.3 GB peak, and all 106,680 held nets took their wires and guides back
+unchanged. The whole session took 6 min 34 s.
+
+``make eco-route-probe`` (in CI) now also runs the held route on the small
+design's ECO database (16 changed nets, 423 held, 0 violations, every wire
+given back) and, with a probe switch that gives two held nets each other's
+wires before they are compared, must see it fail (``held net _000_ did not
+get its wire back whole``); the probe passed in 7 min 7 s on commit
+f5ae5da.
+
+Sign-off of the third round's database
+---------------------------------------
+
+The same ``make signoff`` went on to the finishing stages (fill, final
+report and GDS, to 20:57 UTC) and ran the checks in their three groups
+from 20:57 UTC. Every own check passed: four-state on the RTL and the
+routed netlist, scan shift through the 16 chains, utilization and the Vt
+shares, and the clock report (``make clocks-final``)::
+
+    clock      corner sinks        count       min      mean       max     skew
+    core_clk   slow   registers    17634     460.0     478.3     501.0     41.1
+    core_clk   fast   registers    17634     258.5     274.2     305.5     47.0
+
+Register skew at SS rose from 37.6 to 41.1 ps with the buffer (limit 52).
+The block's sign-off run (``signoff run signoff/alf_est.toml --record -j
+4``, ``build/signoff_full``, 6,350 s) ended::
+
+    SIGNOFF PASS alf_est: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with, among its items:
+
+- slack: setup +11.554 ps at SS (func), +255.7 ps at TT, +305.5 ps at FF;
+  hold +6.487 ps at FF, +7.974 ps at SS, +9.745 ps at TT; shift mode
+  setup +311.2 ps at SS, hold the same as func.
+- clocks: clock-pin slew 46.393 ps at TT, worst at
+  ``u_solver.u_pic.trial_state[1]``, 0 of 17,870 pins over 60; port
+  registers within 12.5 ps of their mean for ``core_clk`` and 13.5 ps for
+  ``cfg_clk`` (SS).
+- electrical: no slew or capacitance pin over at any corner; worst slew
+  290.5 ps at SS (``wire19020/A``), 265.5 ps at TT.
+- ir: 1.240% on VDD, 1.237% on VSS. power: 69.14 mW at TT on the
+  workload (leakage 1.355 mW, clock 9.13 mW).
+- routing 0 violations, 0 opens of 106,695 signal nets; DRC on 105 of the
+  522 windows, LVS, equiv, gatesim on both netlists, coverage (99.06% of
+  lines, 98.50% of branches) and mutants (28 of 30, 20 of 20) passed.
+- rtl: 7 of 7, 17,973 of 18,018 registers proved, the rest on 64 random
+  runs of 20,000 cycles with no difference. It passed inside ``make
+  signoff`` this time, beside the Vt ECO's sign-off run, as it did not on
+  the second round's database (above).
+
+Its figures are in ``runs/signoff.csv`` (commit 3045ed9). Wire length is
+899,951 um against 900,008 um on the second round's database, and the
+cell area 15,950.2 against 15,950.1 um2: one BUFx4 and 55 um of wire.
+
+.. image:: twelfth_routing_eco3_final.png
+
+The final database of the third round (``make flow-image`` on
+``6_final.odb``): the eight statistics SRAMs on the south edge and the
+solver's SRAM on the north edge; the one new buffer is too small to see
+at this scale.
+
 Not done
 --------
 
-- The third round's route, then the finishing stages, the block's and the
-  Vt ECO's sign-off runs, the record and release runs, the own checks and
-  the hand-off views of the third round's database. The build
-  folder keeps both rounds' keys and the second round's route as
-  ``5_2_route_eco2.odb``, so a later ``make signoff`` from a clean checkout
-  starts at the third round. After the route above, the third round routes
-  the whole block from its global routes, as the other rounds do (commit
-  after ed42eeb; about 4 h 30 min here), which changes every other net's
-  wire as well.
-- The pin access check has not read the block's own LEF.
+- A cold ``make signoff`` from an empty build folder with this flow (about
+  16 hours here); the signed-off run kept every stage up to the second
+  round from earlier sessions by their keys.
+- The held route was not tried for the first two rounds, which route the
+  whole block.
 
 Next
 ----
 
-- The third round needs a route of its two nets alone. The route that
-  keeps the other wires walks the whole block and left 7,702 spacing
-  violations on M1 and M2 after its first iteration; a route of the whole
-  block took 4 h 34 min in the second round. A route of only the changed
-  nets with every other wire held as fixed shapes (a scratch session from
-  the DEF with the held nets special, then the new nets' wires spliced
-  back) would take minutes, and leaves every other net as the sign-off
-  read it.
-- Then ``make signoff SIGNOFF_ARGS='--record -j 4'`` on the kept stages
-  (about 2 h 15 min of finishing stages and checks), then the release runs.
-  Keep other jobs small while a router runs: it was killed at 34 GB beside
-  sign-off checks and peaked at 42.9 GB alone.
+- The first two rounds could route their changed nets with the other
+  wires held as well; their changes touch thousands of nets, so the
+  router's time and the result would have to be measured first.
 - The detour split runs in the second round only; a cold run still routes
   the first round's detours (see above).
 - The clock balance moves the registers' arrival later (478.3 ps at SS
   after the second round) and leaves the SRAMs' clock pins where they are.
-
+- Hold at FF is +6.5 ps against the flow's 10 ps margin, and the Vt ECO
+  leaves the worst data slew at SS at 316.2 ps against 320.
