@@ -61,7 +61,7 @@ First review
    * - The IR-drop limit was not shared with the level above.
      - moderate
      - None. The requirement gives this block 3% per rail and it is the only level built here. The integration notes give the measured drop.
-     - Sign-off IR check at 3%: on the routed database of the eighth routing run, which routed clean, with the ``workload`` run's activity (66.88 mW) and the supplies fed at the M9 pins, the worst static drop is 0.97% on VDD and 0.82% on VSS, and the check passes (release run on commit 181bd63, runs/eighth_routing.rst). On the ninth routing run's database, with the clock group balance, the drop is 1.02% on VDD at 68.52 mW (record run on commit b1f55ff, runs/ninth_routing.rst), and 1.01% after its Vt ECO at 68.35 mW (record run on commit eeadd10, runs/vt_eco.rst).
+     - Sign-off IR check at 3%: on the routed database of the eighth routing run, which routed clean, with the ``workload`` run's activity (66.88 mW) and the supplies fed at the M9 pins, the worst static drop is 0.97% on VDD and 0.82% on VSS, and the check passes (release run on commit 181bd63, runs/eighth_routing.rst). On the ninth routing run's database, with the clock group balance, the drop is 1.02% on VDD at 68.52 mW (record run on commit b1f55ff, runs/ninth_routing.rst), and 1.01% after its Vt ECO at 68.35 mW (record run on commit eeadd10, runs/vt_eco.rst). On the twelfth routing run's database, the first of the RTL of commit 3547bdf, it is 1.24% on VDD at 69.14 mW, and 1.24% after its Vt ECO at 68.98 mW (record runs in ``make signoff`` on commit 4712bf8, runs/twelfth_routing.rst).
 
 Second review
 -------------

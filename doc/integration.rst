@@ -109,8 +109,9 @@ Physical
   the tracks have access points, but in our routing trial the router left
   spacing violations at them even with no obstruction at all (run record
   "Pin access of the abstract", section Routing trial).
-* The block's own static IR drop is 0.96% (6.74 mV) on VDD and 0.82% on VSS at 66.7 mW in the workload, fed at its M9 supply pins
-  (release run of the Vt ECO's database, runs/eighth_routing.rst). The
+* The block's own static IR drop is 1.24% (8.66 mV) on VDD and 1.24% on VSS at 68.98 mW in the workload, fed at its M9 supply pins
+  (record run of the Vt ECO's database of the twelfth routing run, commit
+  4712bf8, runs/twelfth_routing.rst). The
   block's limit is 3% per rail, fed at its own pins, and the encoder core's
   grid comes on top.
 
@@ -156,10 +157,13 @@ registers and the block's mean arrival.
      - 1.800
      -
 
-Worst slack measured at the ports by the release run of the Vt ECO's
-database (``signoff run signoff/alf_est_eco.toml --release``, commit
-181bd63, eighth routing run), functional mode, read from its timing
-reports; setup at SS and hold at FF, in ps:
+Worst slack measured at the ports by the release run of release 1.1's
+Vt ECO database (``signoff run signoff/alf_est_eco.toml --release``,
+commit 181bd63, eighth routing run, RTL before commit 3547bdf), functional
+mode, read from its timing reports; setup at SS and hold at FF, in ps. It
+was not measured again by port on the handed-off database of the twelfth
+routing run, whose worst slack over all paths is setup +5.1 ps at SS and
+hold +6.3 ps at FF:
 
 .. list-table::
    :header-rows: 1
@@ -190,15 +194,17 @@ reports; setup at SS and hold at FF, in ps:
      - +146.8
      - +56.8
 
-In the same run the ``core_clk`` registers at the ports lie within 48.1 ps
-of the clock's mean arrival at SS (34.6 ps at TT, 27.7 ps at FF) against
-the 50 ps bar, and the ``cfg_clk`` ones within 9.1 ps.
+On the handed-off database of the twelfth routing run (record run of
+``signoff/alf_est_eco.toml``, commit 4712bf8) the ``core_clk`` registers at
+the ports lie within 12.5 ps of the clock's mean arrival at SS (11.0 ps at
+TT, 13.3 ps at FF) against the 50 ps bar, and the ``cfg_clk`` ones within
+13.5 ps.
 
 Power
 -----
 
 The sign-off's power figure is taken at TT with the activity of the bench's
-``workload`` run (381.7 us of three full pictures with their solves, both
+``workload`` run (377.8 us of three full pictures with their solves, both
 clocks at their operating periods), from a simulation without cell delays,
 so glitch power is left out. The SRAM power is what their views and the
 sign-off configuration state, so the total is an estimate.
@@ -210,15 +216,15 @@ sign-off configuration state, so the total is an estimate.
      - Closed database
      - After the Vt ECO (handed off)
    * - total power (mW)
-     - 66.88
-     - 66.71
+     - 69.14
+     - 68.98
    * - leakage (mW)
-     - 1.345
-     - 1.289
+     - 1.355
+     - 1.300
 
-Closed database: release run of ``signoff/alf_est.toml``; after the ECO:
-release run of ``signoff/alf_est_eco.toml``; both on commit 181bd63,
-eighth routing run (runs/eighth_routing.rst, runs/vt_eco.rst).
+Closed database: record run of ``signoff/alf_est.toml``; after the ECO:
+record run of ``signoff/alf_est_eco.toml``; both in ``make signoff`` on
+commit 4712bf8, twelfth routing run (runs/twelfth_routing.rst).
 
 Hand-off views
 --------------
@@ -276,4 +282,7 @@ File                        Contents
   of the block.
 * The LEF of release 1.1 was written before the pin cut-outs and obstructs
   the whole outline on M1 to M7, so it gives no access point to a pin half a
-  pitch off the tracks. It must be written again with ``make views``.
+  pitch off the tracks. The LEF of the twelfth routing run's handed-off
+  database has the cut-outs, and the check finds access points for all 393
+  signal pins on and half a pitch off the tracks (``make views`` in ``make
+  signoff`` on commit 4712bf8).

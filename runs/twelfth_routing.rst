@@ -590,6 +590,43 @@ Its figures are in ``runs/signoff.csv`` (commit 3045ed9). Wire length is
 899,951 um against 900,008 um on the second round's database, and the
 cell area 15,950.2 against 15,950.1 um2: one BUFx4 and 55 um of wire.
 
+The Vt ECO group of the same ``make signoff`` (``make eco``, then ``make
+views``) swapped 17,391 cells to RVT (81.95% of cells RVT, 5.77% SLVT)
+and its sign-off run (``signoff run
+signoff/alf_est_eco.toml --record -j 4``, ``build/signoff_eco``, 137 min
+for the group's first step) ended::
+
+    SIGNOFF PASS alf_est_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+with setup +5.105 ps at SS, hold +6.25 ps at FF, clock-pin slew 46.1 ps
+at TT, port registers within 13.5 ps, worst data slew 316.2 ps at SS
+(``g_lane[8].u_lane.g_acc[1].g_used.acc[10]`` SI pin, bar 320), IR drop
+1.24% and 68.98 mW (leakage 1.300 mW against 1.355 mW closed); the frozen
+items (ports, logic, placement, clock tree, pins, outline and every layer
+M1 to M9) read 0 changes. Its figures are in ``runs/signoff.csv`` (commit
+b062f5d).
+
+The hand-off views of the Vt ECO's database followed (``make views``,
+17 min): LEF, netlist, Liberty at SS, TT and FF (one session a corner),
+SPEF, SDC of both modes and GDS in ``build/views``. The port check found
+27 ports and 393 bits in all five views, and the pin access check read
+the block's own LEF for the first time::
+
+    alf_est: 393 signal pins, 284.256 x 179.28 um, placed 8.64 um from the die corner
+    on tracks                shift (0.0, 0.0) um: 393 of 393 signal pins have access points
+    half a pitch off tracks  shift (0.024, 0.024) um: 393 of 393 signal pins have access points
+    PASS  every signal pin of alf_est has access points in both placements
+
+Afterwards, in the same clone, ``make views-check-selftest`` and ``make
+views-access-selftest`` passed on these views: the port check fails on a
+copy of the LEF without ``reg_ack`` (``reg_ack (output, 1 bit) is missing
+from the LEF``), and the pin access check fails on a copy obstructed over
+the whole outline on M1 to M7 (``[ERROR DRT-0073] No access point for
+u_block/cfg_clk (alf_est)`` half a pitch off the tracks).
+
+``make signoff`` ended ``every check passed`` at 23:34 UTC (block
+sign-off run 106 min, Vt ECO 137 min, views 17 min).
+
 .. image:: twelfth_routing_eco3_final.png
 
 The final database of the third round (``make flow-image`` on

@@ -188,8 +188,12 @@ DRT-0073.
 Not run or not checked
 ----------------------
 
-- No abstract of the block. Its LEF must be written again (``make views``)
-  and ``make views-check-selftest`` run on it.
+- The block's own abstract was first checked in the twelfth routing run
+  (``make views`` of the Vt ECO's database on the third ECO round's,
+  inside ``make signoff`` on commit 4712bf8): 393 of 393 signal pins have
+  access points on the tracks and half a pitch off, and ``make
+  views-access-selftest`` fails its whole-outline copy with DRT-0073
+  (``runs/twelfth_routing.rst``).
 - The check finds access points and does not route. The routing trial was
   run by hand and is not kept.
 - Only pins on M4 and M5 were tried. The three cell LEFs are read, but the
