@@ -602,3 +602,14 @@ before the clock tree. Area is the standard-cell area without the macros.
      - 95,084 (synthesis), 106,612 routed logic cells
      - 15,950
      - ``twelfth_routing.rst``
+   * - twelfth routing, release runs of the third round's database and of its Vt ECO (release 1.2)
+     - 3045ed9, b062f5d
+     - SIGNOFF PASS alf_est (29 passed) and alf_est_eco (30 passed), lock and record passing
+     - +11.6 (SS); +5.1 after the Vt ECO
+     - 0.0
+     - +6.5 (FF); +6.3 after the Vt ECO
+     - 0
+     - 0, sign-off ``drc`` and ``routing`` pass
+     - 95,084 (synthesis), 106,612 routed logic cells
+     - 15,950
+     - ``twelfth_routing.rst``

@@ -560,6 +560,9 @@ shares, and the clock report (``make clocks-final``)::
     core_clk   fast   registers    17634     258.5     274.2     305.5     47.0
 
 Register skew at SS rose from 37.6 to 41.1 ps with the buffer (limit 52).
+The run's clone lay where the locked limits were not at hand, so ``lock``
+was not applicable in both record runs; the release runs below compared
+them.
 The block's sign-off run (``signoff run signoff/alf_est.toml --record -j
 4``, ``build/signoff_full``, 6,350 s) ended::
 
@@ -633,6 +636,33 @@ The final database of the third round (``make flow-image`` on
 ``6_final.odb``): the eight statistics SRAMs on the south edge and the
 solver's SRAM on the north edge; the one new buffer is too small to see
 at this scale.
+
+Release runs
+------------
+
+With the record runs' figures committed (commits 3045ed9 and b062f5d),
+each configuration's release run ran on the same databases from a clean
+clone, with four jobs, beside the other:
+
+- ``signoff run signoff/alf_est.toml --release -j 4``
+  (``build/signoff_rel12``, commit 3045ed9, 22:53 to 00:28 UTC)::
+
+      SIGNOFF PASS alf_est: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  with ``lock`` (0 of 2 locked files missing or changed) and ``record``
+  (19 of 19 items: every recorded figure measured again and within its
+  tolerance of ``runs/signoff.csv``) passing; setup
+  +11.554 ps, hold +6.487 ps, clock-pin slew 46.4 ps, 69.14 mW, as in the
+  record run.
+- ``signoff run signoff/alf_est_eco.toml --release -j 4``
+  (``build/signoff_erel12``, commit b062f5d, 23:21 to 00:55 UTC)::
+
+      SIGNOFF PASS alf_est_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+  with ``lock``, ``frozen`` and ``record`` (19 of 19) passing.
+
+These two runs make release 1.2: the databases of ``make signoff`` on
+commit 4712bf8, the Vt ECO's handed off, with the views above.
 
 Not done
 --------
