@@ -75,7 +75,8 @@
       "+test=framing +seed=7 +gap=20",
       "+test=settings +seed=8 +host_delay=5 +early_release=1",
       "+test=host_race +seed=9 +host_delay=1",
-      "+test=reset_phase +seed=10 +gap=15"
+      "+test=reset_phase +seed=10 +gap=15",
+      "+test=zero_energy +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

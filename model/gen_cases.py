@@ -579,6 +579,28 @@ def case_reset_phase(pool):
     return script
 
 
+def exact_block(block):
+    """The block with every original sample equal to its reconstruction, so its target energy is 0."""
+    window, _ = block
+    return window, [[window[3 + y][3 + x] for x in range(4)] for y in range(4)]
+
+
+def case_zero_energy(pool):
+    script = Script()
+
+    # classes whose target energy is exactly 0 beside classes with error
+    for lam, exact, coded in ((0x10, (3, 4), (2, 20)), (0x10, (20,), (19, 24)), (0x100, (24,), (23, 22)),
+                              (0x0, (12,), (10, 14))):
+        script.write(REG_LAMBDA, lam)
+        blocks = [exact_block(pool.take(c)) for c in exact]
+        blocks += [pool.take(c) for c in coded for _ in range(2)]
+        script.picture(blocks)
+
+    # a picture with no error at all
+    script.picture([exact_block(pool.take(c)) for c in (5, 9, 9)])
+    return script
+
+
 def main():
     pool = BlockPool(seed=2024, minimum=14)
     runs = (
@@ -593,6 +615,7 @@ def main():
         ("settings", lambda: case_settings(pool)),
         ("host_race", lambda: case_host_race(pool)),
         ("reset_phase", lambda: case_reset_phase(pool)),
+        ("zero_energy", lambda: case_zero_energy(pool)),
     )
     wanted = sys.argv[1:]
     for name, build in runs:
