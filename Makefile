@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/alf_est.toml
 
-.PHONY: all cases model-test lint bench mutants xcheck xcheck-netlist scan-shift early ci signoff signoff-run rtl-stand-in rtl-stand-in-selftest \
+.PHONY: all cases model-test lint bench bench-lanes bench-faults mutants xcheck xcheck-netlist scan-shift early ci signoff signoff-run rtl-stand-in rtl-stand-in-selftest \
   clocks-final utilization-final vt-final clean
 
 all: bench
@@ -26,6 +26,19 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_mutants
+
+# BENCH AT 23 LANES
+# The sign-off builds the bench at the RTL's 18 lanes. The architecture allows
+# 23 as well, where the last phase has lanes past product 89, so every run is
+# also built and run at 23.
+bench-lanes:
+	$(PYTHON) scripts/bench_variant.py --lanes 23 --work build/bench_lanes
+
+# FAULT PROBE
+# Each one-line fault of tests/faults/faults.json, put into a copy of the RTL,
+# must fail one of its runs, which must pass without it.
+bench-faults:
+	$(PYTHON) scripts/bench_variant.py --faults tests/faults/faults.json --work build/bench_faults
 
 # FOUR-STATE CHECK
 # No control output may be unknown after reset, in Icarus, on the RTL and on
