@@ -342,6 +342,15 @@ Runs
        test-mode windows and defaults.
      - Handshake taking a transfer on the reset edge, ``in_ready`` gated
        asynchronously.
+   * - ``+test=zero_energy +seed=12``
+     - Four pictures in which one or two classes hold blocks whose originals
+       equal their reconstruction, so that their target energy is exactly 0,
+       beside classes with error, at ``LAMBDA`` 0x10, 0x10, 0x100 and 0. Then
+       a picture of such blocks alone.
+     - Sets of pictures whose merge reads the zero record of such a range.
+       All 25 groups kept at ``LAMBDA`` 0, and ratio 0 with zero filters in
+       the last set.
+     -
 
 Solver unit testbench
 ---------------------
@@ -377,10 +386,50 @@ The sign-off runs the bench as an extra bench of ``signoff/alf_est.toml``, so
 it counts for coverage and must pass in the mutation check with no mutant
 on. Each run takes well under a second.
 
+Bench at 23 lanes
+-----------------
+
+The sign-off builds the bench with ``alf_est`` at its default of 18 lanes,
+where the 90 products fill five phases exactly. ``make bench-lanes``
+(``scripts/bench_variant.py``) builds a copy of the bench whose one instance
+of ``alf_est`` takes ``LANES`` 23, the other setting that the architecture
+allows, and runs every plusargs entry of ``design.json`` on it from the
+project root. Four phases then hold 92 lanes, and products 90 and 91 must
+form nothing. Every run must end with ``BENCH PASS``. The cases are the same,
+since the results do not depend on the lane count. The workload then reports
+250 Msample/s.
+
+Fault probe
+-----------
+
+``make bench-faults`` puts each one-line fault of
+``tests/faults/faults.json`` into a copy of the RTL, builds the bench at the
+fault's lane count with and without it, and runs the runs listed with it.
+They must pass without the fault, and one of them must fail with it. A fault
+whose line does not hold its old text fails the probe. The faults are:
+
+================================ ===================================== ===== ===============
+Fault                            Effect                                LANES Run that fails
+================================ ===================================== ===== ===============
+``alf_blocksum.sv`` line 147,    the hold register of product 90        23   ``workload``
+``< 90`` made ``<= 90``          drives the energy's slot as well
+``alf_solver_seq.sv`` line 306,  a range with target energy 0 takes     18   ``zero_energy``
+``slot_first = 1'b1;`` removed   the last accumulation as its
+                                 distortion
+================================ ===================================== ===== ===============
+
+Both faults passed the eleven runs that the bench had before
+``zero_energy``, at 18 lanes, in Verilator builds of the RTL with each fault
+outside the sign-off. The first changes nothing at 18 lanes, where no lane
+lies past product 89, and the second acts only in a range whose target
+energy is exactly 0, which no earlier case had.
+
 Limits
 ------
 
 * ``scan_en`` is held at 0. Scan shift is covered by its own simulation.
+* Only the RTL bench runs at 23 lanes. Gate-level simulation, coverage and
+  the mutation check of the sign-off build the block at 18.
 * The mutation check mutates only the flattened top, so the solver unit
   testbench catches none of its mutants. The two survivors, which only that
   bench catches, are listed under Results. The statistics SRAM model sits
@@ -620,6 +669,17 @@ all 20 in control logic, leaving survivors 7 and 28 as above, with
 ``trial_cancel``, whose ``WAIT_COUNT`` waits for a set that they never
 publish. The bench check counted 42 s of runs there, beside the coverage
 build, against 35 s in the run under Results.
+
+``signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants
+-j 4`` on commit 4bb5d1e, with the twelve runs on the same RTL, passed all
+five checks. ``zero_energy`` enters the solver's zero record, so coverage
+rose to 99.57% of lines (2,328 of 2,338) and 98.77% of branches (1,120 of
+1,134) with the unit testbench, and 99.5% and 98.6% by the twelve runs alone.
+The mutation check drew the same 30 and 20 mutants and caught 28 of 30 and
+20 of 20, with survivors 7 (``alf_solver_pic.sv:168``, the same
+``!drop_start``) and 28 as above and ``alf_diff.sv:358`` set aside. Two
+mutants of the draw were first caught by ``zero_energy``. The bench check took
+86 s beside the coverage build.
 
 Known weaknesses
 ----------------
