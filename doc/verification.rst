@@ -418,11 +418,9 @@ Fault                            Effect                                LANES Run
                                  distortion
 ================================ ===================================== ===== ===============
 
-Both faults passed the eleven runs that the bench had before
-``zero_energy``, at 18 lanes, in Verilator builds of the RTL with each fault
-outside the sign-off. The first changes nothing at 18 lanes, where no lane
-lies past product 89, and the second acts only in a range whose target
-energy is exactly 0, which no earlier case had.
+At 18 lanes the first fault changes nothing, since no lane lies past
+product 89. The second acts only in a range whose target energy is exactly
+0, and ``zero_energy`` is the only run with such a range.
 
 Limits
 ------
@@ -672,14 +670,14 @@ build, against 35 s in the run under Results.
 
 ``signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants
 -j 4`` on commit 4bb5d1e, with the twelve runs on the same RTL, passed all
-five checks. ``zero_energy`` enters the solver's zero record, so coverage
-rose to 99.57% of lines (2,328 of 2,338) and 98.77% of branches (1,120 of
+five checks. With ``zero_energy``, which enters the solver's zero record,
+coverage is 99.57% of lines (2,328 of 2,338) and 98.77% of branches (1,120 of
 1,134) with the unit testbench, and 99.5% and 98.6% by the twelve runs alone.
-The mutation check drew the same 30 and 20 mutants and caught 28 of 30 and
-20 of 20, with survivors 7 (``alf_solver_pic.sv:168``, the same
-``!drop_start``) and 28 as above and ``alf_diff.sv:358`` set aside. Two
-mutants of the draw were first caught by ``zero_energy``. The bench check took
-86 s beside the coverage build.
+The mutation check caught 28 of 30 and 20 of 20, with survivors 7
+(``alf_solver_pic.sv:168``, ``!drop_start``) and 28 as above and
+``alf_diff.sv:358`` set aside. Its table names ``zero_energy`` as the run
+that caught mutants 10 and 24. The bench check took 86 s beside the coverage
+build.
 
 Known weaknesses
 ----------------

@@ -96,7 +96,7 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It checks the model and that the cases are up to date, runs the flow stage keys' self-test and the self-test of the netlist comparison behind `make rtl-stand-in`, runs the ECO route probe (`make eco-route-probe`, about 7 minutes on the platform's small design: the route that keeps the wires, and the held route, which must also fail when two held wires are swapped) and the abstract's pin access probe (`make views-access-probe`, about a minute), runs the bench with `alf_est` at 23 lanes, the architecture's other setting (`make bench-lanes`, about 40 s), and the fault probe, which requires each one-line fault of `tests/faults/faults.json` to fail its runs (`make bench-faults`, about 75 s), runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. The flow of CI (`make ci-flow`) runs in `build/flow_ci`, apart from the real flow, and its global placement is neither timing-driven nor routability-driven, because its checks judge the constraints, floorplan, pins, chains and taps and not the timing. Its four checks run side by side. `make place` and `make signoff` keep the settings of `flow/config.mk`. CI passed all four steps in a clean clone with an empty HOME on 15 cores in 18.5 minutes on commit 64668f4, with synthesis taking 7.8 minutes, the floorplan 2.0, placement to the stitched chains 4.8 and the four checks 3.9 (`runs/ci_time.rst`), in 7 min 14 s on commit 84b6a8b on a faster machine of the same kind, in about 8 minutes on commit e899ee8 with a detailed route running beside it, in 14.5 minutes on commit 181bd63 beside two sign-off runs, in 9.4 minutes on commit ebfbe5d beside one, in 8.0 minutes on commit b1f55ff beside one, in 10.4 minutes (622 s) on commit e4fe587 on a new, slower machine of the same kind beside the flow's placement at 8 threads, and in 9.9 minutes (595 s, five steps and the ECO route probe) on commit 10a8cf9, beside the ECO stage's detailed route for its first 6 minutes, in 17.2 minutes (seven steps) on commit 060c20b beside the flow's global routing and the start of its detailed routing, in 16.0 minutes (seven steps) on commit f650f16 beside single-thread timing sessions, in 15.1 minutes (908 s, seven steps) on commit 28f855d beside the ECO stage's second-round repair, in 16.4 minutes (986 s, eight steps) on commit da49323 with the machine otherwise idle, and in 23.4 minutes (1,405 s, eight steps, the ECO route probe now with the held route) on commit f5ae5da beside the sign-off checks of `make signoff`. Before the split it took 51 minutes on commit 8a61694, 27 of them in the placer's timing-driven resizing.
+It checks the model and that the cases are up to date, runs the flow stage keys' self-test and the self-test of the netlist comparison behind `make rtl-stand-in`, runs the ECO route probe (`make eco-route-probe`, about 7 minutes on the platform's small design: the route that keeps the wires, and the held route, which must also fail when two held wires are swapped) and the abstract's pin access probe (`make views-access-probe`, about a minute), runs the bench with `alf_est` at 23 lanes, the architecture's other setting (`make bench-lanes`, about 40 s), and the fault probe, which requires each one-line fault of `tests/faults/faults.json` to fail its runs (`make bench-faults`, about 75 s), runs `signoff run signoff/alf_est.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global placement and chain stitching with the project's constraint, floorplan and chain checks and `signoff run --early` on the placed database. The flow of CI (`make ci-flow`) runs in `build/flow_ci`, apart from the real flow, and its global placement is neither timing-driven nor routability-driven, because its checks judge the constraints, floorplan, pins, chains and taps and not the timing. Its four checks run side by side. `make place` and `make signoff` keep the settings of `flow/config.mk`. CI passed all four steps in a clean clone with an empty HOME on 15 cores in 18.5 minutes on commit 64668f4, with synthesis taking 7.8 minutes, the floorplan 2.0, placement to the stitched chains 4.8 and the four checks 3.9 (`runs/ci_time.rst`), in 7 min 14 s on commit 84b6a8b on a faster machine of the same kind, in about 8 minutes on commit e899ee8 with a detailed route running beside it, in 14.5 minutes on commit 181bd63 beside two sign-off runs, in 9.4 minutes on commit ebfbe5d beside one, in 8.0 minutes on commit b1f55ff beside one, in 10.4 minutes (622 s) on commit e4fe587 on a new, slower machine of the same kind beside the flow's placement at 8 threads, and in 9.9 minutes (595 s, five steps and the ECO route probe) on commit 10a8cf9, beside the ECO stage's detailed route for its first 6 minutes, in 17.2 minutes (seven steps) on commit 060c20b beside the flow's global routing and the start of its detailed routing, in 16.0 minutes (seven steps) on commit f650f16 beside single-thread timing sessions, in 15.1 minutes (908 s, seven steps) on commit 28f855d beside the ECO stage's second-round repair, in 16.4 minutes (986 s, eight steps) on commit da49323 with the machine otherwise idle, and in 23.4 minutes (1,405 s, eight steps, the ECO route probe now with the held route) on commit f5ae5da beside the sign-off checks of `make signoff`, and in 9.0 minutes (537 s, ten steps, now with the bench at 23 lanes and the fault probe) on commit 31b701a with the machine otherwise idle. Before the split it took 51 minutes on commit 8a61694, 27 of them in the placer's timing-driven resizing.
 
 `make signoff` runs the flow from a clean checkout to the GDS, including the ECO stage's three rounds on the routed database, then the whole `signoff run` and the project's own checks on the final database and netlist. First, `make flow-restore` compares each stage's key (the content of its repository inputs, the flow settings and thread counts, the tool versions and the platform flow's files, `scripts/flow_stages.py`) with the key kept in the build folder: stages with unchanged keys are kept and their files' dates moved past the checkout's, in their old order; the first changed stage and all later ones are removed and built again. The ECO stage keys its rounds by the content of their sources and settings, and starts again when the detailed route changes. Thread counts are pinned (8 up to global routing, 14 from detailed routing on), since a run repeats exactly only at the same count. The checks then run in three groups side by side: the block's `signoff run`; the Vt ECO on a copy of the closed database with its own sign-off run (`make eco`), then the hand-off views of the ECO's database with their port check (`make views`); and the own checks, the four-state check on RTL and netlist (`make xcheck`, `make xcheck-netlist`), the scan shift through all chains (`make scan-shift`), clock skew and insertion at both corners, utilization against the frozen outline and the Vt shares. Each check's log, result and minutes go to `build/signoff_logs`, and the target fails if any of them failed. `SIGNOFF_ARGS` passes options such as `--release` or `-j` to both sign-off runs; a release run compares the figures with `runs/signoff.csv`, which the record runs write. Each ECO round extracts its input in a session of its own and repairs on that extraction (`flow/eco.tcl`): a route that meets the sign-off's limits and the own skew limit there is passed on unchanged, else the round balances the clock groups, repairs to its margins and routes the whole block again (`flow/eco_route.tcl`; `FLOW_ECO_KEEP_WIRES=1` keeps the untouched nets' wires instead, which was no faster on this block). The second round repairs what the first round's route left and, before its route, splits nets whose global routes detour far beyond the way from driver to load (`flow/eco_detour.tcl`). The third round times the second round's route at the typical corner, which the flow's corners leave out, and gives register clock pins over the sign-off's 60 ps of slew less a 5 ps margin a clock buffer midway from their leaf driver (`flow/eco3_run.tcl`), then routes the changed nets alone with every other net's wire held as fixed special wiring and given back afterwards, compared shape by shape (`flow/eco_held_route.tcl`, 6.5 minutes in the twelfth run), with a route of the whole block as the fallback when that session fails.
 
